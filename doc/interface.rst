@@ -1,0 +1,160 @@
+Claret-TRU interface
+====================
+
+This is what is seen at the ports and registers of ``tru``. The arithmetic and
+the sequence behind them are in the specification.
+
+Ports
+-----
+
+Every signal port is registered at the boundary, with nothing but a buffer
+between the pin and its flop.
+
+=====================  =====  ======  =====  ============================================
+port                   dir    width   clock  function
+=====================  =====  ======  =====  ============================================
+``clk``                in     1              sample clock (ADC clock halved)
+``aclk``               in     1              bus clock, ``clk`` halved outside
+``rst_n``              in     1       clk    synchronous reset of the ``clk`` domain
+``aresetn``            in     1       aclk   synchronous reset of the bus and configuration
+``adc_sample0``        in     8       clk    earlier sample of the pair
+``adc_sample1``        in     8       clk    later sample of the pair
+``det_sample0``        out    10      clk    timed sample, lane 0 (quarter-LSB units)
+``det_sample1``        out    10      clk    timed sample, lane 1
+``det_valid0``         out    1       clk    lane 0 holds a new timed sample
+``det_valid1``         out    1       clk    lane 1 holds a new timed sample
+``fmt_read_gate``      in     1       clk    read gate
+``fmt_servo_gate``     in     1       clk    servo gate
+``fmt_tracking``       out    1       clk    loop tracking with the estimate
+``fmt_sync_found``     out    1       clk    one-cycle pulse: sync mark found
+``fmt_sync_lane``      out    1       clk    lane of the bit that completed the sync mark
+``fmt_sam_found``      out    1       clk    one-cycle pulse: servo address mark found
+``fmt_track_id``       out    20      clk    binary track ID
+``fmt_track_valid``    out    1       clk    one-cycle pulse: new track ID
+``fmt_burst_mag``      out    16      clk    burst magnitude
+``fmt_burst_phase``    out    16      clk    burst phase, 2^16 units to a turn
+``fmt_burst_index``    out    2       clk    burst (0 = A to 3 = D)
+``fmt_burst_valid``    out    1       clk    one-cycle pulse: new burst result
+``s_axi_*``            both           aclk   AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``            in     1              scan shift enable
+``scan_in``            in     8              scan chain inputs
+``scan_out``           out    8              scan chain outputs
+=====================  =====  ======  =====  ============================================
+
+Outputs other than the valids and pulses hold their value between updates.
+``fmt_track_id`` and the burst fields keep the last result. After ``rst_n``
+every output is zero.
+
+Registers
+---------
+
+Byte addresses. Configuration registers are on ``aclk`` and keep their value
+through ``rst_n``. Status registers are on the free ``clk`` branch and are reset
+by ``rst_n``. Unlisted addresses read as zero and ignore writes. Read-only
+registers ignore writes. Every response is OKAY.
+
+=======  ================  ======  ============================================================
+address  name              access  fields (reset value)
+=======  ================  ======  ============================================================
+0x000    ``ID``            RO      [31:0] 0x54525531
+0x004    ``LOOP``          RW      [3:0] kp (8), [11:8] ki (2), [24:16] threshold (128)
+0x008    ``ACQ``           RW      [7:0] skip, pairs skipped before window 1 (0)
+0x00C    ``FREQ_MIN``      RW      [23:0] lower frequency bound, Q2.22 (20972, +0.5%)
+0x010    ``FREQ_MAX``      RW      [23:0] upper frequency bound, Q2.22 (125829, +3.0%)
+0x014    ``SYNC_PATTERN``  RW      [23:0] sync mark, bit 23 first in time
+0x018    ``SAM_PATTERN``   RW      [23:0] servo address mark, bit 23 first in time
+0x01C    ``MARK_ERRORS``   RW      [1:0] sync mismatches allowed (3), [9:8] servo mark (3)
+0x020    ``BURST_AB``      RW      [11:0] offset of burst A (32), [27:16] burst B (96), in bits
+0x024    ``BURST_CD``      RW      [11:0] offset of burst C (160), [27:16] burst D (224)
+0x028    ``BURST_LENGTH``  RW      [7:0] burst length in bits (64)
+0x040    ``STATUS``        RO      [2:0] state, [3] tracking, [4] servo gate served
+0x044    ``STICKY``        W1C     [0] sync_found, [1] sam_found, [2] track_valid,
+                                   [3] burst_done, [4] freq_clamp, [5] gate_conflict
+0x048    ``EST_PHASE``     RO      [15:0] phi1, [31:16] phi2 of the last estimate
+0x04C    ``EST_FREQ``      RO      [23:0] frequency loaded at the last handoff
+0x050    ``EST_POS``       RO      [23:0] position loaded at the last handoff
+0x054    ``LOOP_FREQ``     RO      [23:0] frequency register, live
+0x058    ``TRACK_ID``      RO      [19:0] last track ID
+0x400    ``COEF``          RW      phase p, word w at 0x400 + 8p + 4w. Byte t of word w
+                                   is the coefficient of tap 4w + t (signed Q1.6, reset 0)
+=======  ================  ======  ============================================================
+
+State codes: 0 idle, 1 wake, 2 acquire, 3 estimate, 4 track, 5 drain.
+
+Write strobes select bytes in every writable register. A 24-bit field written
+with some of its bytes takes only those bytes.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave takes one write and one read at a time, and the two proceed
+independently.
+
+* Write. ``awready`` and ``wready`` are high while the slave is idle and neither
+  domain is in reset. The address and the data are accepted separately, in
+  either order or together. At the first ``aclk`` edge at which both are held,
+  the register is written and ``bvalid`` rises. No new address or data is
+  accepted until ``bready`` completes the response.
+* Read. ``arready`` is high while no read is pending and neither domain is in
+  reset. The read data is sampled and ``rvalid`` rises at the ``aclk`` edge after
+  the address is accepted. ``arready`` stays low until ``rready`` completes the
+  response.
+
+Requests that meet
+------------------
+
+=========================================  ================================================
+case                                       outcome
+=========================================  ================================================
+read and write of one address, write       the read returns the value before the write
+performed at the edge the read data is
+sampled
+read and write of different addresses      independent, order free
+clear of a sticky bit and a hardware set   the set wins and the bit stays one
+in the same ``clk`` cycle
+two clears of one bit in consecutive       each acts for exactly one ``clk`` cycle
+writes
+configuration write while a gate is high   see the table below
+estimator and burst job in the CORDIC in   the estimator job enters; the burst job waits in
+one cycle                                  the holding register and enters next cycle
+both gates high                            the gate that rose first is served, servo wins
+                                           a tie, ``gate_conflict`` is set
+=========================================  ================================================
+
+Configuration while a gate is high
+----------------------------------
+
+The ``clk`` logic reads the configuration directly, so a write takes effect at
+the first ``clk`` edge after the ``aclk`` edge that performs it.
+
+==================  =======================  ==============================================
+register            may change during gate   effect of a change
+==================  =======================  ==============================================
+``LOOP``            yes                      gains and threshold apply from the next cycle
+``ACQ``             no                       a change during acquisition can move window 1
+``FREQ_MIN/MAX``    yes                      bounds apply from the next update or load
+``SYNC_PATTERN``,   yes                      the search uses the new pattern from the next
+``SAM_PATTERN``,                             cycle
+``MARK_ERRORS``
+``BURST_*``         no                       bursts of that wedge use whichever values are
+                                             present at each compare, so they are undefined
+``COEF``            yes                      a lane uses the table as it is at the edge
+                                             that selects its coefficients
+==================  =======================  ==============================================
+
+Reset behaviour
+---------------
+
+=====================  ============================================================
+event                  outcome
+=====================  ============================================================
+``rst_n`` low          ready outputs low from the first ``aclk`` edge that sees the
+                       registered ``rst_n`` low. The ``clk`` domain is in reset from
+                       four edges after ``rst_n`` is sampled low, for at least eight
+                       edges. Configuration is kept. A transfer accepted before the
+                       ready outputs fell completes with the data before the reset.
+``aresetn`` low        AXI slave idle, no response pending, configuration and table
+                       at reset values. The ``clk`` domain keeps running.
+first cycle after a    ``awready``, ``wready`` and ``arready`` are high and an access
+reset ends             completes normally
+=====================  ============================================================

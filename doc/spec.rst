@@ -1,0 +1,365 @@
+Claret-TRU specification
+========================
+
+Claret-TRU is the timing acquisition and recovery block of a hard-disk read
+channel. It takes two 8-bit ADC samples every ``clk`` cycle, estimates the phase
+and frequency of the 2T preamble, and then runs a decision-directed timing loop
+that steers a two-lane polyphase interpolator. The interpolator hands one or two
+10-bit timed samples a cycle to the detector. In read sectors the block finds
+the sync mark. In servo wedges it finds the servo address mark, decodes the Gray
+track ID and measures the A, B, C and D bursts. One SystemVerilog RTL is hardened
+twice, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns, each as one flat level.
+
+The Python model in ``model/`` is the bit-accurate reference for everything in
+this document. Where the two disagree, this document is corrected first and the
+model and RTL follow.
+
+Conventions
+-----------
+
+Cycle counts are ``clk`` edges. A sample is at the pins at edge *n* when its
+port register captures it at edge *n*. An output is at the pins at edge *n*
+when its port register launches it at edge *n*. "The value at edge *n*" of a
+register is the value it holds just after edge *n*.
+
+Numbers are two's complement. ``>>>`` is an arithmetic right shift, which rounds
+towards minus infinity. ``Qm.f`` is a signed fixed-point number with *f*
+fraction bits.
+
+Sample pairs carry ``adc_sample0`` (earlier in time) and ``adc_sample1``. Inside
+the block the samples are numbered in time order, so pair *j* holds samples
+2j and 2j+1.
+
+Operation
+---------
+
+A gate from the formatter starts a sequence:
+
+1. Idle. The front-end, read and servo clock branches are stopped.
+2. Wake. The gate's port register samples the gate high at edge 0. The
+   sequencer registers the branch enable at edge 1 and the gated port registers
+   capture the sample pairs of edge 2 onward. The wake count is 2.
+3. Acquire. ``ACQ.skip`` pairs are skipped (counted from the first captured
+   pair), then window 1 takes the next 32 pairs (64 samples) and window 2 the
+   32 pairs after it.
+4. Estimate. The CORDIC turns each window's DFT into a phase. The frequency
+   comes from the phase difference and the start position from window 2's
+   phase. The loop is loaded at edge 20 after window 2's last pair is at the
+   pins.
+5. Track. The timing loop runs and timed samples leave on ``det_*``. In a read
+   gate the sync correlator searches for the sync mark. In a servo gate the mark
+   correlator searches for the servo address mark, then the track ID and the
+   four bursts follow.
+6. Drain. When the gate falls, tracking ends, the work in flight leaves on the
+   ports, and the clock branches close.
+
+Sample window
+-------------
+
+The ADC port register ``A`` captures a pair at every front-end edge. Four more
+pair registers ``W1`` to ``W4`` form a shift register behind it (``W1`` holds the
+pair that ``A`` held one edge earlier). The interpolator reads ten samples,
+indexed relative to the *current pair*, which is ``W2``:
+
+============  ==========  ==========  ==========  ==========  ==========
+index         -4, -3      -2, -1      0, 1        2, 3        4, 5
+register      W4          W3          W2          W1          A
+============  ==========  ==========  ==========  ==========  ==========
+
+Positions are given in samples relative to index 0.
+
+Timing loop state
+-----------------
+
+=============  ======================  ==========================================
+register       format                  meaning
+=============  ======================  ==========================================
+``pos``        Q2.22, 24 bits          position of lane 0's timed sample,
+                                       range [-2, 2), wraps
+``freq``       Q2.22, 24 bits          step between timed samples beyond one
+                                       sample (about 0.02 at +2%)
+=============  ======================  ==========================================
+
+The fraction ``pos[21:0]`` is the 22-bit phase accumulator. Its top four bits
+pick the coefficient phase and the integer part ``pos[23:22]`` names the sample.
+
+Interpolator
+------------
+
+In every front-end cycle, from the registered ``pos`` and ``freq`` alone:
+
+* lane 0 takes position ``p = pos``
+* lane 1 takes position ``q = pos + 2^22 + freq`` (one sample and one step later)
+* the cycle yields two timed samples when ``q < 2^23`` (lane 1's position lies
+  inside the current pair) and one otherwise. Equivalently
+  ``two = (pos + freq < 2^22)``, compared on 25-bit sums.
+
+For each lane with position *r*, the base sample is ``b = r[23:22]`` (signed),
+clamped to the range -1 to 1, and the phase is ``ph = r[21:18]``. With
+``TAPS`` = T (even), the lane reads samples ``x[b - T/2 + 1 + k]`` for
+``k = 0 .. T-1`` and coefficients ``c[ph][k]`` of the coefficient table. The
+window covers T up to 8.
+
+The timed sample is
+
+.. code-block:: text
+
+   s = sum over k of c[ph][k] * x[b - T/2 + 1 + k]        (exact, signed)
+   y = (s >= 0) ? (s + 8) >> 4 : -((-s + 8) >> 4)           (half away from zero)
+   y = min(max(y, -512), 511)                               (10-bit saturation)
+
+Coefficients are signed Q1.6 (64 is unity), so a unity tap returns the input in
+quarter-LSB units. Phase ``ph`` is designed for the fractional delay
+``(2 ph + 1) / 32`` sample.
+
+The interpolator has three stages. From the state at edge *n* it registers the
+selected samples and coefficients at edge n+1, the ``T`` products of each lane
+at edge n+2, and the timed samples ``y0``, ``y1`` with their valids at edge
+n+3. Lane 0 is valid when the loop was tracking at edge *n*. Lane 1 is valid
+when lane 0 is and ``two`` was true.
+
+The detector port registers take ``y0``, ``y1`` and the valids at edge n+4.
+Outputs are packed low: a cycle with one timed sample has it on lane 0. While
+``det_validN`` is low, ``det_sampleN`` holds its last value.
+
+Slicer and detector
+-------------------
+
+At edge n+4 the error stage registers, from the timed samples at edge n+3:
+
+* the decisions ``d = +1`` if ``y > thr``, ``-1`` if ``y < -thr``, else 0, with
+  ``thr = LOOP.threshold`` (unsigned, quarter-LSB units)
+* the Mueller-Muller error summed over the one or two valid samples:
+  ``e = y0 d_prev - y_prev d0`` plus, when lane 1 is valid,
+  ``y1 d0 - y0 d1``. ``y_prev`` and ``d_prev`` are the last valid sample and
+  decision before ``y0`` (lane 1 of the previous valid cycle if it was valid,
+  else lane 0). They are zero at the first sample after the load.
+* the proportional term ``prop = sat(e << LOOP.kp, 2^20)`` and the integral term
+  ``integ = sat(e << LOOP.ki, 2^20)``, where ``sat(v, m)`` limits *v* to
+  [-m, m]. Both are zero when the hold is on or no lane was valid.
+
+``e`` has 13 bits. It is negative when the samples are late, and the terms are
+added, so a late sample moves the next position earlier. For example, a 2T
+preamble sampled 0.1 bit late gives y = 2.288, 1.662, -2.288, -1.662 (in units
+of the on-time amplitude over 2) against decisions +1, +1, -1, -1, and an error
+of -0.626 at every sample.
+
+Loop update
+-----------
+
+At edge n+5, from ``pos``, ``freq``, ``prop`` and ``integ`` at edge n+4:
+
+.. code-block:: text
+
+   two     = (pos + freq < 2^22)
+   sum_two = pos + 2 freq + prop             (two steps, less the pair)
+   sum_one = pos + freq - 2^22 + prop        (one step, less the pair)
+   pos'    = two ? sum_two : sum_one         (24 bits, wraps)
+   freq'   = min(max(freq + integ, FREQ_MIN), FREQ_MAX)
+
+Both sums are formed in parallel and one is selected, so phase and frequency
+update in the cycle after the error is registered. A clamp of ``freq'`` sets the
+sticky bit ``freq_clamp``. The loop latency is five edges: a position used at
+edge *n* affects the position at edge n+5. No timing exception is allowed on
+any path of the loop.
+
+The hold zeroes both terms, so the loop coasts at the held frequency. Before
+the load, ``pos`` and ``freq`` keep their reset value of zero and nothing is
+valid.
+
+Preamble estimator
+------------------
+
+The estimator correlates raw samples against the fs/4 bin over window 1 and
+window 2. With *k* the sample index inside the window (0 to 63):
+
+.. code-block:: text
+
+   I = sum x[k] * (1, 0, -1, 0)[k mod 4]
+   Q = sum x[k] * (0, -1, 0, 1)[k mod 4]
+
+so that ``I + jQ`` is the DFT at the bin. Per pair *m* of the window (0 to 31),
+``I += s0, Q -= s1`` for even *m* and ``I -= s0, Q += s1`` for odd *m*. Both
+accumulators have 13 bits. The pair in ``A`` at edge *n* is accumulated at edge
+n+1, so the window ends one edge after its last pair is at the pins.
+
+The CORDIC job of a window is ``x = I << 3``, ``y = Q << 3``. Its angle, ``phi1``
+for window 1 and ``phi2`` for window 2, is the tone's phase at the window's centre
+(sample 31.5) less ``(pi/2) 31.5``.
+
+Angles are 16-bit, with 2^16 units to a full turn.
+
+Edge by edge, counted from window 2's last pair at the pins (edge 0):
+
+=====  =====================================================================
+edge   step
+=====  =====================================================================
+0      window 2's last pair captured by ``A``
+1      last pair accumulated, ``I2`` and ``Q2`` complete
+2      CORDIC stage 1 (quadrant fold and iteration 0) registered
+17     CORDIC stage 16 registered, ``phi2`` ready
+18     phase difference and bit-phase registered
+19     frequency and start position registered, clamp applied
+20     ``pos``, ``freq`` and ``fmt_tracking`` loaded
+=====  =====================================================================
+
+The handoff is therefore 20 edges against the limit of 22.
+
+Edge 18 registers:
+
+.. code-block:: text
+
+   d     = wrap16(phi2 - phi1 - C) + C        C = -18034, d has 17 bits
+   beta  = (phi2[13:0] << 8) + 2^21 + 266 d   modulo 2^22
+
+``wrap16`` maps to [-2^15, 2^15). The difference is unwrapped into a full turn
+centred on C (-99 degrees, the middle of the supported offsets +0.5% to +3.0%),
+not around zero, so noise cannot alias the top of the range. At +2% the windows
+differ by about -113 degrees.
+
+Edge 19 registers:
+
+.. code-block:: text
+
+   u       = -4 d                                    Q2.22, s / (1 + s)
+   f_est   = u + (((d >>> 4) * (d >>> 4)) >>> 10)    Q2.22, s to second order
+   freq_ld = min(max(f_est, FREQ_MIN), FREQ_MAX)     sets freq_clamp if clamped
+   r       = (-beta) mod 2^22                        distance to the next bit, in bits
+   pos_ld  = r + ((((r >> 10) * u)) >>> 12)          in samples: r (1 + s)
+
+Edge 20 loads ``pos = pos_ld`` and ``freq = freq_ld``.
+
+The derivation: bit instants of the PR4 2T tone lie where its phase is pi/4
+modulo pi/2. Window 2's centre is 66.5 samples before index 0 of the current
+pair at edge 20 (the current pair is ``W2``, two pairs behind ``A``), and
+66.5 / (1 + s) = 66.5 - 66.5 u bits. With ``u = -d / 2^20`` per sample the bit
+phase at index 0 is ``beta / 2^22`` bits, and the next bit instant lies
+``r (1 + s)`` samples after index 0.
+
+Window 1's CORDIC result is ready long before window 2 ends.
+
+CORDIC
+------
+
+A vectoring CORDIC with an 18-bit ``x``/``y`` datapath and a 20-bit angle ``z``
+(2^20 units to a turn). Inputs fit 16 bits signed.
+
+.. code-block:: text
+
+   stage 1:   if x < 0: x, y, z = -x, -y, 2^19 else z = 0     (quadrant fold)
+              then iteration 0
+   iteration i (i = 0 .. 15, one per stage):
+              if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+              else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   angle      = z[19:4]
+   magnitude  = x[16:1]       (x is positive, gain about 1.6468)
+
+``A[i] = round(atan(2^-i) 2^20 / (2 pi))``:
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
+20, 10, 5.
+
+Sixteen stages of one iteration each, since two iterations do not fit a cycle
+on either kit. A job entered at edge *n* leaves at edge n+16 with its tag.
+Jobs come from the estimator (window 1 and window 2) and the servo (bursts A to
+D). The estimator has fixed priority. A burst job that meets an estimator job
+waits in a one-entry holding register, which is bypassed when empty. Burst jobs
+come after the servo address mark, so in normal operation they never meet an
+estimator job.
+
+Sync and servo address marks
+----------------------------
+
+The correlators read the slicer decisions as bits: a nonzero decision is a one.
+Both correlators keep the most recent bits in order and, in every cycle, test
+the 24-bit window ending on each valid lane's bit against the pattern
+(``SYNC_PATTERN`` or ``SAM_PATTERN``, the most significant bit first in time).
+A window matches when at most ``MARK_ERRORS`` bits differ. A match counts only
+once 24 bits have entered since the load. If both lanes match in one cycle the
+mark is taken on lane 0.
+
+The sync mark is searched in read gates, once per gate. ``fmt_sync_found``
+pulses for one cycle with ``fmt_sync_lane`` naming the lane whose bit completed
+the mark. The servo address mark is searched in servo gates, once per gate, and
+``fmt_sam_found`` pulses.
+
+Track ID and bursts
+-------------------
+
+Bits after the servo address mark are numbered from 0: bit 0 is the first timed
+sample after the one that completed the mark. Bits 0 to 19 are the Gray track
+ID, most significant first. The binary ID is ``b[19] = g[19]`` and
+``b[i] = b[i+1] xor g[i]``. It leaves on ``fmt_track_id`` with a one-cycle
+``fmt_track_valid``.
+
+Burst *k* (A to D) covers the timed samples with bit numbers
+``BURST_OFFSET_k`` to ``BURST_OFFSET_k + BURST_LENGTH - 1``. Its accumulators
+(18 bits each) add the timed sample *y* of bit number *n* against the bit counter
+modulo 4, the same bin as the estimator:
+
+.. code-block:: text
+
+   n mod 4 = 0:  I += y        n mod 4 = 1:  Q -= y
+   n mod 4 = 2:  I -= y        n mod 4 = 3:  Q += y
+
+The job ``x = I >>> 2``, ``y = Q >>> 2`` enters the CORDIC in the cycle after the
+burst's last sample is accumulated. Its magnitude and angle leave on
+``fmt_burst_mag``, ``fmt_burst_phase`` and ``fmt_burst_index`` with a one-cycle
+``fmt_burst_valid``, one burst at a time.
+
+The loop holds from bit ``BURST_OFFSET_A`` to the end of the gate, so it coasts
+through the burst field.
+
+Drain and gate rules
+--------------------
+
+When the gate's port register samples the gate low, tracking ends at the next
+edge and ``fmt_tracking`` falls with it. No new sample enters the interpolator.
+Work already in flight finishes: timed samples in the interpolator leave on
+``det_*`` (the last one at most five edges after the gate is sampled low), and
+a burst job in the CORDIC leaves on ``fmt_burst_*``, at most 22 edges after the
+gate is sampled low. A burst whose window is not complete when the gate falls
+is dropped. The clock branches close only when every valid flag in the front
+end and the servo pipeline is clear (interpolator stages, CORDIC stages and
+holding register, pending burst, track and sync results) and every result pulse
+is low. A gate that rises during the drain starts a new wake once the drain
+ends.
+
+If both gates are high, the gate that rose first is served, the servo gate wins
+a tie, and the sticky bit ``gate_conflict`` is set. A gate that is not served
+is ignored until it falls.
+
+Clocks and branches
+-------------------
+
+``clk`` feeds a free branch (gate and reset port registers, sequencer, status
+and sticky bits) and three gated branches: front end (ADC registers, window,
+estimator, CORDIC, interpolator, loop, detector registers) enabled under either
+gate, read (sync correlator) and servo (mark correlator, track ID, bursts).
+``aclk`` is ``clk`` halved outside the block and rises on every other rising
+edge of ``clk``. It feeds the AXI handshake registers directly, and the
+configuration registers and coefficient table through write-enable gates. All
+paths between the two clocks are timed as single-cycle paths, and there are no
+synchronizers.
+
+Resets
+------
+
+Both resets are active low and synchronous.
+
+``rst_n`` alone resets the datapath, sequencer, status and results, and keeps
+the configuration. Its port register samples it on the free branch. The AXI
+ready outputs fall at the first ``aclk`` edge at which the registered ``rst_n``
+is low. The ``clk`` domain enters reset four edges after ``rst_n`` is sampled
+low and stays in reset for at least eight edges and until ``rst_n`` has been
+sampled high again. The ready outputs rise only after that reset has ended. While
+the ``clk`` domain is in reset its root gates are open so the reset reaches
+every register, and the ADC port captures nothing.
+
+``aresetn`` alone resets the AXI slave and the configuration (and the
+coefficient table) to their reset values. While it is low the write-enable gates
+are open. The port accepts nothing (``awready``, ``wready`` and ``arready`` low)
+while either domain is in reset.
+
+Software-writable status and sticky bits sit on the free ``clk`` branch. A clear
+is passed from ``aclk`` as a toggle and acts for exactly one ``clk`` cycle. A
+hardware set in that cycle wins.
