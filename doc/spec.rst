@@ -363,3 +363,49 @@ while either domain is in reset.
 Software-writable status and sticky bits sit on the free ``clk`` branch. A clear
 is passed from ``aclk`` as a toggle and acts for exactly one ``clk`` cycle. A
 hardware set in that cycle wins.
+
+Stage budgets
+-------------
+
+A register-to-register stage gets the period less the setup uncertainty, the
+clock skew, the scan flop's clock-to-output and setup, and 5% OCV on the rest.
+
+=====================  ==============  ==============
+item                   ASAP7 (SS)      SG13G2 (slow)
+=====================  ==============  ==============
+period                 941 ps          5.71 ns
+setup uncertainty      28 ps           0.17 ns
+skew allowance         30 ps           0.10 ns
+scan flop clk-to-q     75 ps           0.42 ns
+scan flop setup        24 ps           0.38 ns
+5% OCV on the rest     about 40 ps     about 0.23 ns
+logic left             about 720 ps    about 4.3 ns
+=====================  ==============  ==============
+
+One 18-bit CORDIC iteration is about 400 ps on ASAP7 LVT and 2.4 ns on SG13G2,
+so one iteration a stage fits and two do not. The loop update (select of two
+sums, a three-term 24-bit add, the clamp and the wrap) is the longest stage that
+cannot be pipelined, and it sets the ASAP7 clock. On SG13G2 the interpolator's
+multiplies are registered apart from the TAPS-term sum for the same reason.
+
+The port registers leave this much of the period inside the block:
+
+==================  =======  =======  ==========
+interface           ASAP7    SG13G2   clock
+==================  =======  =======  ==========
+ADC in              565 ps   3.42 ns  clk
+detector out        518 ps   3.14 ns  clk
+formatter in, out   423 ps   2.57 ns  clk
+AXI in, out         941 ps   5.71 ns  aclk
+==================  =======  =======  ==========
+
+Idle power
+----------
+
+With both gates low and a quiet bus, the front-end, read and servo branches are
+stopped at their root gates, and the configuration's write-enable gates are
+closed. What remains is the clock trunk to the root gates, the free branch (gate
+and reset port registers, sequencer, status and sticky bits) and the AXI
+handshake and port registers, about 250 flops on the two clocks, and leakage.
+The specification's limit is 18% of sustained-read standard-cell power on ASAP7
+and 14% on SG13G2.
