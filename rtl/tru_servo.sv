@@ -1,0 +1,264 @@
+// Servo field after the address mark: Gray track ID, bursts A to D and the loop hold.
+// Timed samples are numbered from the first one after the mark. Bits 0 to 19
+// are decoded from Gray on the fly, and each burst accumulates I and Q against
+// its bit number modulo 4. A finished burst goes to the CORDIC in the next
+// cycle, and its result leaves on the formatter ports.
+module tru_servo
+  import tru_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      clk_reset,
+
+  input  logic                      load,
+  input  logic                      servo_served,
+
+  // Slicer stage
+  input  logic [TIMED_W-1:0]        slice_sample0,
+  input  logic [TIMED_W-1:0]        slice_sample1,
+  input  logic                      slice_bit0,
+  input  logic                      slice_bit1,
+  input  logic                      slice_valid0,
+  input  logic                      slice_valid1,
+
+  // Mark compare of this cycle
+  input  logic                      mark_now,
+  input  logic                      mark_lane,
+
+  // Configuration
+  input  logic [3:0][11:0]          burst_offset,
+  input  logic [7:0]                burst_length,
+
+  // CORDIC burst port and results
+  output logic                      burst_job_valid,
+  output logic [1:0]                burst_job_index,
+  output logic [CORDIC_W-1:0]       burst_job_x,
+  output logic [CORDIC_W-1:0]       burst_job_y,
+  input  logic                      cordic_result_valid,
+  input  logic [2:0]                cordic_result_tag,
+  input  logic [ANGLE_W-1:0]        cordic_result_angle,
+  input  logic [ANGLE_W-1:0]        cordic_result_mag,
+
+  // Formatter port registers
+  output logic [TRACK_W-1:0]        fmt_track_id,
+  output logic                      fmt_track_valid,
+  output logic [ANGLE_W-1:0]        fmt_burst_mag,
+  output logic [ANGLE_W-1:0]        fmt_burst_phase,
+  output logic [1:0]                fmt_burst_index,
+  output logic                      fmt_burst_valid,
+
+  output logic                      hold,
+  output logic                      servo_busy
+);
+
+  localparam int BIT_W = 13;
+
+  logic                      marked;
+  logic [BIT_W-1:0]          bit_count;
+  logic [BIT_W-1:0]          bit_count_plus1;
+  logic                      numbered0;
+  logic                      numbered1;
+  logic [BIT_W-1:0]          bit_number0;
+  logic [BIT_W-1:0]          bit_number1;
+
+  logic                      parity;
+  logic [TRACK_W-1:0]        track_shift;
+  logic [TRACK_W-1:0]        track_shift_next;
+  logic                      track0;
+  logic                      track1;
+  logic                      binary0;
+  logic                      binary1;
+  logic                      track_done;
+
+  logic                      hold_flag;
+
+  logic [3:0][BIT_W-1:0]     burst_last;
+  logic                      negate0;
+  logic                      negate1;
+  logic [BURST_ACC_W-1:0]    term0;
+  logic [BURST_ACC_W-1:0]    term1;
+  logic                      even_lane0;
+  logic                      odd_lane0;
+  logic [BURST_ACC_W-1:0]    even_term;
+  logic [BURST_ACC_W-1:0]    odd_term;
+  logic [3:0]                burst_pending;
+  logic [3:0]                burst_issue;
+  logic [3:0][BURST_ACC_W-1:0] acc_i;
+  logic [3:0][BURST_ACC_W-1:0] acc_q;
+  logic [1:0]                issue_index;
+  logic [BURST_ACC_W-1:0]    job_i;
+  logic [BURST_ACC_W-1:0]    job_q;
+
+  // Bit numbers
+  // Lane 1 is bit 0 when the mark completes on lane 0 in this cycle. That is
+  // the only use of the unregistered compare, and it only selects results.
+  assign numbered0 = marked & slice_valid0;
+  assign numbered1 = slice_valid1 & (marked | (mark_now & ~mark_lane));
+  assign bit_number0 = bit_count;
+  assign bit_number1 = marked ? bit_count_plus1 : bit_count;
+
+  // Counting stops far beyond the last window, so a long gate cannot wrap
+  // into the track ID or a burst again
+  always_ff @(posedge clk) begin
+    if (clk_reset | load) begin
+      marked <= 1'b0;
+      bit_count <= '0;
+      bit_count_plus1 <= BIT_W'(1);
+    end else begin
+      marked <= marked | mark_now;
+      if (!(bit_count[BIT_W-1] && bit_count[BIT_W-2])) begin
+        if (numbered1) begin
+          bit_count <= bit_number1 + BIT_W'(1);
+          bit_count_plus1 <= bit_number1 + BIT_W'(2);
+        end else if (numbered0) begin
+          bit_count <= bit_count_plus1;
+          bit_count_plus1 <= bit_count_plus1 + BIT_W'(1);
+        end
+      end
+    end
+  end
+
+  // Track ID, Gray to binary as the bits arrive, most significant first
+  assign track0 = numbered0 & (bit_number0 < BIT_W'(TRACK_W));
+  assign track1 = numbered1 & (bit_number1 < BIT_W'(TRACK_W));
+  assign binary0 = parity ^ slice_bit0;
+  assign binary1 = parity ^ (track0 & slice_bit0) ^ slice_bit1;
+  assign track_done = (track0 & (bit_number0 == BIT_W'(TRACK_W - 1))) | (track1 & (bit_number1 == BIT_W'(TRACK_W - 1)));
+
+  always_comb begin
+    track_shift_next = track_shift;
+    if (track0) begin
+      track_shift_next = {track_shift_next[TRACK_W-2:0], binary0};
+    end
+    if (track1) begin
+      track_shift_next = {track_shift_next[TRACK_W-2:0], binary1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clk_reset | load) begin
+      parity <= 1'b0;
+    end else if (track1) begin
+      parity <= binary1;
+    end else if (track0) begin
+      parity <= binary0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    track_shift <= track_shift_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      fmt_track_id <= '0;
+      fmt_track_valid <= 1'b0;
+    end else begin
+      fmt_track_valid <= track_done;
+      if (track_done) begin
+        fmt_track_id <= track_shift_next;
+      end
+    end
+  end
+
+  // Loop hold from bit BURST_OFFSET_A on
+  always_ff @(posedge clk) begin
+    if (clk_reset | load) begin
+      hold_flag <= 1'b0;
+    end else begin
+      hold_flag <= hold_flag | (numbered0 & (bit_number0 >= BIT_W'(burst_offset[0]))) | (numbered1 & (bit_number1 >= BIT_W'(burst_offset[0])));
+    end
+  end
+
+  // The servo branch is stopped in read gates, so its flag is masked there
+  assign hold = hold_flag & servo_served;
+
+  // Burst windows
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      burst_last[k] <= BIT_W'(burst_offset[k]) + BIT_W'(burst_length) - BIT_W'(1);
+    end
+  end
+
+  // Bits of one cycle are consecutive, so one lane feeds I and the other Q.
+  // Bit n adds to I for n mod 4 = 0, subtracts from Q for 1, subtracts from I
+  // for 2 and adds to Q for 3.
+  assign negate0 = bit_number0[1] ^ bit_number0[0];
+  assign negate1 = bit_number1[1] ^ bit_number1[0];
+  assign term0 = negate0 ? -BURST_ACC_W'($signed(slice_sample0)) : BURST_ACC_W'($signed(slice_sample0));
+  assign term1 = negate1 ? -BURST_ACC_W'($signed(slice_sample1)) : BURST_ACC_W'($signed(slice_sample1));
+  assign even_lane0 = numbered0 & ~bit_number0[0];
+  assign odd_lane0 = numbered0 & bit_number0[0];
+  assign even_term = even_lane0 ? term0 : term1;
+  assign odd_term = odd_lane0 ? term0 : term1;
+
+  for (genvar k = 0; k < 4; k++) begin : g_burst
+    logic in0;
+    logic in1;
+    logic last0;
+    logic last1;
+    logic even_in;
+    logic odd_in;
+
+    assign in0 = numbered0 & (burst_length != 8'd0) & (bit_number0 >= BIT_W'(burst_offset[k])) & (bit_number0 <= burst_last[k]);
+    assign in1 = numbered1 & (burst_length != 8'd0) & (bit_number1 >= BIT_W'(burst_offset[k])) & (bit_number1 <= burst_last[k]);
+    assign last0 = in0 & (bit_number0 == burst_last[k]);
+    assign last1 = in1 & (bit_number1 == burst_last[k]);
+    assign even_in = (in0 & ~bit_number0[0]) | (in1 & ~bit_number1[0]);
+    assign odd_in = (in0 & bit_number0[0]) | (in1 & bit_number1[0]);
+
+    always_ff @(posedge clk) begin
+      if (clk_reset | load) begin
+        acc_i[k] <= '0;
+        acc_q[k] <= '0;
+        burst_pending[k] <= 1'b0;
+      end else begin
+        if (even_in) begin
+          acc_i[k] <= acc_i[k] + even_term;
+        end
+        if (odd_in) begin
+          acc_q[k] <= acc_q[k] + odd_term;
+        end
+        burst_pending[k] <= (burst_pending[k] & ~burst_issue[k]) | last0 | last1;
+      end
+    end
+  end
+
+  // Burst jobs, lowest index first
+  always_comb begin
+    burst_issue = '0;
+    issue_index = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (burst_pending[k]) begin
+        burst_issue = 4'b0001 << k;
+        issue_index = 2'(k);
+      end
+    end
+  end
+
+  assign job_i = acc_i[issue_index];
+  assign job_q = acc_q[issue_index];
+  assign burst_job_valid = |burst_pending;
+  assign burst_job_index = issue_index;
+  assign burst_job_x = CORDIC_W'($signed(job_i) >>> 2);
+  assign burst_job_y = CORDIC_W'($signed(job_q) >>> 2);
+
+  // Burst results
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      fmt_burst_mag <= '0;
+      fmt_burst_phase <= '0;
+      fmt_burst_index <= '0;
+      fmt_burst_valid <= 1'b0;
+    end else begin
+      fmt_burst_valid <= cordic_result_valid & cordic_result_tag[2];
+      if (cordic_result_valid && cordic_result_tag[2]) begin
+        fmt_burst_mag <= cordic_result_mag;
+        fmt_burst_phase <= cordic_result_angle;
+        fmt_burst_index <= cordic_result_tag[1:0];
+      end
+    end
+  end
+
+  assign servo_busy = (|burst_pending) | fmt_track_valid | fmt_burst_valid;
+
+endmodule
