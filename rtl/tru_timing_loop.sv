@@ -131,11 +131,14 @@ module tru_timing_loop
     return shifted;
   endfunction
 
+  logic                      load_now;
   logic                      terms_active;
+
+  assign load_now = load && !abort;
   logic signed [TERM_W-1:0]  prop;
   logic signed [TERM_W-1:0]  integ;
 
-  assign terms_active = timed_valid0 && !hold;
+  assign terms_active = timed_valid0 && !hold && !load_now;
 
   always_ff @(posedge clk) begin
     if (clk_reset) begin
@@ -152,7 +155,7 @@ module tru_timing_loop
 
   // Last valid sample and decision
   always_ff @(posedge clk) begin
-    if (clk_reset || load) begin
+    if (clk_reset || load_now) begin
       previous_sample <= '0;
       previous_up <= 1'b0;
       previous_down <= 1'b0;
@@ -181,8 +184,8 @@ module tru_timing_loop
   always_ff @(posedge clk) begin
     slice_sample0 <= timed_sample0;
     slice_sample1 <= timed_sample1;
-    slice_bit0 <= up0 || down0;
-    slice_bit1 <= up1 || down1;
+    slice_bit0 <= timed_valid0 && (up0 || down0);
+    slice_bit1 <= timed_valid1 && (up1 || down1);
   end
 
   // Position update
@@ -203,7 +206,9 @@ module tru_timing_loop
   logic                     below_min;
   logic                     above_max;
   logic                     bounds_crossed;
+  logic                     at_max;
   logic [FREQ_W-1:0]        freq_next;
+  logic                     clamped;
 
   assign freq_sum = $signed({freq[FREQ_W-1], freq}) + (FREQ_W+1)'(integ);
   assign bound_min = $signed({freq_min[FREQ_W-1], freq_min});
@@ -211,6 +216,11 @@ module tru_timing_loop
   assign below_min = freq_sum < bound_min;
   assign above_max = freq_sum > bound_max;
   assign bounds_crossed = bound_min > bound_max;
+  assign at_max = freq_sum == bound_max;
+
+  // With the bounds crossed a sum below the minimum becomes the maximum, which
+  // is no clamp if the sum already equals it.
+  assign clamped = above_max || (below_min && !(bounds_crossed && at_max));
 
   always_comb begin
     if (below_min ? bounds_crossed : above_max) begin
@@ -228,14 +238,14 @@ module tru_timing_loop
       pos <= '0;
       freq <= '0;
       freq_clamp <= 1'b0;
-    end else if (load) begin
+    end else if (load_now) begin
       pos <= load_pos;
       freq <= load_freq;
       freq_clamp <= 1'b0;
     end else if (tracking) begin
       pos <= two ? sum_two : sum_one;
       freq <= freq_next;
-      freq_clamp <= below_min || above_max;
+      freq_clamp <= clamped;
     end else begin
       freq_clamp <= 1'b0;
     end
