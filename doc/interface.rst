@@ -88,17 +88,33 @@ AXI4-Lite behaviour
 -------------------
 
 The slave takes one write and one read at a time, and the two proceed
-independently.
+independently. Every input has a plain port register except ``s_axi_bready`` and
+``s_axi_rready``, which pass one gate into the ``bvalid`` and ``rvalid`` flops,
+because a response valid must fall at the edge of its handshake. The slave sees
+the other inputs one ``aclk`` edge late, so ``awready``, ``wready`` and
+``arready`` are never high in two consecutive ``aclk`` cycles. While the slave is
+idle they are high in every other cycle. Edges below are ``aclk`` edges.
 
-* Write. ``awready`` and ``wready`` are high while the slave is idle and neither
-  domain is in reset. The address and the data are accepted separately, in
-  either order or together. At the first ``aclk`` edge at which both are held,
-  the register is written and ``bvalid`` rises. No new address or data is
-  accepted until ``bready`` completes the response.
-* Read. ``arready`` is high while no read is pending and neither domain is in
-  reset. The read data is sampled and ``rvalid`` rises at the ``aclk`` edge after
-  the address is accepted. ``arready`` stays low until ``rready`` completes the
-  response.
+* Write. The address and the data are accepted separately, in either order or
+  together. With the later of the two handshakes at edge A, the register is
+  written and ``bvalid`` rises at A+2. ``bvalid`` falls at its handshake edge B,
+  and ``awready`` and ``wready`` are next high after B+1. While only one of the
+  two is held, the other's ready keeps pulsing.
+* Read. With the handshake at edge A, the read data is sampled and ``rvalid``
+  rises at A+1. ``rvalid`` falls at its handshake edge R, and ``arready`` is next
+  high after R+1. Registers on ``clk`` are read as they were after the ``clk``
+  edge before A+1.
+
+Sticky bits
+-----------
+
+A hardware event launched on its ``fmt_*`` pulse at ``clk`` edge P sets its
+sticky bit at edge P+1. ``freq_clamp`` is set at the edge after the clamped
+update, or at the load edge for a clamped estimate. ``gate_conflict`` is set at
+the edge after any edge at which both gate port registers hold one. A write of
+ones to ``STICKY`` performed at ``aclk`` edge W clears those bits at ``clk``
+edge W+1, once. A set at edge W+1 wins over the clear. ``burst_done`` is set by
+every burst result.
 
 Requests that meet
 ------------------
@@ -145,16 +161,25 @@ register            may change during gate   effect of a change
 Reset behaviour
 ---------------
 
+``rst_n`` is first sampled low at ``clk`` edge S and last sampled low at edge L.
+
 =====================  ============================================================
 event                  outcome
 =====================  ============================================================
-``rst_n`` low          ready outputs low from the first ``aclk`` edge that sees the
-                       registered ``rst_n`` low. The ``clk`` domain is in reset from
-                       four edges after ``rst_n`` is sampled low, for at least eight
-                       edges. Configuration is kept. A transfer accepted before the
-                       ready outputs fell completes with the data before the reset.
-``aresetn`` low        AXI slave idle, no response pending, configuration and table
-                       at reset values. The ``clk`` domain keeps running.
-first cycle after a    ``awready``, ``wready`` and ``arready`` are high and an access
-reset ends             completes normally
+``rst_n`` low          ``awready``, ``wready`` and ``arready`` are low from the first
+                       ``aclk`` edge after S. The ``clk`` registers take their reset
+                       values at edges S+5 to L+12, so a one-edge pulse still resets
+                       for eight edges, and the root gates are open for those edges.
+                       The ready outputs are next high at the first ``aclk`` edge at
+                       or after L+12. The configuration and the AXI slave are kept,
+                       so a response pending before S completes normally.
+``aresetn`` low        first sampled low at ``aclk`` edge R, last at edge M: the slave
+                       and the configuration take their reset values at edges R+2 to
+                       M+2, the write-enable gates are open for those edges, and the
+                       ready outputs are low from R+1 and high again from M+2. The
+                       ``clk`` domain keeps running.
+first cycle after a    the first ready pulse after the reset is accepted and the
+reset ends             access completes normally
+gate high at the end   the gate is served as if it rose at that edge
+of ``rst_n``
 =====================  ============================================================

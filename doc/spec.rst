@@ -321,8 +321,16 @@ gate is sampled low. A burst whose window is not complete when the gate falls
 is dropped. The clock branches close only when every valid flag in the front
 end and the servo pipeline is clear (interpolator stages, CORDIC stages and
 holding register, pending burst, track and sync results) and every result pulse
-is low. A gate that rises during the drain starts a new wake once the drain
-ends.
+is low. The drain ends at edge k+1 when at edge k every flag and pulse is clear. A gate
+that is high then, including one that rose during the drain, wakes as from idle.
+
+Results leave on their port registers one edge after the slice stage: with *m*
+the edge at which the slice registers hold the bit that completes a mark,
+``fmt_sync_found`` or ``fmt_sam_found`` is at the pins at m+1. The servo numbers
+bits at m+1 from the slice registers. ``fmt_track_id`` leaves one edge after
+bit 19 is at the slice stage, and a burst result 18 edges after its last bit
+is. The hold is set one edge after bit ``BURST_OFFSET_A`` is at the slice stage
+and is cleared at the next load.
 
 If both gates are high, the gate that rose first is served, the servo gate wins
 a tie, and the sticky bit ``gate_conflict`` is set. A gate that is not served
@@ -349,9 +357,10 @@ Both resets are active low and synchronous.
 ``rst_n`` alone resets the datapath, sequencer, status and results, and keeps
 the configuration. Its port register samples it on the free branch. The AXI
 ready outputs fall at the first ``aclk`` edge at which the registered ``rst_n``
-is low. The ``clk`` domain enters reset four edges after ``rst_n`` is sampled
-low and stays in reset for at least eight edges and until ``rst_n`` has been
-sampled high again. The ready outputs rise only after that reset has ended. While
+is low. The internal ``clk_reset`` is raised four edges after ``rst_n`` is first
+sampled low and held until eleven edges after it is last sampled low, so the
+``clk`` registers are reset for at least eight edges. The ready outputs rise only
+after that reset has ended. The interface document gives the edges. While
 the ``clk`` domain is in reset its root gates are open so the reset reaches
 every register, and the ADC port captures nothing.
 
