@@ -1,0 +1,74 @@
+# Builds of tru on ASAP7 and IHP SG13G2. Each stage runs again only when the content of its inputs changes.
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+THREADS ?= 4
+KITS := asap7 sg13g2
+STAGE := scripts/stage.sh
+
+include tools/tools.mk
+
+# Sources
+RTL_PKG ?= rtl/tru_pkg.sv
+RTL_UNITS ?= $(sort $(filter-out rtl/tru_pkg.sv,$(wildcard rtl/*.sv)))
+rtl_files = $(RTL_PKG) $(RTL_UNITS) rtl/$(1)/tru_clock_gate.sv
+flow_files = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*) constraints/$(1)/func.sdc
+
+PLATFORM_asap7 := asap7
+PLATFORM_sg13g2 := ihp-sg13g2
+results = $(BUILD)/$(1)/flow/results/$(PLATFORM_$(1))/tru/base
+
+EQ_LIBS_asap7 := $(foreach group,AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT,\
+	'$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_SS_nldm_*.lib.gz)',) \
+	'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib'
+EQ_LIBS_sg13g2 := '$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib'
+
+.PHONY: all ci signoff $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
+
+all: $(foreach kit,$(KITS),gds-$(kit))
+
+# CI: both kits through global placement, then equivalence, early sign-off and the floorplan check
+ci: $(foreach kit,$(KITS),eqcheck-$(kit) early-$(kit) check-$(kit))
+
+define kit_rules
+
+synth-$(1):
+	@mkdir -p $(BUILD)/$(1)
+	$(STAGE) $(BUILD)/$(1)/synth.stamp $(call rtl_files,$(1)) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc -- \
+	  '$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1)/func.sdc,$(call rtl_files,$(1)))'
+
+place-$(1): synth-$(1)
+	$(STAGE) $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/synth/tru.v $(call flow_files,$(1)) tools/tools.mk -- \
+	  'mkdir -p $(call results,$(1)) $(BUILD)/$(1)/place && \
+	   cp $(BUILD)/$(1)/synth/tru.v $(call results,$(1))/1_2_yosys.v && \
+	   cp constraints/$(1)/func.sdc $(call results,$(1))/1_2_yosys.sdc && \
+	   $(call flow,$(1),do-1_synth do-floorplan do-place) && \
+	   $(call layout_out,$(call results,$(1))/2_floorplan.odb,$(BUILD)/$(1)/place/floorplan.def,$(BUILD)/$(1)/place/floorplan.v) && \
+	   $(call layout_out,$(call results,$(1))/3_place.odb,$(BUILD)/$(1)/place/place.def,$(BUILD)/$(1)/place/place.v)'
+
+gds-$(1): place-$(1)
+	$(STAGE) $(BUILD)/$(1)/gds.stamp $(BUILD)/$(1)/place/place.def $(call flow_files,$(1)) tools/tools.mk -- \
+	  'mkdir -p $(BUILD)/$(1)/final && \
+	   $(call flow,$(1),do-cts do-route do-finish do-gds) && \
+	   $(call layout_out,$(call results,$(1))/6_final.odb,$(BUILD)/$(1)/final/tru.def,$(BUILD)/$(1)/final/tru.v) && \
+	   cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/tru.gds'
+
+eqcheck-$(1): place-$(1)
+	$(STAGE) $(BUILD)/$(1)/eqcheck.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \
+	  '$(call equivalence,$(1),$(BUILD)/$(1)/eqcheck,$(BUILD)/$(1)/place/place.v,$(addprefix $(ROOT)/,$(call rtl_files,$(1))))'
+
+early-$(1): place-$(1)
+	signoff run signoff/tru_$(1).toml --early $(BUILD)/$(1)/place/place.def
+
+check-$(1): place-$(1)
+	TRU_KIT=$(1) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
+	TRU_CONFIG=flow/$(1)/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+endef
+
+$(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
+
+# Full sign-off of both builds, one at a time
+signoff: gds-asap7 gds-sg13g2
+	signoff run signoff/tru_asap7.toml
+	signoff run signoff/tru_sg13g2.toml

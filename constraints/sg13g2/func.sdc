@@ -1,0 +1,64 @@
+# Functional mode, IHP SG13G2 (ns, pF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk -period 5.71 [get_ports clk]
+# aclk is clk halved outside the block, so its rising edges fall on every other clk rise
+create_clock -name aclk -period 11.42 -waveform {0 5.71} [get_ports aclk]
+set_clock_uncertainty -setup 0.17 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test mode
+# The layout flow exports TRU_SCAN_FREE and leaves scan_en free, so that shift paths are repaired for hold there.
+if {![info exists ::env(TRU_SCAN_FREE)]} {
+  # scan_en is held low in functional use, which leaves the scan data pins and the clock gates' test enables untimed
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 [get_ports {clk aclk}]
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+set_load 0.030 [get_ports {fmt_tracking fmt_sync_* fmt_sam_found fmt_track_* fmt_burst_*}]
+set_load 0.030 [get_ports {s_axi_*ready s_axi_bresp* s_axi_bvalid s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set_load 0.030 [get_ports scan_out*]
+
+# ADC, west
+set clk_outside [at_mean_arrival clk]
+set_input_delay {*}$clk_outside -max 2.29 [get_ports adc_*]
+set_input_delay {*}$clk_outside -min 0 [get_ports adc_*]
+
+# Detector, east
+set_output_delay {*}$clk_outside -max 2.57 [get_ports det_*]
+set_output_delay {*}$clk_outside -min 0 [get_ports det_*]
+
+# Formatter and clk reset, north
+set_input_delay {*}$clk_outside -max 3.14 [get_ports {fmt_read_gate fmt_servo_gate rst_n}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {fmt_read_gate fmt_servo_gate rst_n}]
+set_output_delay {*}$clk_outside -max 3.14 [get_ports {fmt_tracking fmt_sync_* fmt_sam_found fmt_track_* fmt_burst_*}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {fmt_tracking fmt_sync_* fmt_sam_found fmt_track_* fmt_burst_*}]
+
+# AXI4-Lite and aclk reset, north
+set aclk_outside [at_mean_arrival aclk]
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready aresetn}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set_input_delay {*}$aclk_outside -max 5.71 $axi_inputs
+set_input_delay {*}$aclk_outside -min 0 $axi_inputs
+set_output_delay {*}$aclk_outside -max 5.71 $axi_outputs
+set_output_delay {*}$aclk_outside -min 0 $axi_outputs
+
+# Scan, south
+# The chains carry no data in functional use. Half a cycle each way keeps the ports timed.
+set_input_delay {*}$clk_outside -max 2.855 [get_ports scan_in*]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$clk_outside -max 2.855 [get_ports scan_out*]
+set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+# scan_en settles with whole cycles to spare. It is timed at mid-cycle both ways, so that its buffer tree gets no hold repair.
+set_input_delay {*}$clk_outside -max 2.855 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 2.855 [get_ports scan_en]

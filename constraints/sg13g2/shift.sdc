@@ -1,0 +1,51 @@
+# Scan shift mode, IHP SG13G2 (ns, pF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The tester drives the same shift clock into both clock pins, in phase
+create_clock -name clk -period 20 [get_ports clk]
+create_clock -name aclk -period 20 [get_ports aclk]
+set_clock_uncertainty -setup 0.17 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test mode
+# scan_en is held high for the whole shift, so every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 [get_ports {clk aclk}]
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+set_load 0.030 [get_ports {fmt_tracking fmt_sync_* fmt_sam_found fmt_track_* fmt_burst_*}]
+set_load 0.030 [get_ports {s_axi_*ready s_axi_bresp* s_axi_bvalid s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set_load 0.030 [get_ports scan_out*]
+
+# Scan, south
+set clk_outside [at_mean_arrival clk]
+set_input_delay {*}$clk_outside -max 10 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$clk_outside -max 10 [get_ports scan_out*]
+set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+
+# Functional ports
+# The tester holds and strobes these at the shift clock too, half a cycle each way
+set clk_inputs [get_ports {adc_* fmt_read_gate fmt_servo_gate rst_n}]
+set clk_outputs [get_ports {det_* fmt_tracking fmt_sync_* fmt_sam_found fmt_track_* fmt_burst_*}]
+set_input_delay {*}$clk_outside -max 10 $clk_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_inputs
+set_output_delay {*}$clk_outside -max 10 $clk_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+set aclk_outside [at_mean_arrival aclk]
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready aresetn}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set_input_delay {*}$aclk_outside -max 10 $axi_inputs
+set_input_delay {*}$aclk_outside -min 0 $axi_inputs
+set_output_delay {*}$aclk_outside -max 10 $axi_outputs
+set_output_delay {*}$aclk_outside -min 0 $axi_outputs

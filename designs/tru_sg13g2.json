@@ -1,0 +1,65 @@
+{
+  "top": "tru",
+  "files": [
+    "rtl/tru_pkg.sv",
+    "rtl/*.sv",
+    "rtl/sg13g2/tru_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 5.71,
+      "target_ns": 5.71
+    },
+    {
+      "port": "aclk",
+      "period_ns": 11.42,
+      "target_ns": 11.42
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tru_tb",
+    "files": [
+      "tb/tru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sg13g2/config.mk",
+    "sdc": [
+      "constraints/sg13g2/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

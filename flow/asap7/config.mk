@@ -1,0 +1,59 @@
+# ASAP7 build of tru; TRU_ROOT and TRU_BUILD come from the top Makefile
+
+export DESIGN_NAME = tru
+export DESIGN_NICKNAME = tru
+export PLATFORM = asap7
+
+# Cells
+# LVT is the base threshold; SLVT stands on paths that synthesis or repair could not close in LVT.
+# Flops stay on the cells that have a scan twin, and scan flops and clock gates are placed only by our own scripts.
+export ASAP7_USE_VT = LVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* DFF*_SL
+export TRU_SCAN_TWINS = DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+export TRU_SCAN_PINS = SI SE QN
+export TRU_CLOCK_GATE = ICGx*_ASAP7_75t_*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Netlist and constraints
+export VERILOG_FILES = $(TRU_BUILD)/synth/tru.v
+export SYNTH_NETLIST_FILES = $(TRU_BUILD)/synth/tru.v
+export SDC_FILE = $(TRU_ROOT)/constraints/asap7/func.sdc
+export TRU_SDC = $(SDC_FILE)
+export TRU_SCAN_FREE = 1
+override export SET_RC_TCL = $(TRU_ROOT)/flow/asap7/rc.tcl
+
+# Floorplan
+# A 1.5:1 core, wide along the data flow, at 60% of its area in synthesized cells
+export CORE_UTILIZATION = 60
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = $(TRU_ROOT)/flow/common/pins.tcl
+export TRU_PIN_LAYERS = M4 M5
+export POST_FLOORPLAN_TCL = $(TRU_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(TRU_ROOT)/flow/asap7/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/clock_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/scan_stitch.tcl
+
+# Clock tree
+# Port registers on gated and free branches must lie within 30 ps of the mean arrival
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TRU_ROOT)/flow/common/post_cts.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TRU_ROOT)/flow/asap7/route.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,60 @@
+# IHP SG13G2 build of tru; TRU_ROOT and TRU_BUILD come from the top Makefile
+
+export DESIGN_NAME = tru
+export DESIGN_NICKNAME = tru
+export PLATFORM = ihp-sg13g2
+
+# Cells
+# Flops stay on the cells that have a scan twin, and scan flops and clock gates are placed only by our own scripts.
+# Decap cells are left out of the fill, since they break rule M1.b.
+export DONT_USE_CELLS += sg13g2_sdf* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export TRU_SCAN_TWINS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export TRU_SCAN_PINS = SCD SCE Q
+export TRU_CLOCK_GATE = sg13g2_slgcp_*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Netlist and constraints
+export VERILOG_FILES = $(TRU_BUILD)/synth/tru.v
+export SYNTH_NETLIST_FILES = $(TRU_BUILD)/synth/tru.v
+export SDC_FILE = $(TRU_ROOT)/constraints/sg13g2/func.sdc
+export TRU_SDC = $(SDC_FILE)
+export TRU_SCAN_FREE = 1
+override export SET_RC_TCL = $(TRU_ROOT)/flow/sg13g2/rc.tcl
+
+# Floorplan
+# A 1.5:1 core, wide along the data flow, at 58% of its area in synthesized cells
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+export MAKE_TRACKS = $(TRU_ROOT)/flow/sg13g2/tracks.tcl
+export FOOTPRINT_TCL = $(TRU_ROOT)/flow/common/pins.tcl
+export TRU_PIN_LAYERS = Metal3 Metal2
+export POST_FLOORPLAN_TCL = $(TRU_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(TRU_ROOT)/flow/sg13g2/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/clock_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/scan_stitch.tcl
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves, and the root needs a buffer distance
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TRU_ROOT)/flow/common/post_cts.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(TRU_ROOT)/flow/sg13g2/route.tcl
+export SKIP_REPORT_METRICS = 1
