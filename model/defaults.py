@@ -48,8 +48,8 @@ def design_coef_table(beta=KAISER_BETA):
 # Loop. A 2T preamble 0.1 bit late gives an error of about -80 per sample
 # (0.626 of the 128 quarter-LSB half amplitude), so e << 8 corrects about a
 # tenth of a timing error per cycle; the five-edge latency allows about 0.35,
-# and the model's loop goes unstable only from kp = 11. ki = 2 then gives a
-# damping factor near 0.9 (two steps per cycle act on the frequency term).
+# and the model's loop rings from kp = 11 and loses lock at 12. ki = 2 then
+# gives a damping factor near 0.9 (two steps per cycle act on the frequency term).
 KP = 8
 KI = 2
 # Half the on-time 2T level of 2 units (64 LSB, 256 in quarter-LSB units).

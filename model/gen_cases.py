@@ -266,6 +266,8 @@ CASES = {
 
 # Expectations that every case must show
 
+RESULTS = ("SYNC", "SAM", "TRACK", "BURST")
+
 def check_case(name, lines, result):
     events = [text for _, text in result.events]
     kinds = [text.split()[0] for text in events]
@@ -275,6 +277,15 @@ def check_case(name, lines, result):
     for gate_edge, served in result.wakes:
         column = 2 if served == "read" else 3
         assert lines[gate_edge][column] == 1 and lines[gate_edge - 1][column] == 0, (name, gate_edge)
+    # Drain bounds: det samples at most 5 and results at most 22 edges after the fall
+    falls = [edge - 1 for edge, text in result.events if text.startswith("TRACKING_FALL")]
+    wakes = [gate_edge for gate_edge, _ in result.wakes] + [len(lines)]
+    for fall in falls:
+        following = min(edge for edge in wakes if edge > fall)
+        late_det = [edge for edge, _, _ in result.det if fall + 5 < edge < following]
+        late_results = [edge for edge, text in result.events
+                        if fall + 22 < edge < following and text.split()[0] in RESULTS]
+        assert not late_det and not late_results, (name, fall, late_det, late_results)
     if name == "workload":
         assert kinds.count("SYNC") == 1 and kinds.count("TRACKING") == 1
         tracking = [edge for edge, _ in result.events if _.startswith("TRACKING ")][0]

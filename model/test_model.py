@@ -2,6 +2,7 @@
 
 import filecmp
 import math
+import re
 import os
 import sys
 
@@ -231,3 +232,39 @@ def test_cases_are_current(tmp_path):
         assert sorted(os.listdir(committed)) == names, name
         match, mismatch, errors = filecmp.cmpfiles(committed, fresh, names, shallow=False)
         assert not mismatch and not errors, (name, mismatch, errors)
+
+
+def package_constants():
+    """localparam values of rtl/tru_pkg.sv."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tru_pkg.sv")
+    values = {}
+    pattern = re.compile(r"localparam\s+[^=]*?\b(\w+)\s*=\s*(-?)(?:\d+'s?([dhb]))?([0-9a-fA-F_]+)\s*;")
+    with open(path) as handle:
+        for match in pattern.finditer(handle.read()):
+            name, sign, base, digits = match.groups()
+            value = int(digits.replace("_", ""), {"h": 16, "b": 2}.get(base, 10))
+            values[name] = -value if sign else value
+    return values
+
+
+def test_constants_match_package():
+    package = package_constants()
+    config = tm.Config()
+    assert package["TAPS"] == tm.TAPS
+    assert package["UNWRAP_CENTRE"] == tm.UNWRAP_CENTRE
+    assert package["CORDIC_STAGES"] == tm.CORDIC_STAGES
+    wanted = {
+        "RESET_KP": config.kp, "RESET_KI": config.ki, "RESET_THRESHOLD": config.threshold,
+        "RESET_SKIP": config.skip, "RESET_FREQ_MIN": config.freq_min,
+        "RESET_FREQ_MAX": config.freq_max, "RESET_SYNC_PATTERN": config.sync_pattern,
+        "RESET_SAM_PATTERN": config.sam_pattern, "RESET_MARK_ERRORS": config.sync_errors,
+        "RESET_BURST_OFFSET_A": config.burst_offsets[0],
+        "RESET_BURST_OFFSET_B": config.burst_offsets[1],
+        "RESET_BURST_OFFSET_C": config.burst_offsets[2],
+        "RESET_BURST_OFFSET_D": config.burst_offsets[3],
+        "RESET_BURST_LENGTH": config.burst_length,
+    }
+    assert {name: package[name] for name in wanted} == wanted
+    assert config.sam_errors == config.sync_errors
+    assert (defaults.KP, defaults.KI, defaults.THRESHOLD) == (config.kp, config.ki, config.threshold)
+    assert (defaults.SYNC_PATTERN, defaults.SAM_PATTERN) == (config.sync_pattern, config.sam_pattern)

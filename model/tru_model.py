@@ -55,8 +55,8 @@ RESET_THRESHOLD = 128
 RESET_SKIP = 0
 RESET_FREQ_MIN = 20972
 RESET_FREQ_MAX = 125829
-RESET_SYNC_PATTERN = 0x000000
-RESET_SAM_PATTERN = 0x000000
+RESET_SYNC_PATTERN = 0x24A99C
+RESET_SAM_PATTERN = 0x24D4E7
 RESET_MARK_ERRORS = 3
 RESET_BURST_OFFSETS = (32, 96, 160, 224)
 RESET_BURST_LENGTH = 64
@@ -692,6 +692,7 @@ class Sequencer:
 
     def __init__(self):
         self.gates = {"read": 0, "servo": 0}
+        self.rise = {"read": 0, "servo": 0}
         self.blocked = {"read": 0, "servo": 0}
         self.state = IDLE
         self.served = None
@@ -708,7 +709,7 @@ class Sequencer:
 
     def tick(self, edge, read_gate, servo_gate, busy, load, estimating):
         gates = self.gates
-        self.conflict = 0
+        self.conflict = int(gates["read"] and gates["servo"])
         for name in gates:
             if not gates[name]:
                 self.blocked[name] = 0
@@ -716,10 +717,11 @@ class Sequencer:
         if self.state == IDLE:
             candidates = [name for name in ("servo", "read") if gates[name] and not self.blocked[name]]
             if candidates:
+                # The gate that rose first; servo on a tie
+                candidates.sort(key=lambda name: self.rise[name])
                 self.served = candidates[0]
-                if len(candidates) == 2:
-                    self.blocked["read"] = 1
-                    self.conflict = 1
+                for name in candidates[1:]:
+                    self.blocked[name] = 1
                 self.state = WAKE
                 self.fe_enable = 1
                 self.acquire = 1
@@ -731,9 +733,8 @@ class Sequencer:
                 self.served = None
         else:
             other = "read" if self.served == "servo" else "servo"
-            if gates[other] and not self.blocked[other]:
+            if gates[other]:
                 self.blocked[other] = 1
-                self.conflict = 1
             if not gates[self.served]:
                 self.state = DRAIN
                 self.acquire = 0
@@ -747,6 +748,9 @@ class Sequencer:
                 else:
                     self.state = ACQUIRE
 
+        for name, level in (("read", read_gate), ("servo", servo_gate)):
+            if level and not gates[name]:
+                self.rise[name] = edge
         self.gates = {"read": read_gate, "servo": servo_gate}
 
 
@@ -833,6 +837,7 @@ class Tru:
             cordic_out = self.cordic.result
             busy = self.busy()
             estimating = self.estimator.estimating
+            estimator_clamp = self.estimator.load_clamp
             was_tracking = sequencer.tracking
             state = sequencer.state
 
@@ -903,7 +908,8 @@ class Tru:
             magnitude, angle, index, burst_valid = self.servo.burst
             if burst_valid:
                 events.append((edge, "BURST %d %d %04x %04x" % (edge, index, magnitude, angle)))
-            if (self.loop.freq_clamp or self.estimator.load_clamp) and fe_clock and not clamp_seen:
+            load_clamp = fe_clock and clear and estimator_clamp
+            if (load_clamp or (fe_clock and self.loop.freq_clamp)) and not clamp_seen:
                 clamp_seen = True
                 events.append((edge, "CLAMP"))
             if sequencer.conflict and not conflict_seen:
