@@ -183,13 +183,20 @@ module tru_preamble_est
   // Edge 19: loaded frequency and position
   // Both shifted terms are added before the shift, where the low bits cannot
   // carry into the result because the other operand is a multiple of the
-  // divisor, so each sum is one multiply-add.
+  // divisor, so each sum is one multiply-add. The bounds are compared in the
+  // same way, as three more sums of the square that run beside the estimate
+  // instead of after it.
+  localparam int WIDE_W = FREQ_W + 12;
+
   logic signed [2*(D_W-4)-1:0]  square;
-  logic signed [U_W+10:0]       estimate_wide;
-  logic signed [FREQ_W:0]       estimate;
+  logic signed [WIDE_W-1:0]     estimate_wide;
+  logic signed [WIDE_W-1:0]     below_wide;
+  logic signed [WIDE_W-1:0]     above_wide;
+  logic signed [WIDE_W-11:0]    at_max_high;
+  logic signed [FREQ_W-1:0]     estimate;
   logic signed [BIT_W+U_W+12:0] position_wide;
-  logic signed [FREQ_W:0]       bound_min;
-  logic signed [FREQ_W:0]       bound_max;
+  logic signed [WIDE_W-1:0]     scaled_min;
+  logic signed [WIDE_W-1:0]     scaled_max;
   logic                         below_min;
   logic                         above_max;
   logic                         bounds_crossed;
@@ -197,17 +204,21 @@ module tru_preamble_est
   logic [FREQ_W-1:0]            freq_next;
 
   assign square = coarse * coarse;
-  assign estimate_wide = (U_W+11)'(square) + ((U_W+11)'(step) <<< 10);
-  assign estimate = (FREQ_W+1)'(estimate_wide >>> 10);
+  assign scaled_min = WIDE_W'($signed(freq_min)) <<< 10;
+  assign scaled_max = WIDE_W'($signed(freq_max)) <<< 10;
+  assign estimate_wide = WIDE_W'(square) + (WIDE_W'(step) <<< 10);
+  assign below_wide = WIDE_W'(square) + (WIDE_W'(step) <<< 10) - scaled_min;
+  assign above_wide = WIDE_W'(square) + (WIDE_W'(step) <<< 10) - scaled_max - WIDE_W'(1024);
+  assign at_max_high = (WIDE_W-10)'((WIDE_W'(square) + (WIDE_W'(step) <<< 10) - scaled_max) >>> 10);
+  assign estimate = FREQ_W'(estimate_wide >>> 10);
   assign position_wide = $signed({1'b0, to_next_bit[BIT_W-1:10]}) * step
                          + $signed((BIT_W+U_W+13)'({to_next_bit, 12'b0}));
 
-  assign bound_min = $signed({freq_min[FREQ_W-1], freq_min});
-  assign bound_max = $signed({freq_max[FREQ_W-1], freq_max});
-  assign below_min = estimate < bound_min;
-  assign above_max = estimate > bound_max;
-  assign bounds_crossed = bound_min > bound_max;
-  assign at_max = estimate == bound_max;
+  // floor(x / 1024) < min when x < 1024 min, > max when x >= 1024 (max + 1)
+  assign below_min = below_wide[WIDE_W-1];
+  assign above_max = !above_wide[WIDE_W-1];
+  assign at_max = at_max_high == '0;
+  assign bounds_crossed = $signed(freq_min) > $signed(freq_max);
 
   always_comb begin
     if (below_min ? bounds_crossed : above_max) begin
@@ -215,7 +226,7 @@ module tru_preamble_est
     end else if (below_min) begin
       freq_next = freq_min;
     end else begin
-      freq_next = estimate[FREQ_W-1:0];
+      freq_next = estimate;
     end
   end
 
