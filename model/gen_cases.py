@@ -294,7 +294,7 @@ def check_case(name, lines, result):
         assert 1.95 < rate < 1.97, rate
     if name.startswith("servo"):
         assert kinds.count("SAM") == 2 and kinds.count("TRACK") == 2 and kinds.count("BURST") == 8
-        assert "TRACK" in events[kinds.index("TRACK")] and "5a3c1" in events[kinds.index("TRACK")]
+        assert events[kinds.index("TRACK")].endswith("5a3c1")
     if name == "range_low_snr":
         assert kinds.count("TRACKING") == 6
         for load in loads:

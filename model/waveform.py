@@ -109,8 +109,3 @@ def sample(track, offset, phase, count, sigma=0.0, rng=None, delay=None):
     if sigma:
         values = values + rng.normal(0.0, sigma, count)
     return np.clip(np.round(values * UNIT_LSB), -128, 127).astype(int)
-
-
-def bit_instants(track_phase, offset, count):
-    """Sample positions of bits 0 .. count-1 for a track sampled with this phase and offset."""
-    return (np.arange(count) - track_phase) * (1.0 + offset)
