@@ -633,6 +633,7 @@ class Servo:
         self.hold = 0
         self.sums = [[0, 0] for _ in range(4)]
         self.job = None
+        self.pending = []
 
     def tick(self, slice_regs, sam_lane, clear, config, result):
         self.track_valid = 0
@@ -644,7 +645,6 @@ class Servo:
         if clear:
             self.clear()
             return
-        self.job = None
         y0, y1, bit0, bit1, valid0, valid1 = slice_regs
         for y, bit, lane_valid, lane in ((y0, bit0, valid0, 0), (y1, bit1, valid1, 1)):
             if not lane_valid:
@@ -654,6 +654,10 @@ class Servo:
                 self.count = min(self.count + 1, BIT_COUNT_MAX)
             elif sam_lane == lane:
                 self.found = 1
+
+        # Bursts that end in one cycle leave in index order, one a cycle
+        self.pending.sort()
+        self.job = self.pending.pop(0) if self.pending else None
 
     def take_bit(self, number, y, bit, config):
         if number < TRACK_W:
@@ -681,8 +685,7 @@ class Servo:
                 sums[0] = wrap(sums[0], 18)
                 sums[1] = wrap(sums[1], 18)
                 if number == offset + config.burst_length - 1:
-                    assert self.job is None, "two bursts end in one cycle"
-                    self.job = (TAG_BURST + index, sums[0] >> 2, sums[1] >> 2)
+                    self.pending.append((TAG_BURST + index, sums[0] >> 2, sums[1] >> 2))
 
 
 # Sequencer
@@ -802,6 +805,7 @@ class Tru:
 
     def busy(self):
         return (self.interp.busy or self.cordic.busy or self.servo.job is not None
+                or bool(self.servo.pending)
                 or any(regs[4] or regs[5] for regs in self.servo_stream)
                 or self.loop.slice[4] or self.sync.pulse or self.sam.pulse
                 or self.servo.track_valid or self.servo.burst[3])
