@@ -108,9 +108,13 @@ module tru_interp
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_sum
     logic signed [SUM_W-1:0] sum;
-    logic signed [SUM_W-5:0] sum_up;
-    logic signed [SUM_W-5:0] sum_down;
-    logic signed [SUM_W-5:0] rounded;
+    logic [TIMED_W-1:0]      sum_up;
+    logic [TIMED_W-1:0]      sum_down;
+    logic signed [SUM_W-1:0] above_limit;
+    logic signed [SUM_W-1:0] below_limit;
+    logic                    negative;
+    logic                    high;
+    logic                    low;
 
     always_comb begin
       sum = '0;
@@ -120,18 +124,26 @@ module tru_interp
     end
 
     // A negative sum is biased by 7, not 8, so that its ties also round away
-    // from zero. Both sums form in parallel and the sign picks one.
-    assign sum_up = (SUM_W-4)'((sum + SUM_W'(8)) >>> 4);
-    assign sum_down = (SUM_W-4)'((sum + SUM_W'(7)) >>> 4);
-    assign rounded = sum[SUM_W-1] ? sum_down : sum_up;
+    // from zero. The saturation tests come from sums with constants
+    // (y > 511 when s >= 8184, y < -512 when s < -8199), so every decision
+    // forms beside the rounded value and the sign picks one.
+    assign sum_up = TIMED_W'((sum + SUM_W'(8)) >>> 4);
+    assign sum_down = TIMED_W'((sum + SUM_W'(7)) >>> 4);
+    assign above_limit = sum - SUM_W'(8184);
+    assign below_limit = sum + SUM_W'(8199);
+    assign negative = sum[SUM_W-1];
+    assign high = !above_limit[SUM_W-1];
+    assign low = below_limit[SUM_W-1];
 
     always_ff @(posedge clk) begin
-      if (rounded > (SUM_W-4)'(511)) begin
+      if (high) begin
         timed_sample[lane] <= TIMED_W'(511);
-      end else if (rounded < -(SUM_W-4)'(512)) begin
+      end else if (low) begin
         timed_sample[lane] <= TIMED_W'(-512);
+      end else if (negative) begin
+        timed_sample[lane] <= sum_down;
       end else begin
-        timed_sample[lane] <= rounded[TIMED_W-1:0];
+        timed_sample[lane] <= sum_up;
       end
     end
   end
