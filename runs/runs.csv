@@ -7,3 +7,9 @@ dr5_loop_budget,2026-12-19,7ca4fb5,sg13g2,synth,0.02,,,,,2052,32349.2,"timing lo
 dr5_loop_fast,2026-12-19,7ca4fb5,sg13g2,synth,0.53,,,,,2128,33172.9,"fastest build 5.18 ns, worst freq to pos 3.69 ns of logic"
 dr5_cordic_budget,2026-12-19,7ca4fb5,sg13g2,synth,0.06,,,,,5031,89088.2,"CORDIC alone in a registered wrapper, 0.83 ns margin in the clock, layout estimate"
 dr5_cordic_fast,2026-12-19,7ca4fb5,sg13g2,synth,1.69,,,,,5819,96720.1,"fastest build 4.02 ns, worst iteration 2.58 ns of logic"
+fe_interp_fast,2026-12-19,6e2577e,asap7,synth,0.158,,,,,5309,845.3,"interpolator alone in a registered wrapper, fastest build 783 ps with 149 ps margin"
+fe_interp_fast,2026-12-19,6e2577e,sg13g2,synth,1.09,,,,,7169,122099.4,"interpolator alone in a registered wrapper, fastest build 4.62 ns with 0.83 ns margin"
+fe_est_fast,2026-12-19,bfd24a5,asap7,synth,0.101,,,,,2451,316.0,"estimator alone in a registered wrapper, fastest build 840 ps with 149 ps margin"
+fe_est_fast,2026-12-19,bfd24a5,sg13g2,synth,0.33,,,,,3288,43220.0,"estimator alone in a registered wrapper, fastest build 5.38 ns with 0.83 ns margin"
+fe_loop_fast,2026-12-19,6e2577e,asap7,synth,0.146,,,,,1877,259.3,"timing loop alone, final RTL, fastest build 795 ps with 149 ps margin"
+fe_loop_fast,2026-12-19,6e2577e,sg13g2,synth,0.73,,,,,2211,34043.9,"timing loop alone, final RTL, fastest build 4.98 ns with 0.83 ns margin"
