@@ -93,8 +93,9 @@ module tru_preamble_est
   end
 
   // Window accumulation
-  // The pair in A is one edge old here, which is the spec's accumulation one
-  // edge after capture. The first pair of a window overwrites the sums.
+  // A holds the pair captured at the previous edge, so each pair is
+  // accumulated one edge after capture. The first pair of a window overwrites
+  // the sums.
   logic                     accumulating;
   logic signed [ACC_W-1:0]  sample0;
   logic signed [ACC_W-1:0]  sample1;
