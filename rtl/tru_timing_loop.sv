@@ -133,10 +133,10 @@ module tru_timing_loop
 
   logic                      load_now;
   logic                      terms_active;
-
-  assign load_now = load && !abort;
   logic signed [TERM_W-1:0]  prop;
   logic signed [TERM_W-1:0]  integ;
+
+  assign load_now = load && !abort;
 
   assign terms_active = timed_valid0 && !hold && !load_now;
 
