@@ -6,28 +6,28 @@ from tru_model import (ADDR_BURST_AB, ADDR_BURST_CD, ADDR_BURST_LENGTH, ADDR_ACQ
                        ADDR_FREQ_MAX, ADDR_FREQ_MIN, ADDR_LOOP, ADDR_MARK_ERRORS,
                        ADDR_SAM_PATTERN, ADDR_SYNC_PATTERN, Config, PHASES, TAPS)
 
-# Phase p delays by (2p+1)/32 sample. Tap k multiplies x[b - 2 + k], so it sits
-# t = 2 + (2p+1)/32 - k samples from the wanted point:
-# c = 64 sinc(t) kaiser(t / 3, beta 3), rounded, with the row's rounding error
+# Phase p delays by (2p+1)/32 sample. Tap k multiplies x[b - 3 + k], so it sits
+# t = 3 + (2p+1)/32 - k samples from the wanted point:
+# c = 64 sinc(t) kaiser(t / 4, beta 3), rounded, with the row's rounding error
 # put on its largest tap so that every row sums to 64 (unity at DC).
 KAISER_BETA = 3.0
 COEF_TABLE = (
-    (1, -2, 64, 2, -1, 0),
-    (1, -5, 64, 6, -2, 0),
-    (2, -7, 61, 10, -3, 1),
-    (3, -9, 59, 15, -5, 1),
-    (3, -10, 55, 20, -6, 2),
-    (3, -10, 51, 25, -7, 2),
-    (3, -10, 45, 31, -8, 3),
-    (3, -10, 41, 36, -9, 3),
-    (3, -9, 36, 41, -10, 3),
-    (3, -8, 31, 45, -10, 3),
-    (2, -7, 25, 51, -10, 3),
-    (2, -6, 20, 55, -10, 3),
-    (1, -5, 15, 59, -9, 3),
-    (1, -3, 10, 61, -7, 2),
-    (0, -2, 6, 64, -5, 1),
-    (0, -1, 2, 64, -2, 1),
+    (0, 1, -2, 64, 2, -1, 0, 0),
+    (-1, 2, -5, 63, 6, -2, 1, 0),
+    (-1, 3, -8, 62, 11, -4, 2, -1),
+    (-2, 4, -10, 61, 16, -6, 2, -1),
+    (-2, 5, -11, 56, 21, -7, 3, -1),
+    (-2, 5, -12, 52, 27, -9, 4, -1),
+    (-2, 5, -12, 49, 32, -10, 4, -2),
+    (-2, 5, -12, 43, 38, -11, 5, -2),
+    (-2, 5, -11, 38, 43, -12, 5, -2),
+    (-2, 4, -10, 32, 49, -12, 5, -2),
+    (-1, 4, -9, 27, 52, -12, 5, -2),
+    (-1, 3, -7, 21, 56, -11, 5, -2),
+    (-1, 2, -6, 16, 61, -10, 4, -2),
+    (-1, 2, -4, 11, 62, -8, 3, -1),
+    (0, 1, -2, 6, 63, -5, 2, -1),
+    (0, 0, -1, 2, 64, -2, 1, 0),
 )
 
 

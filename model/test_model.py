@@ -174,7 +174,7 @@ def test_rounding_half_away_from_zero():
 
 def test_interpolator_unity_and_saturation():
     samples = [10, -20, 30, -40, 50, -60, 70, -80, 90, -100]
-    unity = [[0, 0, 64, 0, 0, 0]] * tm.PHASES
+    unity = [[64 if tap == tm.TAPS // 2 - 1 else 0 for tap in range(tm.TAPS)]] * tm.PHASES
     for base in (-1, 0, 1):
         position = base * tm.ONE + 5 * (tm.ONE >> 4)
         assert tm.interpolate(samples, unity, position) == 4 * samples[4 + base]

@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 # Sizes
-TAPS = 6
+TAPS = 8
 PHASES = 16
 FRAC_W = 22
 ONE = 1 << FRAC_W

@@ -2,7 +2,7 @@
 package tru_pkg;
 
   // Interpolator taps per lane
-  localparam int TAPS = 6;
+  localparam int TAPS = 8;
 
   // Fixed-point formats
   localparam int SAMPLE_W = 8;
