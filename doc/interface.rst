@@ -61,8 +61,8 @@ address  name              access  fields (reset value)
 0x008    ``ACQ``           RW      [7:0] skip, pairs skipped before window 1 (0)
 0x00C    ``FREQ_MIN``      RW      [23:0] lower frequency bound, Q2.22 (20972, +0.5%)
 0x010    ``FREQ_MAX``      RW      [23:0] upper frequency bound, Q2.22 (125829, +3.0%)
-0x014    ``SYNC_PATTERN``  RW      [23:0] sync mark, bit 23 first in time
-0x018    ``SAM_PATTERN``   RW      [23:0] servo address mark, bit 23 first in time
+0x014    ``SYNC_PATTERN``  RW      [23:0] sync mark, bit 23 first in time (0x24A99C)
+0x018    ``SAM_PATTERN``   RW      [23:0] servo address mark, bit 23 first in time (0x24D4E7)
 0x01C    ``MARK_ERRORS``   RW      [1:0] sync mismatches allowed (3), [9:8] servo mark (3)
 0x020    ``BURST_AB``      RW      [11:0] offset of burst A (32), [27:16] burst B (96), in bits
 0x024    ``BURST_CD``      RW      [11:0] offset of burst C (160), [27:16] burst D (224)

@@ -205,7 +205,8 @@ edge   step
 
 The handoff is therefore 20 edges against the limit of 22.
 
-Edge 18 registers:
+Edge 18 registers these values, or values derived from them that give the same
+loaded results (the RTL registers ``(-beta) mod 2^22``, ``-4 d`` and ``d >>> 4``):
 
 .. code-block:: text
 
@@ -237,6 +238,10 @@ phase at index 0 is ``beta / 2^22`` bits, and the next bit instant lies
 ``r (1 + s)`` samples after index 0.
 
 Window 1's CORDIC result is ready long before window 2 ends.
+
+The CORDIC inputs are not normalized. A vector of length L has an angle error of
+about 16/L radian, so a burst at a tenth of full amplitude can be 0.7 degree off.
+Estimator vectors are longer than 8,000 and stay within 4 angle units.
 
 CORDIC
 ------
