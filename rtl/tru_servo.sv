@@ -52,41 +52,55 @@ module tru_servo
 
   localparam int BIT_W = 13;
 
-  logic                      marked;
-  logic [BIT_W-1:0]          bit_count;
-  logic [BIT_W-1:0]          bit_count_plus1;
-  logic                      numbered0;
-  logic                      numbered1;
-  logic [BIT_W-1:0]          bit_number0;
-  logic [BIT_W-1:0]          bit_number1;
+  logic                        marked;
+  logic [BIT_W-1:0]            bit_count;
+  logic [BIT_W-1:0]            bit_count_plus1;
+  logic                        numbered0;
+  logic                        numbered1;
+  logic [BIT_W-1:0]            bit_number0;
+  logic [BIT_W-1:0]            bit_number1;
+  logic                        one_ahead;
+  logic                        frozen;
+  logic [BIT_W-1:0]            count_step2;
+  logic [BIT_W-1:0]            count_step3;
+  logic [BIT_W-1:0]            count_next;
+  logic [BIT_W-1:0]            count_next_plus1;
 
-  logic                      parity;
-  logic [TRACK_W-1:0]        track_shift;
-  logic [TRACK_W-1:0]        track_shift_next;
-  logic                      track0;
-  logic                      track1;
-  logic                      binary0;
-  logic                      binary1;
-  logic                      track_done;
+  logic                        parity;
+  logic [TRACK_W-1:0]          track_shift;
+  logic [TRACK_W-1:0]          track_shift_next;
+  logic                        track0;
+  logic                        track1;
+  logic                        binary0;
+  logic                        binary1;
+  logic                        track_done;
 
-  logic                      hold_flag;
+  logic                        hold_flag;
+  logic                        hold_from0;
+  logic                        hold_from1;
 
-  logic [3:0][BIT_W-1:0]     burst_last;
-  logic                      negate0;
-  logic                      negate1;
-  logic [BURST_ACC_W-1:0]    term0;
-  logic [BURST_ACC_W-1:0]    term1;
-  logic                      even_lane0;
-  logic                      odd_lane0;
-  logic [BURST_ACC_W-1:0]    even_term;
-  logic [BURST_ACC_W-1:0]    odd_term;
-  logic [3:0]                burst_pending;
-  logic [3:0]                burst_issue;
+  logic [3:0][BIT_W-1:0]       burst_last;
+  logic                        burst_empty;
+  logic [3:0]                  window0;
+  logic [3:0]                  window1;
+  logic [3:0]                  ends0;
+  logic [3:0]                  ends1;
+  logic                        negate0;
+  logic                        negate1;
+  logic                        even_negate;
+  logic                        odd_negate;
+  logic                        even_lane0;
+  logic                        odd_lane0;
+  logic [BURST_ACC_W-1:0]      even_term;
+  logic [BURST_ACC_W-1:0]      odd_term;
+  logic [3:0]                  burst_done;
+  logic [3:0]                  burst_pending;
+  logic [3:0]                  pending_next;
+  logic [3:0]                  burst_issue;
   logic [3:0][BURST_ACC_W-1:0] acc_i;
   logic [3:0][BURST_ACC_W-1:0] acc_q;
-  logic [1:0]                issue_index;
-  logic [BURST_ACC_W-1:0]    job_i;
-  logic [BURST_ACC_W-1:0]    job_q;
+  logic [BURST_ACC_W-1:0]      job_i;
+  logic [BURST_ACC_W-1:0]      job_q;
 
   // Bit numbers
   // Lane 1 is bit 0 when the mark completes on lane 0 in this cycle. That is
@@ -95,9 +109,33 @@ module tru_servo
   assign numbered1 = slice_valid1 & (marked | (mark_now & ~mark_lane));
   assign bit_number0 = bit_count;
   assign bit_number1 = marked ? bit_count_plus1 : bit_count;
+  assign one_ahead = mark_now & ~mark_lane & slice_valid1;
 
   // Counting stops far beyond the last window, so a long gate cannot wrap
   // into the track ID or a burst again
+  assign frozen = bit_count[BIT_W-1] & bit_count[BIT_W-2];
+  assign count_step2 = bit_count_plus1 + BIT_W'(1);
+  assign count_step3 = bit_count_plus1 + BIT_W'(2);
+
+  always_comb begin
+    if (frozen) begin
+      count_next = bit_count;
+      count_next_plus1 = bit_count_plus1;
+    end else if (!marked) begin
+      count_next = one_ahead ? BIT_W'(1) : BIT_W'(0);
+      count_next_plus1 = one_ahead ? BIT_W'(2) : BIT_W'(1);
+    end else if (slice_valid1) begin
+      count_next = count_step2;
+      count_next_plus1 = count_step3;
+    end else if (slice_valid0) begin
+      count_next = bit_count_plus1;
+      count_next_plus1 = count_step2;
+    end else begin
+      count_next = bit_count;
+      count_next_plus1 = bit_count_plus1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clk_reset | load) begin
       marked <= 1'b0;
@@ -105,15 +143,8 @@ module tru_servo
       bit_count_plus1 <= BIT_W'(1);
     end else begin
       marked <= marked | mark_now;
-      if (!(bit_count[BIT_W-1] && bit_count[BIT_W-2])) begin
-        if (numbered1) begin
-          bit_count <= bit_number1 + BIT_W'(1);
-          bit_count_plus1 <= bit_number1 + BIT_W'(2);
-        end else if (numbered0) begin
-          bit_count <= bit_count_plus1;
-          bit_count_plus1 <= bit_count_plus1 + BIT_W'(1);
-        end
-      end
+      bit_count <= count_next;
+      bit_count_plus1 <= count_next_plus1;
     end
   end
 
@@ -160,85 +191,106 @@ module tru_servo
     end
   end
 
+  // Window compares
+  // They are made one cycle ahead on the next bit numbers, so the accumulators
+  // only see registered flags. Before the mark the flags are not used, and
+  // bit 0 on lane 1 of the marking cycle is compared with the offsets directly.
+  assign burst_empty = burst_length == 8'd0;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      burst_last[k] <= BIT_W'(burst_offset[k]) + BIT_W'(burst_length) - BIT_W'(1);
+      window0[k] <= ~burst_empty & (count_next >= BIT_W'(burst_offset[k])) & (count_next <= burst_last[k]);
+      window1[k] <= ~burst_empty & (count_next_plus1 >= BIT_W'(burst_offset[k])) & (count_next_plus1 <= burst_last[k]);
+      ends0[k] <= ~burst_empty & (count_next == burst_last[k]);
+      ends1[k] <= ~burst_empty & (count_next_plus1 == burst_last[k]);
+    end
+    hold_from0 <= count_next >= BIT_W'(burst_offset[0]);
+    hold_from1 <= count_next_plus1 >= BIT_W'(burst_offset[0]);
+  end
+
   // Loop hold from bit BURST_OFFSET_A on
   always_ff @(posedge clk) begin
     if (clk_reset | load) begin
       hold_flag <= 1'b0;
     end else begin
-      hold_flag <= hold_flag | (numbered0 & (bit_number0 >= BIT_W'(burst_offset[0]))) | (numbered1 & (bit_number1 >= BIT_W'(burst_offset[0])));
+      hold_flag <= hold_flag | (numbered0 & hold_from0) | (numbered1 & (marked ? hold_from1 : burst_offset[0] == 12'd0));
     end
   end
 
   // The servo branch is stopped in read gates, so its flag is masked there
   assign hold = hold_flag & servo_served;
 
-  // Burst windows
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      burst_last[k] <= BIT_W'(burst_offset[k]) + BIT_W'(burst_length) - BIT_W'(1);
-    end
-  end
-
   // Bits of one cycle are consecutive, so one lane feeds I and the other Q.
   // Bit n adds to I for n mod 4 = 0, subtracts from Q for 1, subtracts from I
   // for 2 and adds to Q for 3.
-  assign negate0 = bit_number0[1] ^ bit_number0[0];
-  assign negate1 = bit_number1[1] ^ bit_number1[0];
-  assign term0 = negate0 ? -BURST_ACC_W'($signed(slice_sample0)) : BURST_ACC_W'($signed(slice_sample0));
-  assign term1 = negate1 ? -BURST_ACC_W'($signed(slice_sample1)) : BURST_ACC_W'($signed(slice_sample1));
-  assign even_lane0 = numbered0 & ~bit_number0[0];
-  assign odd_lane0 = numbered0 & bit_number0[0];
-  assign even_term = even_lane0 ? term0 : term1;
-  assign odd_term = odd_lane0 ? term0 : term1;
+  // Before the mark is registered only lane 1 can carry a bit, and it is bit 0,
+  // so the signs and lanes follow from the two low count bits alone.
+  assign negate0 = bit_count[1] ^ bit_count[0];
+  assign negate1 = marked & ~bit_count[1];
+  assign even_lane0 = marked & ~bit_count[0];
+  assign odd_lane0 = marked & bit_count[0];
+  assign even_negate = even_lane0 ? negate0 : negate1;
+  assign odd_negate = odd_lane0 ? negate0 : negate1;
+
+  // A subtraction is an add of the inverted sample with a carry in, so each
+  // accumulator takes a single adder
+  assign even_term = BURST_ACC_W'($signed(even_lane0 ? slice_sample0 : slice_sample1)) ^ {BURST_ACC_W{even_negate}};
+  assign odd_term = BURST_ACC_W'($signed(odd_lane0 ? slice_sample0 : slice_sample1)) ^ {BURST_ACC_W{odd_negate}};
 
   for (genvar k = 0; k < 4; k++) begin : g_burst
     logic in0;
     logic in1;
-    logic last0;
-    logic last1;
     logic even_in;
     logic odd_in;
 
-    assign in0 = numbered0 & (burst_length != 8'd0) & (bit_number0 >= BIT_W'(burst_offset[k])) & (bit_number0 <= burst_last[k]);
-    assign in1 = numbered1 & (burst_length != 8'd0) & (bit_number1 >= BIT_W'(burst_offset[k])) & (bit_number1 <= burst_last[k]);
-    assign last0 = in0 & (bit_number0 == burst_last[k]);
-    assign last1 = in1 & (bit_number1 == burst_last[k]);
-    assign even_in = (in0 & ~bit_number0[0]) | (in1 & ~bit_number1[0]);
-    assign odd_in = (in0 & bit_number0[0]) | (in1 & bit_number1[0]);
+    assign in0 = numbered0 & window0[k];
+    assign in1 = numbered1 & (marked ? window1[k] : ~burst_empty & (burst_offset[k] == 12'd0));
+    assign even_in = even_lane0 ? in0 : in1;
+    assign odd_in = odd_lane0 ? in0 : marked & in1;
+    assign burst_done[k] = (numbered0 & ends0[k]) | (numbered1 & (marked ? ends1[k] : ~burst_empty & (burst_last[k] == '0)));
 
     always_ff @(posedge clk) begin
       if (clk_reset | load) begin
         acc_i[k] <= '0;
         acc_q[k] <= '0;
-        burst_pending[k] <= 1'b0;
       end else begin
         if (even_in) begin
-          acc_i[k] <= acc_i[k] + even_term;
+          acc_i[k] <= acc_i[k] + even_term + BURST_ACC_W'(even_negate);
         end
         if (odd_in) begin
-          acc_q[k] <= acc_q[k] + odd_term;
+          acc_q[k] <= acc_q[k] + odd_term + BURST_ACC_W'(odd_negate);
         end
-        burst_pending[k] <= (burst_pending[k] & ~burst_issue[k]) | last0 | last1;
       end
     end
   end
 
-  // Burst jobs, lowest index first
+  // Burst jobs, lowest index first, one a cycle
+  // The one-hot choice is registered with the pending flags, so the job
+  // select in front of the CORDIC is a plain AND-OR.
+  assign pending_next = (burst_pending & ~burst_issue) | burst_done;
+
+  always_ff @(posedge clk) begin
+    if (clk_reset | load) begin
+      burst_pending <= '0;
+      burst_issue <= '0;
+    end else begin
+      burst_pending <= pending_next;
+      burst_issue <= pending_next & ~(pending_next - 4'd1);
+    end
+  end
+
   always_comb begin
-    burst_issue = '0;
-    issue_index = 2'd0;
-    for (int k = 3; k >= 0; k--) begin
-      if (burst_pending[k]) begin
-        burst_issue = 4'b0001 << k;
-        issue_index = 2'(k);
-      end
+    job_i = '0;
+    job_q = '0;
+    for (int k = 0; k < 4; k++) begin
+      job_i = job_i | (acc_i[k] & {BURST_ACC_W{burst_issue[k]}});
+      job_q = job_q | (acc_q[k] & {BURST_ACC_W{burst_issue[k]}});
     end
   end
 
-  assign job_i = acc_i[issue_index];
-  assign job_q = acc_q[issue_index];
-  assign burst_job_valid = |burst_pending;
-  assign burst_job_index = issue_index;
+  assign burst_job_valid = |burst_issue;
+  assign burst_job_index = {burst_issue[3] | burst_issue[2], burst_issue[3] | burst_issue[1]};
   assign burst_job_x = CORDIC_W'($signed(job_i) >>> 2);
   assign burst_job_y = CORDIC_W'($signed(job_q) >>> 2);
 
