@@ -53,7 +53,9 @@ module tru
 
   // Scan, south; chains are stitched in layout
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 
@@ -77,10 +79,10 @@ module tru
   logic                          axi_reset;
   logic                          reset_request;
   logic                          coef_write_start;
-  logic [11:0]                   coef_write_addr;
+  logic [11:2]                   coef_write_addr;
   logic [31:0]                   coef_write_data;
   logic [3:0]                    coef_write_strobe;
-  logic [11:0]                   coef_read_addr;
+  logic [11:2]                   coef_read_addr;
   logic [31:0]                   coef_read_data;
   logic [15:0][TAPS-1:0][7:0]    coef;
   logic [5:0]                    clear_toggle;
@@ -144,11 +146,15 @@ module tru
   logic                          cordic_busy;
 
   // Marks and servo
+  // The sync search needs only its found pulse and the servo only the
+  // unregistered compare, so each instance leaves one pair open
+  /* verilator lint_off UNUSEDSIGNAL */
   logic                          sync_mark_now;
   logic                          sync_mark_lane;
+  logic                          sam_found_lane;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                          sam_mark_now;
   logic                          sam_mark_lane;
-  logic                          sam_found_lane;
   logic                          servo_busy;
 
   // Root clock gates

@@ -13,6 +13,8 @@ module tru_axi_regs
   input  logic                 scan_en,
 
   // AXI4-Lite pins
+  // Registers are words, so the two low address bits are not registered
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]          s_axi_awaddr,
   input  logic                 s_axi_awvalid,
   output logic                 s_axi_awready,
@@ -24,6 +26,7 @@ module tru_axi_regs
   output logic                 s_axi_bvalid,
   input  logic                 s_axi_bready,
   input  logic [11:0]          s_axi_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 s_axi_arvalid,
   output logic                 s_axi_arready,
   output logic [31:0]          s_axi_rdata,
@@ -40,10 +43,10 @@ module tru_axi_regs
 
   // Coefficient table access
   output logic                 write_start,
-  output logic [11:0]          write_addr,
+  output logic [11:2]          write_addr,
   output logic [31:0]          write_data,
   output logic [3:0]           write_strobe,
-  output logic [11:0]          read_addr,
+  output logic [11:2]          read_addr,
   input  logic [31:0]          coef_read_data,
 
   // Configuration
@@ -102,12 +105,12 @@ module tru_axi_regs
     ADDR_LOOP
   };
 
-  logic [11:0]          awaddr_port;
+  logic [11:2]          awaddr_port;
   logic                 awvalid_port;
   logic [31:0]          wdata_port;
   logic [3:0]           wstrb_port;
   logic                 wvalid_port;
-  logic [11:0]          araddr_port;
+  logic [11:2]          araddr_port;
   logic                 arvalid_port;
   logic                 aresetn_port;
 
@@ -119,7 +122,7 @@ module tru_axi_regs
   logic                 ar_accept;
   logic                 aw_held;
   logic                 w_held;
-  logic [11:0]          addr_hold;
+  logic [11:2]          addr_hold;
   logic                 writing;
   logic                 ready_allowed;
 
@@ -133,12 +136,12 @@ module tru_axi_regs
 
   // Port registers
   always_ff @(posedge aclk) begin
-    awaddr_port <= s_axi_awaddr;
+    awaddr_port <= s_axi_awaddr[11:2];
     awvalid_port <= s_axi_awvalid;
     wdata_port <= s_axi_wdata;
     wstrb_port <= s_axi_wstrb;
     wvalid_port <= s_axi_wvalid;
-    araddr_port <= s_axi_araddr;
+    araddr_port <= s_axi_araddr[11:2];
     arvalid_port <= s_axi_arvalid;
     aresetn_port <= aresetn;
   end
@@ -219,7 +222,7 @@ module tru_axi_regs
   // Write-enable gates, open during a bus reset
   for (genvar i = 0; i < WORD_COUNT; i++) begin : g_word
     always_ff @(posedge aclk) begin
-      word_enable[i] <= reset_request | (write_start & (write_addr[11:2] == WORD_ADDR[i][11:2]));
+      word_enable[i] <= reset_request | (write_start & (write_addr == WORD_ADDR[i][11:2]));
     end
 
     tru_clock_gate u_gate (
@@ -384,7 +387,7 @@ module tru_axi_regs
   // Read mux
   always_comb begin
     read_value = '0;
-    case (araddr_port[11:2])
+    case (araddr_port)
       ADDR_ID[11:2]: read_value = ID_VALUE;
       ADDR_LOOP[11:2]: read_value = {7'd0, threshold, 4'd0, ki, 4'd0, kp};
       ADDR_ACQ[11:2]: read_value = {24'd0, skip};

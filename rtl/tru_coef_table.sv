@@ -9,12 +9,12 @@ module tru_coef_table
 
   // Write from the bus, enable registered here and performed one aclk later
   input  logic                       write_start,
-  input  logic [11:0]                write_addr,
+  input  logic [11:2]                write_addr,
   input  logic [31:0]                write_data,
   input  logic [3:0]                 write_strobe,
 
   // Read from the bus
-  input  logic [11:0]                read_addr,
+  input  logic [11:2]                read_addr,
   output logic [31:0]                read_data,
 
   output logic [15:0][TAPS-1:0][7:0] coef

@@ -61,6 +61,8 @@ module tru_servo
   logic [BIT_W-1:0]            bit_number1;
   logic                        one_ahead;
   logic                        frozen;
+  logic                        advance0;
+  logic                        advance1;
   logic [BIT_W-1:0]            count_step2;
   logic [BIT_W-1:0]            count_step3;
   logic [BIT_W-1:0]            count_next;
@@ -117,17 +119,17 @@ module tru_servo
   assign count_step2 = bit_count_plus1 + BIT_W'(1);
   assign count_step3 = bit_count_plus1 + BIT_W'(2);
 
+  assign advance0 = slice_valid0 & ~frozen;
+  assign advance1 = slice_valid1 & ~frozen;
+
   always_comb begin
-    if (frozen) begin
-      count_next = bit_count;
-      count_next_plus1 = bit_count_plus1;
-    end else if (!marked) begin
+    if (!marked) begin
       count_next = one_ahead ? BIT_W'(1) : BIT_W'(0);
       count_next_plus1 = one_ahead ? BIT_W'(2) : BIT_W'(1);
-    end else if (slice_valid1) begin
+    end else if (advance1) begin
       count_next = count_step2;
       count_next_plus1 = count_step3;
-    end else if (slice_valid0) begin
+    end else if (advance0) begin
       count_next = bit_count_plus1;
       count_next_plus1 = count_step2;
     end else begin
