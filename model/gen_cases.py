@@ -243,9 +243,10 @@ def config_during_gate(rng):
     program = defaults.program()
     changed = Config().coef_writes(plain_sinc)[:8]
     edge += 300
+    # The bus needs about 24 edges between two timed writes to hit an exact edge
     for address, data in changed:
         writes.append((edge, address, data))
-        edge += 8
+        edge += 24
     edge += 300
     writes.append((edge, 0x004, defaults.KP | (defaults.KI << 8) | (defaults.THRESHOLD << 16)))
     return stimulus, program, tuple(writes)
