@@ -1,10 +1,9 @@
-// AXI4-Lite slave and configuration registers.
-// The bus inputs reach the slave through port registers, one aclk edge late,
-// so each ready output is high for one cycle and then low while the slave
-// looks at what its port registers caught. A write registers the word's gate
-// enable first and is performed at the next edge, when bvalid rises.
-// Response readies are the exception: they are taken straight from the pins so
-// that a response is neither dropped nor given twice.
+// AXI4-Lite slave and the configuration registers behind their write-enable gates.
+// The slave sees each valid one aclk edge late through its port register, so
+// every ready is high for one cycle and then low while we look at what was
+// caught. A write first registers the word's gate enable and is performed at
+// the next edge, as bvalid rises. Only bready and rready reach their flops
+// through logic, so that a response is neither dropped nor given twice.
 module tru_axi_regs
   import tru_pkg::*;
 (

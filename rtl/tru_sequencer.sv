@@ -1,9 +1,8 @@
-// Gate sequencer, clock branch enables and clk-domain reset.
-// The gate port registers are watched in idle; the gate chosen wakes the front
-// end one edge later and stays served until its port register shows it low.
-// The block then drains until every pipeline flag and result pulse is clear,
-// and only then stops the gated branches. rst_n is stretched into clk_reset,
-// which opens every root gate while it is high.
+// Gate sequencer, clock branch enables and the clk-domain reset.
+// A gate seen high in idle wakes the front end at the next edge and stays
+// served until its port register shows it low. The block then drains, and the
+// gated branches stop only once every pipeline flag and result pulse is clear.
+// rst_n is stretched into clk_reset, which holds every root gate open.
 module tru_sequencer
   import tru_pkg::*;
 (

@@ -223,9 +223,8 @@ module tru_servo
   // The servo branch is stopped in read gates, so its flag is masked there
   assign hold = hold_flag & servo_served;
 
+  // Burst accumulators
   // Bits of one cycle are consecutive, so one lane feeds I and the other Q.
-  // Bit n adds to I for n mod 4 = 0, subtracts from Q for 1, subtracts from I
-  // for 2 and adds to Q for 3.
   // Before the mark is registered only lane 1 can carry a bit, and it is bit 0,
   // so the signs and lanes follow from the two low count bits alone.
   assign negate0 = bit_count[1] ^ bit_count[0];
