@@ -53,6 +53,7 @@ module tru_servo
   localparam int BIT_W = 13;
 
   logic                        marked;
+  logic                        marked_next;
   logic [BIT_W-1:0]            bit_count;
   logic [BIT_W-1:0]            bit_count_plus1;
   logic                        numbered0;
@@ -144,7 +145,7 @@ module tru_servo
       bit_count <= '0;
       bit_count_plus1 <= BIT_W'(1);
     end else begin
-      marked <= marked | mark_now;
+      marked <= marked_next;
       bit_count <= count_next;
       bit_count_plus1 <= count_next_plus1;
     end
@@ -226,13 +227,25 @@ module tru_servo
   // Burst accumulators
   // Bits of one cycle are consecutive, so one lane feeds I and the other Q.
   // Before the mark is registered only lane 1 can carry a bit, and it is bit 0,
-  // so the signs and lanes follow from the two low count bits alone.
-  assign negate0 = bit_count[1] ^ bit_count[0];
-  assign negate1 = marked & ~bit_count[1];
-  assign even_lane0 = marked & ~bit_count[0];
-  assign odd_lane0 = marked & bit_count[0];
-  assign even_negate = even_lane0 ? negate0 : negate1;
-  assign odd_negate = odd_lane0 ? negate0 : negate1;
+  // so the signs and lanes follow from the two low count bits alone. They are
+  // registered from the next count and reach the adders straight from flops.
+  assign marked_next = marked | mark_now;
+  assign negate0 = count_next[1] ^ count_next[0];
+  assign negate1 = marked_next & ~count_next[1];
+
+  always_ff @(posedge clk) begin
+    if (clk_reset | load) begin
+      even_lane0 <= 1'b0;
+      odd_lane0 <= 1'b0;
+      even_negate <= 1'b0;
+      odd_negate <= 1'b0;
+    end else begin
+      even_lane0 <= marked_next & ~count_next[0];
+      odd_lane0 <= marked_next & count_next[0];
+      even_negate <= (marked_next & ~count_next[0]) ? negate0 : negate1;
+      odd_negate <= (marked_next & count_next[0]) ? negate0 : negate1;
+    end
+  end
 
   // A subtraction is an add of the inverted sample with a carry in, so each
   // accumulator takes a single adder
