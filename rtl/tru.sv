@@ -182,6 +182,7 @@ module tru
   // Free branch
   // The drain waits for every valid flag and result pulse, so no pulse stays
   // high on a stopped branch and sets a sticky bit again after its clear.
+  // A clamped estimate counts only if its load is not dropped by an abort.
   assign pipeline_busy = interp_busy | det_valid0 | det_valid1 | slice_valid0 | slice_valid1
                        | estimator_busy | load | load_clamp | freq_clamp | cordic_busy
                        | fmt_sync_found | fmt_sam_found | servo_busy;
@@ -210,7 +211,7 @@ module tru
   tru_status u_status (
     .clk         (clk),
     .clk_reset   (clk_reset),
-    .sticky_set  ({gate_conflict, freq_clamp | load_clamp, fmt_burst_valid, fmt_track_valid, fmt_sam_found, fmt_sync_found}),
+    .sticky_set  ({gate_conflict, freq_clamp | (load_clamp & ~abort), fmt_burst_valid, fmt_track_valid, fmt_sam_found, fmt_sync_found}),
     .clear_toggle(clear_toggle),
     .axi_reset   (axi_reset),
     .sticky      (sticky)
