@@ -33,6 +33,7 @@
   "bench": {
     "top": "tru_tb",
     "files": [
+      "tb/tru_axi_checker.sv",
       "tb/tru_tb.sv"
     ],
     "inc": [],
@@ -41,11 +42,22 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=servo_p05",
+      "+test=servo_p20",
+      "+test=servo_p30",
+      "+test=range_low_snr",
+      "+test=phase_step",
+      "+test=drain",
+      "+test=both_gates",
+      "+test=resets",
+      "+test=clears",
+      "+test=config_during_gate",
+      "+test=idle"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/tru_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {
