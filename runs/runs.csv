@@ -13,3 +13,7 @@ fe_est_fast,2026-12-19,bfd24a5,asap7,synth,0.101,,,,,2451,316.0,"estimator alone
 fe_est_fast,2026-12-19,bfd24a5,sg13g2,synth,0.33,,,,,3288,43220.0,"estimator alone in a registered wrapper, fastest build 5.38 ns with 0.83 ns margin"
 fe_loop_fast,2026-12-19,6e2577e,asap7,synth,0.146,,,,,1877,259.3,"timing loop alone, final RTL, fastest build 795 ps with 149 ps margin"
 fe_loop_fast,2026-12-19,6e2577e,sg13g2,synth,0.73,,,,,2211,34043.9,"timing loop alone, final RTL, fastest build 4.98 ns with 0.83 ns margin"
+trial_synth,2026-12-19,49e8bd2,asap7,synth,0.011,,,,,17735,2516.0,"full RTL at 941 ps, slow corner, 3352 registers, 282 SLVT cells (1.6%), layout estimate"
+trial_synth,2026-12-19,49e8bd2,sg13g2,synth,0.05,,,,,23889,365893.8,"full RTL at 5.71 ns, slow corner, 3352 registers, layout estimate"
+trial_place,2026-12-19,49e8bd2,asap7,place,0.045,0.0,-0.010,0.099,,19187,2853,"global and detailed placement with scan stitched, slow corner, ideal clocks, hold before the tree; core 79.2 x 52.6 um, floorplan check passes"
+trial_place,2026-12-19,49e8bd2,sg13g2,place,-0.79,-61.38,0.20,0.099,,25890,431639,"global and detailed placement with scan stitched, slow corner, ideal clocks; lane 1 coefficient select misses; starting utilization 62.1% against 58%"

@@ -24,3 +24,43 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The workload's window is set once the testbench prints its figures
 [power]
 workload = "test=workload"
+
+# Budgets that the limits leave open: the scan ports in functional use, which carry nothing there,
+# and the functional ports during shift, which the tester drives and strobes at the shift clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "fmt_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "aresetn"
+modes = ["shift"]
+input_ns = [0.0, 5.0]

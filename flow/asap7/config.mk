@@ -7,9 +7,11 @@ export PLATFORM = asap7
 # Cells
 # LVT is the base threshold; SLVT stands on paths that synthesis or repair could not close in LVT.
 # Flops stay on the cells that have a scan twin, and scan flops and clock gates are placed only by our own scripts.
+# Repair at the floorplan may still move a late flop to SLVT, so both thresholds have their scan twins.
 export ASAP7_USE_VT = LVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* DFF*_SL
-export TRU_SCAN_TWINS = DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+export TRU_SCAN_TWINS = DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L \
+                        DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 export TRU_SCAN_PINS = SI SE QN
 export TRU_CLOCK_GATE = ICGx*_ASAP7_75t_*
 
