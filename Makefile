@@ -19,8 +19,9 @@ PLATFORM_sg13g2 := ihp-sg13g2
 results = $(BUILD)/$(1)/flow/results/$(PLATFORM_$(1))/tru/base
 
 EQ_LIBS_asap7 := $(foreach group,AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT,\
-	'$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_SS_nldm_*.lib.gz)',) \
-	'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib'
+	'$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_SS_nldm_*.lib.gz)') \
+	'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib' \
+	'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib'
 EQ_LIBS_sg13g2 := '$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib'
 
 .PHONY: all ci signoff $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
