@@ -37,3 +37,7 @@ shift and the functional ports only in functional mode, but every port needs a d
 The sign-off configurations now add the missing budgets (half a cycle for the scan ports in
 functional use, half the shift period for the functional ports in shift), and both early runs pass.
 Clock tree, routing and the GDS were not run.
+
+The placed netlists, scan chains included, were proved equal to the RTL on both kits, with
+``scan_en`` held low and both resets applied at the start. The first attempt without the synthesis
+stages and without the resets ended with no answer, which the make target counts as a failure.
