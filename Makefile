@@ -24,12 +24,16 @@ EQ_LIBS_asap7 := $(foreach group,AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT AO_SLVT INV
 	'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib'
 EQ_LIBS_sg13g2 := '$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib'
 
-.PHONY: all ci signoff $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
+.PHONY: all ci signoff test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
-# CI: both kits through global placement, then equivalence, early sign-off and the floorplan check
-ci: $(foreach kit,$(KITS),eqcheck-$(kit) early-$(kit) check-$(kit))
+# CI: model tests, the bench with coverage and mutants on both levels, both kits through global
+# placement, then equivalence, early sign-off and the floorplan check
+ci: test-model $(foreach kit,$(KITS),function-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
+
+test-model:
+	python3 -m pytest -q model
 
 define kit_rules
 
@@ -57,6 +61,9 @@ gds-$(1): place-$(1)
 eqcheck-$(1): place-$(1)
 	$(STAGE) $(BUILD)/$(1)/eqcheck.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \
 	  '$(call equivalence,$(1),$(BUILD)/$(1)/eqcheck,$(BUILD)/$(1)/place/place.v,$(addprefix $(ROOT)/,$(call rtl_files,$(1))))'
+
+function-$(1):
+	signoff run signoff/tru_$(1).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$(1)
 
 early-$(1): place-$(1)
 	signoff run signoff/tru_$(1).toml --early $(BUILD)/$(1)/place/place.def

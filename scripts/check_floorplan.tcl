@@ -90,6 +90,18 @@ if {$placed_utilization <= 80.0} { pass [format "placed utilization %.1f%%" $pla
 if {$outside} { fail "$outside cells lie outside the core" } else { pass "every cell inside the core" }
 if {[llength [$block getBlockages]]} { fail "[llength [$block getBlockages]] placement blockages" } else { pass "no placement blockages" }
 
+# Supplies: every power and ground pin of every cell on a net of its kind
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ne "POWER" && $kind ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} { incr unconnected }
+  }
+}
+if {$unconnected} { fail "$unconnected supply pins unconnected or on a net of the wrong kind" } else { pass "every supply pin connected" }
+
 # Pin sides by interface
 proc side_of {block bterm} {
   set die [$block getDieArea]
