@@ -1,0 +1,66 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``tru`` in the drive controller SoC
+(ASAP7) or in the spin-stand tester ASIC (SG13G2). The block is one flat hard
+macro with no memories. Hand-off views per kit are the GDS, the LEF, Liberty for
+each corner, the netlist, SPEF and the SDC, built by ``make views``.
+
+Clocks
+------
+
+``clk`` is the ADC clock halved. ``aclk`` must be ``clk`` halved again, generated
+outside the block from the same source so that its rising edges coincide with
+every other rising edge of ``clk`` at the pins. The block times every path
+between the two clocks as a single-cycle path on that alignment and has no
+synchronizers, so a skew between the two pins counts directly against the
+``clk`` period. The SDC of each kit models ``aclk`` as a clock of twice the
+``clk`` period on its own port with the same waveform origin. Keep the
+insertion delay of the two clocks from their common source matched to within
+the clock uncertainty of the specification (8 ps hold and 28 ps setup on ASAP7,
+50 ps and 170 ps on SG13G2).
+
+``clk`` enters in the middle of the west edge, beside the ADC samples, and
+``aclk`` on the north edge with the AXI bus.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` are synchronous and active low, each sampled by a port
+register on its own clock. They may be asserted independently. ``rst_n`` resets
+the datapath, sequencer and status while the configuration is kept. ``aresetn``
+resets the bus slave and the configuration while the datapath keeps running. A
+one-edge pulse is enough on either. The AXI ready outputs stay low while either
+domain is in reset, so the bus master needs no knowledge of the reset sequence.
+The interface document gives every edge.
+
+Gates
+-----
+
+``fmt_read_gate`` and ``fmt_servo_gate`` are sampled on ``clk``. The first sample
+pair is captured two edges after a gate is sampled high. A gate that falls starts
+a drain, and results can still appear up to 22 edges after the gate is sampled
+low, so the formatter must keep listening for that long.
+
+Scan
+----
+
+Scan is full scan with eight chains, stitched by location after placement. Five
+chains hold the ``clk`` flops, all branches together, and three hold the
+``aclk`` flops. No chain crosses from one clock to the other. In shift mode
+(``scan_en`` high) both clock pins carry the tester's shift clock in phase, and
+every clock gate is opened by ``scan_en`` on its test enable. ``scan_in[i]``
+enters on the south edge and ``scan_out[i]`` leaves there. On ASAP7 the scan
+flops have an inverting output, so a chain may invert its data; the chain
+lengths and polarities are reported by the layout flow.
+
+Power feed points
+-----------------
+
+The static IR drop is judged with feed points where the parent grid joins the
+block's grid, never over every strap. The limits are 3% per rail on ASAP7 and
+2% on SG13G2, for the block alone, so the parent's own drop comes on top of
+them.
+
+On ASAP7 the block's grid ends on vertical M9 straps. The parent feeds each
+strap at both of its ends, on the north and south edges of the block.
