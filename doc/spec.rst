@@ -423,3 +423,38 @@ and reset port registers, sequencer, status and sticky bits) and the AXI
 handshake and port registers, about 250 flops on the two clocks, and leakage.
 The specification's limit is 18% of sustained-read standard-cell power on ASAP7
 and 14% on SG13G2.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wide along the data flow, sized at 60%
+starting utilization on ASAP7 and 58% on SG13G2 from the frozen netlist as the
+floorplan holds it (with tie cells and scan flops). Samples enter in the west
+and timed samples leave in the east. The window and the DFT accumulators sit
+along the west edge, the two interpolator lanes in the middle, and the timing
+loop between the coefficient select and the slicer, so the phase feedback stays
+short. The detector registers and correlators are in the east. The AXI slave,
+configuration registers and coefficient table form a strip under the north pins,
+with the table above the interpolator. The CORDIC sits north-west between the
+DFTs and the result registers. The clock root and the three root gates are at
+the core's centre, fed from the ``clk`` pin in the middle of the west edge.
+
+============  ===========================================================
+edge          pins
+============  ===========================================================
+west          ``clk``, ``adc_sample0``, ``adc_sample1``
+east          ``det_*``
+north         ``fmt_*``, ``s_axi_*``, ``aclk``, ``rst_n``, ``aresetn``
+south         ``scan_en``, ``scan_in``, ``scan_out``
+============  ===========================================================
+
+Power grid
+----------
+
+On ASAP7, M1 rails and M2 follow-pins carry the cells' supplies, and vertical
+M9 straps drop via stacks to every M2 follow-pin they cross. M8 runs parallel to
+the rails, so stacks from M8 alone would reach only the rails beneath it. Signals
+stay on M1 to M7. On SG13G2, Metal1 rails carry the supplies and TopMetal1
+straps drop stacks to every rail. Signals stay on Metal1 to Metal5, and
+TopMetal2 is left to the chip. The static drop is judged from the feed points
+that the integration notes give.
