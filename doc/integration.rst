@@ -64,3 +64,11 @@ them.
 
 On ASAP7 the block's grid ends on vertical M9 straps. The parent feeds each
 strap at both of its ends, on the north and south edges of the block.
+
+On SG13G2 the block's grid ends on vertical TopMetal1 straps, 4 um wide at a
+37.8 um pitch for each net, and TopMetal2 is left to the chip. We take the
+chip's grid to cross the block with horizontal TopMetal2 straps, each net every
+100 um, VDD 50 um above the lower edge of the core and VSS 50 um above each VDD
+strap. The block is fed where these straps cross its own straps of the same
+net, about 200 points for each net, and the drop is judged from there. A chip
+grid with a wider TopMetal2 pitch gives the block a larger drop.

@@ -27,25 +27,28 @@ export TRU_SCAN_FREE = 1
 override export SET_RC_TCL = $(TRU_ROOT)/flow/sg13g2/rc.tcl
 
 # Floorplan
-# A 1.5:1 core, wide along the data flow, at 58% of its area in synthesized cells
+# A 1.5:1 core, wide along the data flow, at 58% of its area in the cells that the floorplan holds
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 10
 export MAKE_TRACKS = $(TRU_ROOT)/flow/sg13g2/tracks.tcl
 export FOOTPRINT_TCL = $(TRU_ROOT)/flow/common/pins.tcl
+# The pin script runs as a footprint hook, which would also load the pad views; the block has no pads
+export LOAD_ADDITIONAL_FILES = 0
 export TRU_PIN_LAYERS = Metal3 Metal2
-export POST_FLOORPLAN_TCL = $(TRU_ROOT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TRU_ROOT)/flow/sg13g2/floorplan.tcl
 export PDN_TCL = $(TRU_ROOT)/flow/sg13g2/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/scan_stitch.tcl
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree's leaves, and the root needs a buffer distance
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.2
+# Liberty's fanout limit of 8 binds the tree's leaves, and the root needs a buffer distance.
+# The tree builder takes no distance under 40 rows (151 um).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRU_ROOT)/flow/common/post_cts.tcl
 
