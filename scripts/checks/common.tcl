@@ -1,0 +1,83 @@
+# Helpers of the check drivers
+
+set checks_dir [file dirname [file normalize [info script]]]
+
+# Simulator command lines come from tools/checks.mk as templates with {files}, {top} and the like
+proc fill {template values} {
+  set map {}
+  foreach {name value} $values { lappend map "{$name}" $value }
+  return [string map $map $template]
+}
+
+# Runs a command line through the shell and returns its exit code
+proc run {command} {
+  puts "+ $command"
+  if {[catch {exec sh -c $command >@ stdout 2>@ stderr} message options]} {
+    set code [lindex [dict get $options -errorcode] end]
+    if {![string is integer -strict $code]} {
+      puts "command failed: $message"
+      return 1
+    }
+    return $code
+  }
+  return 0
+}
+
+proc read_text {path} {
+  if {![file exists $path]} { return "" }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_lines {path lines} {
+  set file [open $path w]
+  puts $file [join $lines \n]
+  close $file
+}
+
+# The value of a line "WORD name value" in a log, or empty
+proc log_value {text word name} {
+  if {[regexp -line "^$word $name (\\S+)\\s*$" $text -> value]} { return $value }
+  return ""
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+proc need_env {names} {
+  foreach name $names {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      puts "CHECK FAIL: $name is not set"
+      exit 1
+    }
+  }
+}
+
+proc need_files {paths} {
+  foreach path $paths {
+    if {![file exists $path]} {
+      puts "CHECK FAIL: $path is missing"
+      exit 1
+    }
+  }
+}
+
+# Clock period of a kit's build, from its design file
+proc clock_period_ns {kit port} {
+  package require json
+  set design [json::json2dict [read_text designs/tru_$kit.json]]
+  foreach clock [dict get $design clocks] {
+    if {[dict get $clock port] eq $port} { return [dict get $clock period_ns] }
+  }
+  error "no clock $port in designs/tru_$kit.json"
+}
+
+# Verilog models of the kit's cells, written into a check's own folder, since checks run side by side
+proc cell_models {kit dir} {
+  if {[run "tclsh $::checks_dir/cell_models.tcl $kit $dir"]} { exit 1 }
+  return [split [string trim [read_text $dir/cells.f]] \n]
+}

@@ -1,0 +1,2 @@
+// Lets the reset bench judge the RTL's control registers by name
+`define RESET_CHECK_RTL
