@@ -107,7 +107,8 @@ module reset_x_tb;
     if ($isunknown(s_axi_bresp)) names = {names, " s_axi_bresp"};
     if ($isunknown(s_axi_bvalid)) names = {names, " s_axi_bvalid"};
     if ($isunknown(s_axi_arready)) names = {names, " s_axi_arready"};
-    if ($isunknown(s_axi_rdata)) names = {names, " s_axi_rdata"};
+    // Read data has no reset: it is loaded by the first accepted read and means nothing until rvalid
+    if (s_axi_rvalid === 1'b1 && $isunknown(s_axi_rdata)) names = {names, " s_axi_rdata"};
     if ($isunknown(s_axi_rresp)) names = {names, " s_axi_rresp"};
     if ($isunknown(s_axi_rvalid)) names = {names, " s_axi_rvalid"};
     return names;
