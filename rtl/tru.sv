@@ -53,9 +53,7 @@ module tru
 
   // Scan, south; chains are stitched in layout
   input  logic        scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 
@@ -148,11 +146,9 @@ module tru
   // Marks and servo
   // The sync search needs only its found pulse and the servo only the
   // unregistered compare, so each instance leaves one pair open
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                          sync_mark_now;
   logic                          sync_mark_lane;
   logic                          sam_found_lane;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                          sam_mark_now;
   logic                          sam_mark_lane;
   logic                          servo_busy;
@@ -326,7 +322,7 @@ module tru
     .load_pos     (load_pos),
     .load_freq    (load_freq),
     .hold         (hold),
-    .abort        (abort),
+    .tracking_abort(abort),
     .kp           (kp),
     .ki           (ki),
     .threshold    (threshold),

@@ -13,7 +13,6 @@ module tru_axi_regs
 
   // AXI4-Lite pins
   // Registers are words, so the two low address bits are not registered
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]          s_axi_awaddr,
   input  logic                 s_axi_awvalid,
   output logic                 s_axi_awready,
@@ -25,7 +24,6 @@ module tru_axi_regs
   output logic                 s_axi_bvalid,
   input  logic                 s_axi_bready,
   input  logic [11:0]          s_axi_araddr,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 s_axi_arvalid,
   output logic                 s_axi_arready,
   output logic [31:0]          s_axi_rdata,

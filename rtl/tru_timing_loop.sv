@@ -21,9 +21,7 @@ module tru_timing_loop
   input  logic [POS_W-1:0]                   load_pos,
   input  logic [FREQ_W-1:0]                  load_freq,
   input  logic                               hold,
-  /* verilator lint_off SYMRSVDWORD */
-  input  logic                               abort,
-  /* verilator lint_on SYMRSVDWORD */
+  input  logic                               tracking_abort,
 
   // Configuration
   input  logic [3:0]                         kp,
@@ -136,7 +134,7 @@ module tru_timing_loop
   logic signed [TERM_W-1:0]  prop;
   logic signed [TERM_W-1:0]  integ;
 
-  assign load_now = load && !abort;
+  assign load_now = load && !tracking_abort;
 
   assign terms_active = timed_valid0 && !hold && !load_now;
 
@@ -252,7 +250,7 @@ module tru_timing_loop
   end
 
   always_ff @(posedge clk) begin
-    if (clk_reset || abort) begin
+    if (clk_reset || tracking_abort) begin
       tracking <= 1'b0;
     end else if (load) begin
       tracking <= 1'b1;
