@@ -17,3 +17,23 @@ trial_synth,2026-12-19,49e8bd2,asap7,synth,0.011,,,,,17735,2516.0,"full RTL at 9
 trial_synth,2026-12-19,49e8bd2,sg13g2,synth,0.05,,,,,23889,365893.8,"full RTL at 5.71 ns, slow corner, 3352 registers, layout estimate"
 trial_place,2026-12-19,49e8bd2,asap7,place,0.045,0.0,-0.010,0.099,,19187,2853,"global and detailed placement with scan stitched, slow corner, ideal clocks, hold before the tree; core 79.2 x 52.6 um, floorplan check passes"
 trial_place,2026-12-19,49e8bd2,sg13g2,place,-0.79,-61.38,0.20,0.099,,25890,431639,"global and detailed placement with scan stitched, slow corner, ideal clocks; lane 1 coefficient select misses; starting utilization 62.1% against 58%"
+lane1_base,2026-12-20,be283f9,sg13g2,synth,0.05,,,,,26991,414790.4,"full RTL at 5.71 ns, layout estimate; lane 1 select 0.18 ns (rows) and 0.58 ns (taps) on fan-out wires, lane 0 2.47 ns"
+lane1_base,2026-12-20,be283f9,asap7,synth,0.005,,,,,19780,2812.1,"full RTL at 941 ps, layout estimate; lane 1 select 9 ps (rows) and 36 ps (taps) on fan-out wires"
+lane1_carry_select,2026-12-20,be283f9,sg13g2,synth,0.08,,,,,27192,416384.0,"interpolator with a carry-select lane 1 select, not adopted; lane 1 select 0.29 / 0.28 ns"
+lane1_carry_select,2026-12-20,be283f9,asap7,synth,0.000,,,,,19830,2815.2,"interpolator with a carry-select lane 1 select, not adopted; lane 1 select 11 / 70 ps"
+lane1_window_split,2026-12-20,be283f9,sg13g2,synth,0.04,,,,,28040,426180.3,"lane 1 rows and carry registered, taps picked at stage 2 from the moved window, not adopted; lane 1 select 0.79 / 0.78 ns, lane 1 products -0.77 ns"
+lane1_window_split,2026-12-20,be283f9,asap7,synth,0.002,,,,,20377,2905.2,"lane 1 rows and carry registered, taps picked at stage 2, not adopted; lane 1 select 32 / 89 ps, lane 1 products -47 ps (committed -5 ps)"
+lane1_row_split,2026-12-20,be283f9,sg13g2,synth,0.12,,,,,28243,428924.2,"lane 1 rows and carry registered, taps selected at stage 1, not adopted; lane 1 select 0.45 / 0.11 ns"
+lane1_row_split,2026-12-20,be283f9,asap7,synth,0.001,,,,,20475,2915.4,"lane 1 rows and carry registered, taps selected at stage 1, not adopted; lane 1 select 17 / 76 ps, lane 1 products -43 ps"
+lane1_fast_base,2026-12-20,be283f9,sg13g2,synth,,,,,,,,"interpolator alone, fastest builds with 0.83 ns margin: stage 1 alone 3.48 ns, stage 2 alone 3.68 ns"
+lane1_fast_base,2026-12-20,be283f9,asap7,synth,,,,,,,,"interpolator alone, fastest builds with 149 ps margin: stage 1 alone 458 ps, stage 2 alone 442 ps"
+lane1_fast_carry_select,2026-12-20,be283f9,sg13g2,synth,,,,,,,,"fastest builds: stage 1 3.53 ns, stage 2 3.68 ns"
+lane1_fast_carry_select,2026-12-20,be283f9,asap7,synth,,,,,,,,"fastest builds: stage 1 431 ps, stage 2 447 ps"
+lane1_fast_window_split,2026-12-20,be283f9,sg13g2,synth,,,,,,,,"fastest builds: stage 1 3.39 ns, stage 2 4.15 ns"
+lane1_fast_window_split,2026-12-20,be283f9,asap7,synth,,,,,,,,"fastest builds: stage 1 338 ps, stage 2 542 ps"
+lane1_fast_row_split,2026-12-20,be283f9,sg13g2,synth,,,,,,,,"fastest builds: stage 1 3.31 ns, stage 2 4.16 ns; one carry copy per tap 3.51 / 3.89 ns"
+lane1_fast_row_split,2026-12-20,be283f9,asap7,synth,,,,,,,,"fastest builds: stage 1 376 ps, stage 2 476 ps; one carry copy per tap 421 / 462 ps"
+lane1_place_base,2026-12-20,be283f9,sg13g2,place,-1.14,-79.75,,,,,,"placement without timing-driven global placement or repair, ideal clocks; lane 1 rows -1.14 ns, taps -0.78 ns; setup repair at placement gives WNS 0 and +0.41 ns on the rows"
+lane1_place_window_split,2026-12-20,be283f9,sg13g2,place,-0.80,-41.14,,,,,,"as lane1_place_base; lane 1 rows +0.42 ns, taps -0.22 ns, lane 1 products -0.77 ns; after repair WNS 0, rows +0.62 ns, products +0.23 ns"
+lane1_final,2026-12-20,e8c5762,sg13g2,synth,0.05,,,,,26991,414790.4,"full RTL after the lint changes, netlist as lane1_base but for the loop input name"
+lane1_final,2026-12-20,e8c5762,asap7,synth,0.005,,,,,19780,2812.1,"full RTL after the lint changes, netlist as lane1_base but for the loop input name"
