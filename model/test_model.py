@@ -186,7 +186,39 @@ def test_interpolator_unity_and_saturation():
     assert tm.lane_select(-1) == (-1, 15)
 
 
+# Marks
+
+def test_mark_found_at_the_error_limit():
+    pattern = defaults.SAM_PATTERN
+    for mask, errors, wanted in ((0, 0, 0), (1 << 21, 0, None), (gen_cases.THREE_ERRORS, 3, 0),
+                                 (gen_cases.FOUR_ERRORS, 3, None), (gen_cases.THREE_ERRORS, 2, None)):
+        received = [(pattern ^ mask) >> (tm.MARK_W - 1 - i) & 1 for i in range(tm.MARK_W)]
+        history, count, match = 0, 0, None
+        # Two bits a cycle, so that the last bit of the mark is on lane 0 of the last cycle
+        bits = [1 - received[0]] + received + [1 - received[-1]]
+        for first in range(0, len(bits), 2):
+            pair = ((bits[first], 1, 0), (bits[first + 1], 1, 1))
+            found, history, count = tm.mark_compare(history, count, pair, pattern, errors)
+            if match is None and found is not None:
+                match = (first, found)
+        assert match == (None if wanted is None else (len(bits) - 2, wanted)), (hex(mask), match)
+
+
 # Gray track ID and servo
+
+def test_servo_without_bursts():
+    config = tm.Config()
+    config.write(tm.ADDR_BURST_AB, 96 << 16)
+    config.write(tm.ADDR_BURST_LENGTH, 0)
+    servo = tm.Servo()
+    servo.tick((100, 100, 1, 1, 1, 1), 0, False, config, (0, 0, 0, 0))
+    jobs = []
+    for _ in range(200):
+        servo.tick((90, -90, 1, 1, 1, 1), None, False, config, (0, 0, 0, 0))
+        jobs.append(servo.job)
+        assert servo.hold
+    assert servo.count == 401 and not any(jobs) and not servo.pending
+    assert servo.sums == [[0, 0]] * 4
 
 def test_gray_decoding():
     assert tm.gray_to_binary(0b1101) == 0b1001
