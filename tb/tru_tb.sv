@@ -32,6 +32,22 @@ module tru_tb;
   localparam int STICKY_CLAMP = 4;
   localparam int STICKY_CONFLICT = 5;
 
+  // STATUS state codes
+  localparam logic [2:0] STATE_WAKE = 3'd1;
+  localparam logic [2:0] STATE_ACQUIRE = 3'd2;
+  localparam logic [2:0] STATE_ESTIMATE = 3'd3;
+  localparam logic [2:0] STATE_TRACK = 3'd4;
+  localparam logic [2:0] STATE_DRAIN = 3'd5;
+
+  // Edges of a gate counted back from its load: the gate is sampled high at load - 85 - skip,
+  // window 2 takes its pairs from load - 51 to load - 20
+  localparam int LOAD_AFTER_GATE_EDGES = 85;
+  localparam int ACQUIRE_BEFORE_LOAD_EDGES = 40;
+  localparam int ESTIMATE_BEFORE_LOAD_EDGES = 10;
+  localparam int STATUS_LEAD_EDGES = 30;
+  localparam int STATUS_FIRST_EDGE = 16;
+  localparam int STATUS_SPACING_EDGES = 24;
+
   // Ports
   logic        clk = 1'b0;
   logic        aclk = 1'b0;
@@ -389,7 +405,9 @@ module tru_tb;
       if ((launch_edge - high_edge) % 4 == 0) begin
         return;
       end
-      delay = ((launch_edge - high_edge - 10) / 2) % 2;
+      // The next ready pulse comes 10 edges after a write and 8 after a read, plus two for
+      // each response slot held
+      delay = ((launch_edge - high_edge - (write_channel ? 10 : 8)) / 2) % 2;
       if (delay < 0) begin
         delay = -delay;
       end
@@ -811,6 +829,42 @@ module tru_tb;
     return first_event_edge(kind) >= 0;
   endfunction
 
+  // The gate served at stimulus line k: the one that is high, else the one that rose first,
+  // and the servo gate on a tie
+  function automatic bit servo_served_at(input int k);
+    int read_rise;
+    int servo_rise;
+    if (stimulus[k][1] != stimulus[k][0]) begin
+      return stimulus[k][0];
+    end
+    read_rise = k;
+    while (read_rise > 0 && stimulus[read_rise - 1][1]) begin
+      read_rise--;
+    end
+    servo_rise = k;
+    while (servo_rise > 0 && stimulus[servo_rise - 1][0]) begin
+      servo_rise--;
+    end
+    return servo_rise <= read_rise;
+  endfunction
+
+  // ACQ.skip as programmed and written before edge rel
+  function automatic int skip_before(input int rel);
+    int skip;
+    skip = int'(RESET_SKIP);
+    foreach (program_writes[i]) begin
+      if (program_writes[i].address == ADDR_ACQ) begin
+        skip = int'(program_writes[i].data[7:0]);
+      end
+    end
+    foreach (timed_writes[i]) begin
+      if (timed_writes[i].address == ADDR_ACQ && timed_writes[i].edge_rel < rel) begin
+        skip = int'(timed_writes[i].data[7:0]);
+      end
+    end
+    return skip;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Output monitor, at every falling clk edge
 
@@ -853,6 +907,19 @@ module tru_tb;
   int  det_checked = 0;
   int  events_checked = 0;
   int  estimates_checked = 0;
+
+  // STATUS reads at set edges of each gate: the edge whose registers are read, the value
+  // expected and the state it names
+  typedef struct {
+    int rel;
+    logic [4:0] expected;
+    string phase;
+  } status_read_t;
+
+  bit  status_checks = 1'b0;
+  bit  status_claim = 1'b0;
+  int  status_checked = 0;
+  status_read_t status_plan [$];
 
   // Drain bounds, from the edge at which both gates are first sampled low
   logic [1:0] gates_before = 2'b00;
@@ -1136,6 +1203,14 @@ module tru_tb;
     end
   endtask
 
+  // An untimed read that gives way to a timed STATUS read
+  task automatic yielding_read(input logic [11:0] address, output logic [31:0] data);
+    while (status_claim) begin
+      @(negedge clk);
+    end
+    axi_read(address, data);
+  endtask
+
   // Reads the estimate after every load and compares it with the EST line
   task automatic estimate_reader();
     logic [31:0] phase;
@@ -1154,11 +1229,11 @@ module tru_tb;
       load = estimate_pending.pop_front();
       rise = rise_edges[load];
       falls = fall_count;
-      axi_read(ADDR_EST_PHASE, phase);
-      axi_read(ADDR_EST_FREQ, frequency);
-      axi_read(ADDR_EST_POS, position);
-      axi_read(ADDR_LOOP_FREQ, loop_frequency);
-      axi_read(ADDR_STATUS, status);
+      yielding_read(ADDR_EST_PHASE, phase);
+      yielding_read(ADDR_EST_FREQ, frequency);
+      yielding_read(ADDR_EST_POS, position);
+      yielding_read(ADDR_LOOP_FREQ, loop_frequency);
+      yielding_read(ADDR_STATUS, status);
       if (load >= estimates.size()) begin
         fail($sformatf("load %0d at edge %0d has no EST line", load, rise));
       end
@@ -1188,9 +1263,79 @@ module tru_tb;
           || $signed(loop_frequency[23:0]) > $signed(shadow[ADDR_FREQ_MAX][23:0])) begin
         fail($sformatf("LOOP_FREQ 0x%06h outside the bounds", loop_frequency[23:0]));
       end
-      if (falls == fall_count && fmt_tracking && status[3:0] != 4'hC) begin
+      if (falls == fall_count && fmt_tracking
+          && status[4:0] != {servo_served_at(rise - 1), 1'b1, STATE_TRACK}) begin
         fail($sformatf("STATUS 0x%02h while tracking", status[4:0]));
       end
+    end
+    background_tasks--;
+  endtask
+
+  // Only reads whose data is sampled at an aclk edge inside the playback
+  function automatic void plan_add(input int rel, input bit servo, input logic [2:0] state,
+                                   input string phase);
+    status_read_t item;
+    if ((base + rel + 1) % 2 == 0 && rel >= STATUS_FIRST_EDGE && rel + 1 <= check_limit) begin
+      item = '{rel: rel, expected: {servo, 1'b0, state}, phase: phase};
+      status_plan.push_back(item);
+    end
+  endfunction
+
+  // Wake, acquire and estimate before every load, and drain after every fall of tracking.
+  // Reads closer than the bus can place them are left out, and every code must be read once.
+  function automatic void plan_status_reads();
+    status_read_t wanted [$];
+    int load;
+    int last;
+    bit servo;
+    bit seen [string];
+    status_plan.delete();
+    load = -1;
+    foreach (events_expected[i]) begin
+      if (events_expected[i].kind == EV_TRACKING) begin
+        load = events_expected[i].edge_rel;
+        servo = servo_served_at(load - 1);
+        plan_add(load - LOAD_AFTER_GATE_EDGES - skip_before(load) + 1, servo, STATE_WAKE, "wake");
+        plan_add(load - ACQUIRE_BEFORE_LOAD_EDGES, servo, STATE_ACQUIRE, "acquire");
+        plan_add(load - ACQUIRE_BEFORE_LOAD_EDGES - 1, servo, STATE_ACQUIRE, "acquire");
+        plan_add(load - ESTIMATE_BEFORE_LOAD_EDGES, servo, STATE_ESTIMATE, "estimate");
+        plan_add(load - ESTIMATE_BEFORE_LOAD_EDGES - 1, servo, STATE_ESTIMATE, "estimate");
+      end
+      if (events_expected[i].kind == EV_TRACKING_FALL && load >= 0) begin
+        plan_add(events_expected[i].edge_rel, servo, STATE_DRAIN, "drain");
+        plan_add(events_expected[i].edge_rel + 1, servo, STATE_DRAIN, "drain");
+      end
+    end
+    wanted = status_plan;
+    wanted.sort(item) with (item.rel);
+    status_plan.delete();
+    last = -STATUS_SPACING_EDGES;
+    foreach (wanted[i]) begin
+      if (wanted[i].rel - last >= STATUS_SPACING_EDGES) begin
+        status_plan.push_back(wanted[i]);
+        last = wanted[i].rel;
+        seen[wanted[i].phase] = 1'b1;
+      end
+    end
+    if (seen.size() != 4) begin
+      fail($sformatf("case %s allows no STATUS read in wake, acquire, estimate or drain",
+                     case_name));
+    end
+  endfunction
+
+  // Each read returns the registers after edge rel, so its data is sampled at edge rel + 1
+  task automatic status_checker();
+    logic [31:0] data;
+    foreach (status_plan[i]) begin
+      wait_edge(base + status_plan[i].rel + 1 - STATUS_LEAD_EDGES);
+      status_claim = 1'b1;
+      axi_read_at(base + status_plan[i].rel + 1, ADDR_STATUS, data);
+      status_claim = 1'b0;
+      if (data[4:0] != status_plan[i].expected) begin
+        fail($sformatf("STATUS 0x%02h after edge %0d, expected 0x%02h (%s)", data[4:0],
+                       status_plan[i].rel, status_plan[i].expected, status_plan[i].phase));
+      end
+      status_checked++;
     end
     background_tasks--;
   endtask
@@ -1223,6 +1368,7 @@ module tru_tb;
     det_checked = 0;
     events_checked = 0;
     estimates_checked = 0;
+    status_checked = 0;
     timed_samples = 0;
     timed_cycles = 0;
     gate_low_from = gate_cut >= 0 ? gate_cut : stimulus.size() + TAIL_EDGES;
@@ -1242,6 +1388,13 @@ module tru_tb;
       estimate_reader();
       timed_writer();
     join_none
+    if (status_checks) begin
+      plan_status_reads();
+      background_tasks++;
+      fork
+        status_checker();
+      join_none
+    end
     @(negedge clk);
   endtask
 
@@ -1252,8 +1405,12 @@ module tru_tb;
       @(negedge clk);
     end
     case_on = 1'b0;
-    $display("case %s at edge %0d: %0d det samples, %0d events and %0d estimates matched",
-             case_name, base, det_checked, events_checked, estimates_checked);
+    $display("case %s at edge %0d: %0d det samples, %0d events, %0d estimates and %0d status %s",
+             case_name, base, det_checked, events_checked, estimates_checked, status_checked,
+             "reads matched");
+    if (status_checks && status_checked != status_plan.size()) begin
+      fail($sformatf("%0d of %0d status reads made", status_checked, status_plan.size()));
+    end
     if (!final_checks) begin
       return;
     end
@@ -1547,8 +1704,10 @@ module tru_tb;
     if (need_timed_writes && timed_writes.size() == 0) begin
       fail($sformatf("case %s has no timed writes", name));
     end
+    status_checks = 1'b1;
     start_case(1'b1, 0, 1'b1, -1, -1);
     finish_case(1'b1);
+    status_checks = 1'b0;
   endtask
 
   task automatic run_workload();
@@ -1557,8 +1716,10 @@ module tru_tb;
     int handoff;
     real rate;
     load_case("workload");
+    status_checks = 1'b1;
     start_case(1'b1, 0, 1'b1, -1, -1);
     finish_case(1'b1);
+    status_checks = 1'b0;
     gate_line = first_gate_line();
     skip = int'(shadow[ADDR_ACQ][7:0]);
     if (rise_edges.size() == 0 || timed_cycles == 0 || measured_wake < 0 || gate_line < 0) begin
