@@ -1,5 +1,7 @@
 include = "signoff/tru_sg13g2.limits.toml"
 design = "designs/tru_sg13g2.json"
+# aclk is clk halved outside the block, so the two keep a fixed phase and every path between them is timed
+related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/sg13g2/synth/tru.v"
@@ -13,6 +15,17 @@ sdc = ["constraints/sg13g2/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sg13g2/shift.sdc"]
+
+# Constant and unread ports
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY (interface document, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits select nothing"
 
 # Scan flops and chains are put in by the layout flow, after synthesis
 [[inserted]]

@@ -24,7 +24,7 @@ export SYNTH_NETLIST_FILES = $(TRU_BUILD)/synth/tru.v
 export SDC_FILE = $(TRU_ROOT)/constraints/sg13g2/func.sdc
 export TRU_SDC = $(SDC_FILE)
 export TRU_SCAN_FREE = 1
-override export SET_RC_TCL = $(TRU_ROOT)/flow/sg13g2/rc.tcl
+export LAYER_PARASITICS_FILE = $(TRU_ROOT)/flow/sg13g2/rc.tcl
 
 # Floorplan
 # A 1.5:1 core, wide along the data flow, at 58% of its area in the cells that the floorplan holds
@@ -43,7 +43,7 @@ export PDN_TCL = $(TRU_ROOT)/flow/sg13g2/pdn.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/clock_gates.tcl
-export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/sg13g2/place.tcl
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves, and the root needs a buffer distance.
@@ -53,7 +53,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRU_ROOT)/flow/common/post_cts.tcl
 
 # Repair
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

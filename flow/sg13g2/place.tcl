@@ -1,0 +1,18 @@
+# Scan chains, then a buffer on each scan input that meets its first flop directly
+
+source $::env(TRU_ROOT)/flow/common/scan_stitch.tcl
+
+# Port buffers went in before the chains had loads, so a chain that starts on its port's own net gets one now
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} continue
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 5.0}]]
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -location $location \
+    -buffer_name "[$bterm getName]_buffer" -net_name "[$bterm getName]_buffered"
+  utl::info FLW 41 "[$bterm getName] buffered"
+}
