@@ -7,8 +7,11 @@ the sequence behind them are in the specification.
 Ports
 -----
 
-Every signal port is registered at the boundary, with nothing but a buffer
-between the pin and its flop.
+Every functional input and output has its own register at the boundary, with
+nothing but a buffer between the pin and the flop. There are three exceptions:
+``s_axi_bready`` and ``s_axi_rready`` pass one gate into the ``bvalid`` and
+``rvalid`` flops (see the AXI section), and ``s_axi_bresp`` and ``s_axi_rresp``
+are tied to OKAY. The scan pins are not registered.
 
 =====================  =====  ======  =====  ============================================
 port                   dir    width   clock  function
@@ -42,16 +45,27 @@ port                   dir    width   clock  function
 =====================  =====  ======  =====  ============================================
 
 Outputs other than the valids and pulses hold their value between updates.
-``fmt_track_id`` and the burst fields keep the last result. After ``rst_n``
-every output is zero.
+``det_sample0`` and ``det_sample1`` keep their last sample while their valid is
+low, and ``fmt_sync_lane``, ``fmt_track_id`` and the burst fields keep the last
+result. After ``rst_n`` every ``det_*`` and ``fmt_*`` output is zero.
+
+``s_axi_bresp`` means nothing while ``s_axi_bvalid`` is low, and ``s_axi_rdata``
+and ``s_axi_rresp`` mean nothing while ``s_axi_rvalid`` is low. ``s_axi_rdata``
+has no reset. It is loaded by each accepted read, so it is unknown until the
+first read after power-up.
 
 Registers
 ---------
 
-Byte addresses. Configuration registers are on ``aclk`` and keep their value
-through ``rst_n``. Status registers are on the free ``clk`` branch and are reset
-by ``rst_n``. Unlisted addresses read as zero and ignore writes. Read-only
-registers ignore writes. Every response is OKAY.
+Addresses are byte addresses. The two low address bits are ignored, so every
+access reaches a whole word. Unlisted addresses read as zero and ignore writes,
+and read-only registers ignore writes. Every response is OKAY.
+
+The configuration registers and the coefficient table are on ``aclk`` and keep
+their value through ``rst_n``. ``STATUS`` and ``STICKY`` are on the free ``clk``
+branch. The estimate, ``LOOP_FREQ`` and ``TRACK_ID`` are read straight from
+their registers in the front-end and servo branches, which hold their value
+while a branch is stopped. All of these are reset by ``rst_n``.
 
 =======  ================  ======  ============================================================
 address  name              access  fields (reset value)
@@ -67,54 +81,75 @@ address  name              access  fields (reset value)
 0x020    ``BURST_AB``      RW      [11:0] offset of burst A (32), [27:16] burst B (96), in bits
 0x024    ``BURST_CD``      RW      [11:0] offset of burst C (160), [27:16] burst D (224)
 0x028    ``BURST_LENGTH``  RW      [7:0] burst length in bits (64)
-0x040    ``STATUS``        RO      [2:0] state, [3] tracking, [4] servo gate served
+0x040    ``STATUS``        RO      [2:0] state code, [3] tracking, [4] servo gate served (0)
 0x044    ``STICKY``        W1C     [0] sync_found, [1] sam_found, [2] track_valid,
-                                   [3] burst_done, [4] freq_clamp, [5] gate_conflict
-0x048    ``EST_PHASE``     RO      [15:0] phi1, [31:16] phi2 of the last estimate
-0x04C    ``EST_FREQ``      RO      [23:0] frequency loaded at the last handoff
-0x050    ``EST_POS``       RO      [23:0] position loaded at the last handoff
-0x054    ``LOOP_FREQ``     RO      [23:0] frequency register, live
-0x058    ``TRACK_ID``      RO      [19:0] last track ID
-0x400    ``COEF``          RW      phase p, word w at 0x400 + 8p + 4w. Byte t of word w
-                                   is the coefficient of tap 4w + t (signed Q1.6, reset 0)
+                                   [3] burst_done, [4] freq_clamp, [5] gate_conflict (0)
+0x048    ``EST_PHASE``     RO      [15:0] phi1, [31:16] phi2 of the last estimate (0)
+0x04C    ``EST_FREQ``      RO      [23:0] frequency of the last estimate, clamped (0)
+0x050    ``EST_POS``       RO      [23:0] start position of the last estimate (0)
+0x054    ``LOOP_FREQ``     RO      [23:0] frequency register, live (0)
+0x058    ``TRACK_ID``      RO      [19:0] last track ID (0)
+0x400    ``COEF``          RW      phase p, word w at 0x400 + 8p + 4w, up to 0x47C. Byte t of
+                                   word w is the coefficient of tap 4w + t (signed Q1.6, reset 0)
 =======  ================  ======  ============================================================
 
-State codes: 0 idle, 1 wake, 2 acquire, 3 estimate, 4 track, 5 drain.
+Write strobes select bytes in every writable register. A field written with
+some of its bytes takes only those bytes (``threshold[8]`` is in byte 3). A
+write to ``STICKY`` counts only with ``s_axi_wstrb[0]`` set.
 
-Write strobes select bytes in every writable register. A 24-bit field written
-with some of its bytes takes only those bytes.
+The estimate registers are written one edge before the load, with the clamped
+frequency and the position that the loop is loaded with. They are written even
+when the gate is sampled low just before the load, so that the load itself is
+dropped.
+
+``STATUS[2:0]`` gives the sequencer's state. With the gate first sampled high
+at edge 0 and the load at edge *L*, the code reads as follows after each edge:
+
+====  ========  =================================================================
+code  state     after edges
+====  ========  =================================================================
+0     idle      reset, and from the edge the drain ends until the next wake
+1     wake      1 only
+2     acquire   2 to *L* - 20, through the skip and both windows
+3     estimate  *L* - 19 to *L* - 1, from window 2's last accumulation to the load
+4     track     *L* onward, while ``fmt_tracking`` is high
+5     drain     from the edge after the gate is sampled low until the drain ends
+====  ========  =================================================================
+
+*L* is 85 + ``ACQ.skip`` for a gate that stays high. A gate sampled low in wake,
+acquire or estimate goes straight to drain. ``STATUS[3]`` is ``fmt_tracking``.
+``STATUS[4]`` is set at the wake edge of a servo gate and cleared at the wake
+edge of a read gate, so in idle it names the gate served last.
 
 AXI4-Lite behaviour
 -------------------
 
 The slave takes one write and one read at a time, and the two proceed
-independently. Every input has a plain port register except ``s_axi_bready`` and
-``s_axi_rready``, which pass one gate into the ``bvalid`` and ``rvalid`` flops,
-because a response valid must fall at the edge of its handshake. The slave sees
-the other inputs one ``aclk`` edge late, so ``awready``, ``wready`` and
-``arready`` are never high in two consecutive ``aclk`` cycles. While the slave is
-idle they are high in every other cycle. Edges below are ``aclk`` edges.
+independently. It sees the inputs one ``aclk`` edge late through their port
+registers, so ``awready``, ``wready`` and ``arready`` are never high in two
+consecutive ``aclk`` cycles. While the slave is idle each is high in every other
+cycle. Edges below are ``aclk`` edges.
 
 * Write. The address and the data are accepted separately, in either order or
   together. With the later of the two handshakes at edge A, the register is
   written and ``bvalid`` rises at A+2. ``bvalid`` falls at its handshake edge B,
-  and ``awready`` and ``wready`` are next high after B+1. While only one of the
-  two is held, the other's ready keeps pulsing.
+  and ``awready`` and ``wready`` are next high from B+1. While only one of the
+  two has been accepted, the other's ready keeps pulsing.
 * Read. With the handshake at edge A, the read data is sampled and ``rvalid``
-  rises at A+1. ``rvalid`` falls at its handshake edge R, and ``arready`` is next
-  high after R+1. Registers on ``clk`` are read as they were after the ``clk``
-  edge before A+1.
+  rises at A+1. ``rvalid`` falls at its handshake edge C, and ``arready`` is
+  next high from C+1. Registers on ``clk`` are read as they were after the
+  ``clk`` edge before A+1.
 
 Sticky bits
 -----------
 
 A hardware event launched on its ``fmt_*`` pulse at ``clk`` edge P sets its
-sticky bit at edge P+1. ``freq_clamp`` is set at the edge after the clamped
-update, or at the load edge for a clamped estimate. ``gate_conflict`` is set at
-the edge after any edge at which both gate port registers hold one. A write of
-ones to ``STICKY`` performed at ``aclk`` edge W clears those bits at ``clk``
-edge W+1, once. A set at edge W+1 wins over the clear. ``burst_done`` is set by
-every burst result.
+sticky bit at edge P+1. ``freq_clamp`` is set at the edge after a clamped loop
+update, or at the load edge for a clamped estimate whose load is not dropped.
+``gate_conflict`` is set at the edge after any edge at which both gate port
+registers hold one. ``burst_done`` is set by every burst result. A write of ones
+to ``STICKY`` performed at ``aclk`` edge W clears those bits at ``clk`` edge
+W+1, once. A set at edge W+1 wins over the clear.
 
 Requests that meet
 ------------------
@@ -131,8 +166,8 @@ in the same ``clk`` cycle
 two clears of one bit in consecutive       each acts for exactly one ``clk`` cycle
 writes
 configuration write while a gate is high   see the table below
-estimator and burst job in the CORDIC in   the estimator job enters; the burst job waits in
-one cycle                                  the holding register and enters next cycle
+estimator and burst job in the CORDIC in   the estimator job enters, and the burst job waits
+one cycle                                  in the holding register and enters next cycle
 both gates high                            the gate that rose first is served, servo wins
                                            a tie, ``gate_conflict`` is set
 =========================================  ================================================
@@ -141,19 +176,26 @@ Configuration while a gate is high
 ----------------------------------
 
 The ``clk`` logic reads the configuration directly, so a write takes effect at
-the first ``clk`` edge after the ``aclk`` edge that performs it.
+the first ``clk`` edge after the ``aclk`` edge W that performs it.
 
 ==================  =======================  ==============================================
 register            may change during gate   effect of a change
 ==================  =======================  ==============================================
 ``LOOP``            yes                      gains and threshold apply from the next cycle
-``ACQ``             no                       a change during acquisition can move window 1
+``ACQ``             between the load and     the skip is taken at edge 2 of each gate, so a
+                    the gate's fall          write between the wake and the load leaves
+                                             that gate's estimate undefined
 ``FREQ_MIN/MAX``    yes                      bounds apply from the next update or load
 ``SYNC_PATTERN``,   yes                      the search uses the new pattern from the next
 ``SAM_PATTERN``,                             cycle
 ``MARK_ERRORS``
-``BURST_*``         no                       bursts of that wedge use whichever values are
-                                             present at each compare, so they are undefined
+``BURST_AB``,       only where no sample is  the burst windows follow the new values from
+``BURST_CD``,       accumulated              ``clk`` edge W+3, and the samples accumulated
+``BURST_LENGTH``                             at W+1 and W+2 meet a mix of old and new
+                                             values, so a write during a servo gate leaves
+                                             that wedge's bursts undefined unless every
+                                             sample accumulated around it adds nothing
+                                             (for example, in an erased stretch)
 ``COEF``            yes                      a lane uses the table as it is at the edge
                                              that selects its coefficients
 ==================  =======================  ==============================================
@@ -162,6 +204,7 @@ Reset behaviour
 ---------------
 
 ``rst_n`` is first sampled low at ``clk`` edge S and last sampled low at edge L.
+``aresetn`` is first sampled low at ``aclk`` edge R and last at edge M.
 
 =====================  ============================================================
 event                  outcome
@@ -170,16 +213,18 @@ event                  outcome
                        ``aclk`` edge after S. The ``clk`` registers take their reset
                        values at edges S+5 to L+12, so a one-edge pulse still resets
                        for eight edges, and the root gates are open for those edges.
-                       The ready outputs are next high at the first ``aclk`` edge at
-                       or after L+12. The configuration and the AXI slave are kept,
-                       so a response pending before S completes normally.
-``aresetn`` low        first sampled low at ``aclk`` edge R, last at edge M: the slave
-                       and the configuration take their reset values at edges R+2 to
-                       M+2, the write-enable gates are open for those edges, and the
-                       ready outputs are low from R+1 and high again from M+2. The
-                       ``clk`` domain keeps running.
+                       The ready outputs are next high from the first ``aclk`` edge
+                       at or after L+12. The configuration and the AXI slave are
+                       kept, so a transfer accepted before the readies fell
+                       completes normally and reads the state before the reset.
+``aresetn`` low        the slave, the configuration and the coefficient table take
+                       their reset values at edges R+2 to M+2, and the write-enable
+                       gates are open for those edges. The ready outputs are low
+                       from R+1 and high again from M+2. A request still pending
+                       at R+2 is dropped with no response. The ``clk`` domain and
+                       the sticky bits are not touched.
 first cycle after a    the first ready pulse after the reset is accepted and the
 reset ends             access completes normally
-gate high at the end   the gate is served as if it rose at that edge
-of ``rst_n``
+gate high at the end   the gate is served as if it were first sampled high at edge
+of ``rst_n``           L+12, and the servo gate wins if both are high
 =====================  ============================================================
