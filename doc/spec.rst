@@ -136,7 +136,8 @@ At edge n+4 the error stage registers, from the timed samples at edge n+3:
   else lane 0). They are zero at the first sample after the load.
 * the proportional term ``prop = sat(e << LOOP.kp, 2^20)`` and the integral term
   ``integ = sat(e << LOOP.ki, 2^20)``, where ``sat(v, m)`` limits *v* to
-  [-m, m]. Both are zero when the hold is on or no lane was valid.
+  [-m, m]. Both are zero when the hold is on, when no lane was valid and at
+  the load edge.
 
 ``e`` has 13 bits. It is negative when the samples are late, and the terms are
 added, so a late sample moves the next position earlier. For example, a 2T
@@ -164,8 +165,8 @@ edge *n* affects the position at edge n+5. No timing exception is allowed on
 any path of the loop.
 
 The hold zeroes both terms, so the loop coasts at the held frequency. Before
-the load, ``pos`` and ``freq`` keep their reset value of zero and nothing is
-valid.
+the load, ``pos`` and ``freq`` hold their last values (zero after reset), the
+loop is not tracking and nothing is valid.
 
 Preamble estimator
 ------------------
@@ -239,9 +240,11 @@ phase at index 0 is ``beta / 2^22`` bits, and the next bit instant lies
 
 Window 1's CORDIC result is ready long before window 2 ends.
 
-The CORDIC inputs are not normalized. A vector of length L has an angle error of
-about 16/L radian, so a burst at a tenth of full amplitude can be 0.7 degree off.
-Estimator vectors are longer than 8,000 and stay within 4 angle units.
+The CORDIC inputs are not normalized. Each stage can lose one unit, which bounds
+the angle error of a vector of length L by about 16/L radian. A sweep of the
+model over every angle gives far less: 0.66 degree at L = 300, which is a burst
+at a tenth of full amplitude, 5.6 angle units at L = 8,000 and 2.9 at
+L = 16,000. A full-level preamble gives estimator vectors of about 19,500.
 
 CORDIC
 ------
@@ -264,7 +267,8 @@ A vectoring CORDIC with an 18-bit ``x``/``y`` datapath and a 20-bit angle ``z``
 20, 10, 5.
 
 Sixteen stages of one iteration each, since two iterations do not fit a cycle
-on either kit. A job entered at edge *n* leaves at edge n+16 with its tag.
+on either kit. A job whose request is registered at edge *n* is in stage 1 at
+edge n+1 and leaves stage 16 with its tag at edge n+16.
 Jobs come from the estimator (window 1 and window 2) and the servo (bursts A to
 D). The estimator has fixed priority. A burst job that meets an estimator job
 waits in a one-entry holding register, which is bypassed when empty. Burst jobs
@@ -298,7 +302,7 @@ ID, most significant first. The binary ID is ``b[19] = g[19]`` and
 
 Burst *k* (A to D) covers the timed samples with bit numbers
 ``BURST_OFFSET_k`` to ``BURST_OFFSET_k + BURST_LENGTH - 1``. Its accumulators
-(18 bits each) add the timed sample *y* of bit number *n* against the bit counter
+(18 bits each, cleared at the load) add the timed sample *y* of bit number *n* against the bit counter
 modulo 4, the same bin as the estimator:
 
 .. code-block:: text
@@ -309,25 +313,38 @@ modulo 4, the same bin as the estimator:
 The job ``x = I >>> 2``, ``y = Q >>> 2`` enters the CORDIC in the cycle after the
 burst's last sample is accumulated. Its magnitude and angle leave on
 ``fmt_burst_mag``, ``fmt_burst_phase`` and ``fmt_burst_index`` with a one-cycle
-``fmt_burst_valid``, one burst at a time.
+``fmt_burst_valid``, one burst at a time. Bursts that end in the same cycle
+leave in index order.
 
 The loop holds from bit ``BURST_OFFSET_A`` to the end of the gate, so it coasts
-through the burst field.
+through the burst field. A ``BURST_LENGTH`` of 0 gives no burst at all, and the
+hold still starts at ``BURST_OFFSET_A``. The bit counter stops at 6,144, beyond
+the last bit that any window can reach.
 
 Drain and gate rules
 --------------------
 
-When the gate's port register samples the gate low, tracking ends at the next
-edge and ``fmt_tracking`` falls with it. No new sample enters the interpolator.
-Work already in flight finishes: timed samples in the interpolator leave on
-``det_*`` (the last one at most five edges after the gate is sampled low), and
-a burst job in the CORDIC leaves on ``fmt_burst_*``, at most 22 edges after the
-gate is sampled low. A burst whose window is not complete when the gate falls
-is dropped. The clock branches close only when every valid flag in the front
-end and the servo pipeline is clear (interpolator stages, CORDIC stages and
-holding register, pending burst, track and sync results) and every result pulse
-is low. The drain ends at edge k+1 when at edge k every flag and pulse is clear. A gate
-that is high then, including one that rose during the drain, wakes as from idle.
+When the gate's port register samples the gate low at edge F, tracking ends at
+edge F+1 and ``fmt_tracking`` falls with it. The samples selected at F+1 are the
+last to enter the interpolator. Work already in flight finishes. The last timed
+samples leave on ``det_*`` at F+4, a mark or track ID completed by them leaves
+at F+5, and a burst job in the CORDIC leaves on ``fmt_burst_*`` at most 22 edges
+after F. A burst whose window is not complete by then is dropped.
+
+The clock branches close only when all of these are clear:
+
+* the interpolator's stage valids and ``det_valid0``, ``det_valid1``
+* the slicer stage's valids
+* the estimator's CORDIC job, ``load`` and its clamp flag, and the loop's clamp
+  flag
+* the CORDIC stages and holding register, and pending burst jobs
+* the pulses ``fmt_sync_found``, ``fmt_sam_found``, ``fmt_track_valid`` and
+  ``fmt_burst_valid``
+
+When they are all clear after edge k, the drain ends at edge k+1, and k+1 is
+the last front-end edge. A gate that is high then wakes as from idle, as if it
+were first sampled high at k+1. That includes the gate just served if it rose
+again, and the other gate if it rose during the drain.
 
 Results leave on their port registers one edge after the slice stage: with *m*
 the edge at which the slice registers hold the bit that completes a mark,
@@ -339,7 +356,8 @@ and is cleared at the next load.
 
 If both gates are high, the gate that rose first is served, the servo gate wins
 a tie, and the sticky bit ``gate_conflict`` is set. A gate that is not served
-is ignored until it falls.
+is ignored until it falls. That holds for a gate that rises while the other is
+served, even if it is still high when the drain ends.
 
 Clocks and branches
 -------------------
@@ -367,7 +385,9 @@ sampled low and held until eleven edges after it is last sampled low, so the
 ``clk`` registers are reset for at least eight edges. The ready outputs rise only
 after that reset has ended. The interface document gives the edges. While
 the ``clk`` domain is in reset its root gates are open so the reset reaches
-every register, and the ADC port captures nothing.
+every register. The ADC port register and the window have no reset and keep
+capturing samples then, which nothing uses, because the estimator and the
+interpolator are held idle.
 
 ``aresetn`` alone resets the AXI slave and the configuration (and the
 coefficient table) to their reset values. While it is low the write-enable gates
@@ -376,7 +396,8 @@ while either domain is in reset.
 
 Software-writable status and sticky bits sit on the free ``clk`` branch. A clear
 is passed from ``aclk`` as a toggle and acts for exactly one ``clk`` cycle. A
-hardware set in that cycle wins.
+hardware set in that cycle wins. ``aresetn`` resets the toggles and masks them
+for that cycle, so a bus reset clears no sticky bit.
 
 Stage budgets
 -------------
