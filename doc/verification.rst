@@ -236,3 +236,156 @@ their load get no ``STATUS`` read. ``LOOP_FREQ`` is checked only against the
 bounds. The estimator and a burst job meeting in the CORDIC cannot be reached
 from the pins with a well-formed wedge, so the holding register is untested
 here. Bits of a register outside its defined fields are not checked.
+
+Model tests
+-----------
+
+``python3 -m pytest model`` runs the model's own tests. They passed, 14 of 14
+in 16 s, in the run made for this document at commit 2362e3e.
+
+==========================================  =============================================
+test                                        what must hold
+==========================================  =============================================
+test_phase_step_decays                      a +0.1 sample step settles again (DR-1)
+test_loaded_position_within_a_32nd          loaded position within 1/32 sample (DR-3)
+test_estimator_does_not_alias_at_10db       2,700 noisy estimates within 1% (DR-7)
+test_cordic_against_atan2                   angle and magnitude against atan2
+test_cordic_pipeline_latency_and_priority   16-edge latency, estimator job first
+test_rounding_half_away_from_zero           rounding and saturation of a timed sample
+test_interpolator_unity_and_saturation      unity taps, saturation, base clamp
+test_mark_found_at_the_error_limit          three mismatches found, four missed
+test_servo_without_bursts                   ``BURST_LENGTH`` 0 gives no burst job
+test_gray_decoding                          Gray to binary
+test_servo_track_id_and_bursts              track IDs, burst gains and phase steps
+test_defaults_follow_their_derivation       coefficient table and mark distances
+test_cases_are_current                      committed cases equal a fresh run
+test_constants_match_package                sizes and reset values match the package
+==========================================  =============================================
+
+Checks beside the sign-off command
+----------------------------------
+
+Four short checks of our own cover what the sign-off command does not: scan
+shift, the four-state reset, idle power and the SLVT share. ``make checks``
+runs them from ``scripts/checks.mk``, on the placed netlists, or on the routed
+ones with ``CHECK_STAGE=final``, which is what ``make signoff`` does. The limits
+stand in ``scripts/checks.mk`` as the specification gives them. A fifth check,
+``scripts/check_floorplan.tcl``, holds the placed design to the floorplan and
+scan targets in CI (``make check-asap7`` and ``make check-sg13g2``). Every check
+fails when its netlist, case file or tool run is missing, and when a run ends
+without its pass line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Check
+     - What it does
+     - Limit
+   * - Scan shift, ``check-scan-KIT``
+     - Traces each chain back from ``scan_out[i]`` through the netlist, with the
+       cells' Liberty functions, to get its length and polarity, and fails if a
+       scan flop is in no chain. It then shifts a pseudo-random stream through
+       all eight chains in the simulator with the kit's cell models and compares
+       every bit that leaves, 256 bits past the longest chain.
+     - Shift only, with zero-delay models, so it proves order and connection,
+       not shift timing (the sign-off command's hold check covers that) and not
+       capture.
+   * - Four-state reset, ``check-reset``
+     - Starts every flop unknown, holds both resets low for edges 1 to 8, and
+       from edge 20 requires every ``det_*``, ``fmt_*`` and AXI output to be
+       known at each falling ``clk`` edge, the clk outputs zero and the bus ready
+       within 16 edges. It then plays the first 180 lines of ``workload`` as a
+       read gate and compares the timed samples and the ``fmt_tracking`` edge
+       with the model. On the RTL it also requires the sequencer, the enables,
+       the valid flags, the sticky bits and the configuration to be known. It
+       runs on the RTL and the netlist of each kit.
+     - One sequence with both resets together. ``s_axi_rdata`` is judged only
+       while ``rvalid`` is high and ``scan_out`` not at all. A netlist is
+       judged at its ports only.
+   * - Idle power, ``check-power-KIT``
+     - Runs the testbench's ``workload`` and ``idle`` runs on the netlist (both
+       must pass), records the activity of every net over the sustained read
+       (``fmt_tracking`` high) and over the idle window, and reports the
+       standard-cell power of each from the layout. Every net must take its
+       activity from its own window. Fails when idle exceeds 18% (ASAP7) or
+       14% (SG13G2) of read power.
+     - Typical corner. On the placed netlist the parasitics are estimated from
+       placement and there is no clock tree yet, so the figure counts only
+       from the routed netlist.
+   * - SLVT share, ``check-slvt``
+     - Counts the ASAP7 cells of the synthesized and placed netlists (and the
+       routed one with ``CHECK_STAGE=final``) by threshold voltage, with taps,
+       fillers and decaps left out, and fails above 32% SLVT.
+     - Counts cells, not area. ASAP7 only, since SG13G2 has one threshold.
+   * - Floorplan, ``check-KIT``
+     - Routing layers, the utilization setting and the starting utilization
+       worked out from the floorplan's cells, keep-outs, every supply pin
+       connected, pin sides by interface, pin and supply layers, eight chains
+       from ``scan_in[i]`` to ``scan_out[i]`` each within one clock, every
+       scan flop in a chain, root clock gates at the centre and a buffer tree
+       on ``scan_en``.
+     - Judges the placed design, before the tree and routing.
+
+Each check was seen to fail on a bad input:
+
+* Scan shift. Copies of an earlier placed ASAP7 netlist with one chain's input
+  cut or left open failed the trace (3,670 of 3,790 scan flops in chains), and a copy
+  with ``scan_en`` held low at one chain's flops failed the shift (chain 5,
+  267 of 267 bits wrong).
+* Reset. The first run on the placed netlists failed because ``s_axi_rdata``
+  is unknown after reset. The check now judges it only while ``rvalid`` is
+  high, since it has no reset and means nothing before a read. An RTL copy
+  with the sequencer state's reset taken out failed at edge 20 on
+  ``u_sequencer.state``.
+* Idle power. With the read window's activity given to the idle window as
+  well, idle came to 100% of read power and the check failed.
+* SLVT share. A copy of the placed ASAP7 netlist with about half its cells
+  swapped to SLVT gave 53.21% and failed (rerun for this document).
+* Floorplan. It failed on a placed DEF with the VDD connection removed, and on
+  the first SG13G2 placement, whose starting utilization was 62.1% against the
+  planned 58%. The floorplan was then drawn at 58%.
+
+The figures below come from two runs. Run A is ``make check-reset check-slvt
+check-scan-asap7 check-scan-sg13g2``, made for this document at commit 2362e3e
+on the placed netlists then in the build folder (24 s). Run B is the idle
+power run on the placed netlists that came with the checks (commit ec79dac),
+which was not repeated because it takes minutes. The floorplan check was not
+run for this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 12 18
+
+   * - Check
+     - Result
+     - Limit
+     - Run
+   * - Reset, RTL and placed netlist, both kits
+     - 4 of 4 pass. Reset ends at edge 20, bus ready at edge 21,
+       ``fmt_tracking`` at edge 109, 131 timed samples matched, 668 edges
+       checked for unknowns in each.
+     - pass
+     - A
+   * - Scan shift, ASAP7
+     - 3,770 scan flops in 8 chains of 468 to 474, all of the same polarity,
+       257 to 263 bits compared per chain, none wrong
+     - pass
+     - A
+   * - Scan shift, SG13G2
+     - 3,770 scan flops in 8 chains of 468 to 474, all of the same polarity,
+       none wrong
+     - pass
+     - A
+   * - SLVT share, ASAP7
+     - 1.28% synthesized (253 of 19,780 cells), 4.52% placed (927 of 20,519)
+     - 32%
+     - A
+   * - Idle power, ASAP7
+     - 6.50%: 0.2523 mW idle against 3.8831 mW read
+     - 18%
+     - B
+   * - Idle power, SG13G2
+     - 7.68%: 1.1926 mW idle against 15.5234 mW read
+     - 14%
+     - B
