@@ -5,8 +5,16 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases through
 it by hand and from the kits' Liberty tables, without synthesis or layout, and
 reported only faults they could show. The plan was fixed for every finding. The
-last column names the test or run that covers each one. Runs of the testbench are
-named ``test=NAME``, model tests ``model/test_model.py::NAME``.
+last column names the test or run that covers each one, and the result where
+there is one. Runs of the testbench are named ``test=NAME``, model tests
+``model/test_model.py::NAME``.
+
+The results come from these runs. The twelve testbench runs in the design files
+passed on the RTL with commit 2362e3e, where the sign-off command's mutant check
+caught 30 of 30 mutants in the general draw and 20 of 20 in control logic. The
+fourteen model tests passed at the same commit. The four-state reset check
+passed on the RTL and the placed netlists of both kits (the verification
+document gives the runs).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +31,8 @@ named ``test=NAME``, model tests ``model/test_model.py::NAME``.
      - high
      - Error ``y(k) d(k-1) - y(k-1) d(k)``, negative when late, PI terms added.
        The sign and the worked case are in the specification.
-     - ``model/test_model.py::test_phase_step_decays``; ``test=phase_step``
+     - ``model/test_model.py::test_phase_step_decays``; ``test=phase_step``.
+       Result: both pass.
    * - DR-2
      - The servo gate falling two edges after burst D's last sample closed the
        clock with burst D inside the CORDIC. Samples frozen in the interpolator
@@ -31,15 +40,17 @@ named ``test=NAME``, model tests ``model/test_model.py::NAME``.
      - high
      - The clock closes only when every valid flag is clear and every pulse is
        low. A burst job in flight finishes. The drain bound is specified.
-     - ``test=drain``
+     - ``test=drain``. Result: passes, and catches a drain that ignores the
+       ``fmt_sam_found`` pulse.
    * - DR-3
      - The start phase was extrapolated from window 2's end, not its centre,
        which put the start 0.62 bit off at +2%.
      - medium
      - The phase refers to the window's centre (sample 31.5), and the
        extrapolation distance (66.5 samples) is derived in the specification.
-     - ``model/test_model.py::test_loaded_position``; ``test=workload`` and
-       ``test=range_low_snr`` compare the loaded position with the model
+     - ``model/test_model.py::test_loaded_position_within_a_32nd``;
+       ``test=workload`` and ``test=range_low_snr`` compare the loaded position
+       with the model. Result: all pass.
    * - DR-4
      - The handoff count was 21, not 19, and two CORDIC iterations did not fit
        a stage.
@@ -48,28 +59,34 @@ named ``test=NAME``, model tests ``model/test_model.py::NAME``.
        pre-rotation in the first, holding register bypassed when empty. The
        count is 20.
      - ``FIGURE handoff_cycles`` of ``test=workload`` (goal
-       ``bench_handoff_cycles``), on RTL and on both netlists
+       ``bench_handoff_cycles``), on RTL and on both netlists;
+       ``model/test_model.py::test_cordic_pipeline_latency_and_priority``.
+       Result: 20 cycles on the RTL, and the model test passes.
    * - DR-5
      - Stage budgets were overstated (800 ps and 4.7 ns).
      - medium
      - Budgets of 720 ps and 4.3 ns. The accumulator update and one CORDIC
        stage were synthesized alone on both kits first.
-     - Run record ``runs/dr5_stage_budgets.rst``; placed timing records in
-       ``runs/``
+     - Run records "Stage budgets of the loop update and the CORDIC" and
+       "First placement of the full RTL" in ``runs/``, then placed and routed
+       timing of the sign-off command's ``slack`` check on both kits
    * - DR-6
      - Bursts on raw samples depended on the offset (magnitude 0.99 to 0.68,
        windows sliding 12.5 samples).
      - medium
      - Bursts accumulate timed samples against a bit counter modulo 4, with
        offsets and lengths in bits, while the loop coasts.
-     - ``test=servo_p05``, ``test=servo_p20``, ``test=servo_p30``
+     - ``test=servo_p05``, ``test=servo_p20``, ``test=servo_p30``;
+       ``model/test_model.py::test_servo_track_id_and_bursts``.
+       Result: all pass.
    * - DR-7
      - At +3.0% the phase difference came 12.2 degrees from the wrap, and a
        10 dB preamble aliased in 0.5% of trials.
      - high
      - Unwrap centred on the supported range, loaded frequency and frequency
        register clamped to programmable bounds, with a status bit.
-     - ``model/test_model.py::test_estimator_no_alias``; ``test=range_low_snr``
+     - ``model/test_model.py::test_estimator_does_not_alias_at_10db``;
+       ``test=range_low_snr``. Result: both pass.
    * - DR-8
      - A clear reached a stopped branch and did nothing, a one-``aclk`` clear
        acted at two ``clk`` edges, and closed write-enable gates missed
@@ -78,29 +95,33 @@ named ``test=NAME``, model tests ``model/test_model.py::NAME``.
      - Status and sticky bits on the free branch, clears passed as a toggle
        for one ``clk`` cycle with the hardware set winning, write-enable gates
        open during reset.
-     - ``test=clears``; ``test=resets`` (``aresetn`` alone, read-back)
+     - ``test=clears``; ``test=resets`` (``aresetn`` alone, read-back).
+       Result: both pass.
    * - DR-9
      - Under ``rst_n`` alone a read was accepted behind the reset.
      - medium
      - Ready falls with the registered ``rst_n``, the ``clk`` domain enters
        reset four edges later, ready rises after the reset ends.
-     - ``test=resets``
+     - ``test=resets``. Result: passes.
    * - DR-10
      - A one-edge ``rst_n`` pulse missed the gated branches.
      - medium
      - The internal reset lasts at least eight edges.
-     - ``test=resets``; the four-state reset simulation
+     - ``test=resets``; the four-state reset check (``make check-reset``).
+       Result: both pass.
    * - DR-11
      - ASAP7 via stacks from horizontal M8 straps reached about 2 of every 18
        rails.
      - high
      - Vertical M9 straps with stacks to every M2 follow-pin, M8 straps joining
        them, cut pitch on the stacks.
-     - ``signoff`` checks ``grid`` and ``ir`` on ``tru_asap7``, fed at the ends
-       of the M9 straps
+     - The sign-off command's ``grid`` and ``ir`` checks on ``tru_asap7``, fed
+       at the ends of the M9 straps
    * - note
      - The locked cell counts (92,000 and 60,000) are twice the requirement's.
      - none
      - They are a ceiling. The planned sizes are tracked in ``runs/``, and
        ``TAPS`` is set at trial synthesis.
-     - Trial synthesis record in ``runs/``
+     - Run record "First placement of the full RTL" in ``runs/``. Result:
+       with ``TAPS`` at 8, synthesis gave 17,735 cells on ASAP7 and 23,889 on
+       SG13G2.
