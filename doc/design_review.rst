@@ -31,7 +31,7 @@ document gives the runs).
      - high
      - Error ``y(k) d(k-1) - y(k-1) d(k)``, negative when late, PI terms added.
        The sign and the worked case are in the specification.
-     - ``model/test_model.py::test_phase_step_decays``; ``test=phase_step``.
+     - ``model/test_model.py::test_phase_step_decays``, ``test=phase_step``.
        Result: both pass.
    * - DR-2
      - The servo gate falling two edges after burst D's last sample closed the
@@ -48,9 +48,9 @@ document gives the runs).
      - medium
      - The phase refers to the window's centre (sample 31.5), and the
        extrapolation distance (66.5 samples) is derived in the specification.
-     - ``model/test_model.py::test_loaded_position_within_a_32nd``;
-       ``test=workload`` and ``test=range_low_snr`` compare the loaded position
-       with the model. Result: all pass.
+     - ``model/test_model.py::test_loaded_position_within_a_32nd``, and
+       ``test=workload`` and ``test=range_low_snr``, which compare the loaded
+       position with the model. Result: all pass.
    * - DR-4
      - The handoff count was 21, not 19, and two CORDIC iterations did not fit
        a stage.
@@ -59,7 +59,7 @@ document gives the runs).
        pre-rotation in the first, holding register bypassed when empty. The
        count is 20.
      - ``FIGURE handoff_cycles`` of ``test=workload`` (goal
-       ``bench_handoff_cycles``), on RTL and on both netlists;
+       ``bench_handoff_cycles``), on RTL and on both netlists, and
        ``model/test_model.py::test_cordic_pipeline_latency_and_priority``.
        Result: 20 cycles on the RTL, and the model test passes.
    * - DR-5
@@ -76,7 +76,7 @@ document gives the runs).
      - medium
      - Bursts accumulate timed samples against a bit counter modulo 4, with
        offsets and lengths in bits, while the loop coasts.
-     - ``test=servo_p05``, ``test=servo_p20``, ``test=servo_p30``;
+     - ``test=servo_p05``, ``test=servo_p20``, ``test=servo_p30`` and
        ``model/test_model.py::test_servo_track_id_and_bursts``.
        Result: all pass.
    * - DR-7
@@ -85,7 +85,7 @@ document gives the runs).
      - high
      - Unwrap centred on the supported range, loaded frequency and frequency
        register clamped to programmable bounds, with a status bit.
-     - ``model/test_model.py::test_estimator_does_not_alias_at_10db``;
+     - ``model/test_model.py::test_estimator_does_not_alias_at_10db``,
        ``test=range_low_snr``. Result: both pass.
    * - DR-8
      - A clear reached a stopped branch and did nothing, a one-``aclk`` clear
@@ -95,7 +95,7 @@ document gives the runs).
      - Status and sticky bits on the free branch, clears passed as a toggle
        for one ``clk`` cycle with the hardware set winning, write-enable gates
        open during reset.
-     - ``test=clears``; ``test=resets`` (``aresetn`` alone, read-back).
+     - ``test=clears``, ``test=resets`` (``aresetn`` alone, read-back).
        Result: both pass.
    * - DR-9
      - Under ``rst_n`` alone a read was accepted behind the reset.
@@ -107,7 +107,7 @@ document gives the runs).
      - A one-edge ``rst_n`` pulse missed the gated branches.
      - medium
      - The internal reset lasts at least eight edges.
-     - ``test=resets``; the four-state reset check (``make check-reset``).
+     - ``test=resets`` and the four-state reset check (``make check-reset``).
        Result: both pass.
    * - DR-11
      - ASAP7 via stacks from horizontal M8 straps reached about 2 of every 18
