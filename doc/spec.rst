@@ -286,7 +286,7 @@ A window matches when at most ``MARK_ERRORS`` bits differ. A match counts only
 once 24 bits have entered since the load. If both lanes match in one cycle the
 mark is taken on lane 0.
 
-The sync mark is searched in read gates, once per gate. ``fmt_sync_found``
+The sync mark is searched in read gates, once per load and so once per gate. ``fmt_sync_found``
 pulses for one cycle with ``fmt_sync_lane`` naming the lane whose bit completed
 the mark. The servo address mark is searched in servo gates, once per gate, and
 ``fmt_sam_found`` pulses.
@@ -382,8 +382,9 @@ the configuration. Its port register samples it on the free branch. The AXI
 ready outputs fall at the first ``aclk`` edge at which the registered ``rst_n``
 is low. The internal ``clk_reset`` is raised four edges after ``rst_n`` is first
 sampled low and held until eleven edges after it is last sampled low, so the
-``clk`` registers are reset for at least eight edges. The ready outputs rise only
-after that reset has ended. The interface document gives the edges. While
+``clk`` registers are reset for at least eight edges. The ready outputs rise at
+the last reset edge at the earliest, so no handshake completes before that reset
+has ended. The interface document gives the edges. While
 the ``clk`` domain is in reset its root gates are open so the reset reaches
 every register. The ADC port register and the window have no reset and keep
 capturing samples then, which nothing uses, because the estimator and the
