@@ -24,7 +24,16 @@ EQ_LIBS_asap7 := $(foreach group,AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT AO_SLVT INV
 	'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib'
 EQ_LIBS_sg13g2 := '$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib'
 
-.PHONY: all ci signoff test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
+# Hand-off views: Liberty for each corner, from the kit's extraction rules
+VIEW_CORNERS_asap7 := SS TT FF
+view_libs_asap7 = $(foreach group,AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT SEQ_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT SEQ_SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(1)_nldm_*.lib*))
+VIEW_RCX_asap7 := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEW_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+view_libs_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
+VIEW_RCX_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+.PHONY: all ci signoff views test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
@@ -58,6 +67,16 @@ gds-$(1): place-$(1)
 	   $(call layout_out,$(call results,$(1))/6_final.odb,$(BUILD)/$(1)/final/tru.def,$(BUILD)/$(1)/final/tru.v) && \
 	   cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/tru.gds'
 
+# The Liberty views are timed from a copy of the constraints without set_driving_cell, which would add
+# the port driver's delay to every arc of the block
+views-$(1): gds-$(1)
+	$(STAGE) $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final/tru.def $(BUILD)/$(1)/final/tru.gds scripts/write_views.tcl constraints/$(1)/func.sdc tools/tools.mk -- \
+	  'rm -rf $(BUILD)/$(1)/views && mkdir -p $(BUILD)/$(1)/views && \
+	   grep -v set_driving_cell constraints/$(1)/func.sdc > $(BUILD)/$(1)/views/model.sdc && \
+	   $(call views,$(call results,$(1))/6_final.odb,$(BUILD)/$(1)/views,$(ROOT)/constraints/$(1)/func.sdc,$(call view_libs_$(1),$(firstword $(VIEW_CORNERS_$(1)))),$(VIEW_RCX_$(1))) && \
+	   $(foreach corner,$(VIEW_CORNERS_$(1)),$(call view_lib,$(call results,$(1))/6_final.odb,$(BUILD)/$(1)/views,$(BUILD)/$(1)/views/model.sdc,$(call view_libs_$(1),$(corner)),$(corner)) && ) \
+	   cp $(BUILD)/$(1)/final/tru.gds $(BUILD)/$(1)/views/tru.gds'
+
 eqcheck-$(1): place-$(1)
 	$(STAGE) $(BUILD)/$(1)/eqcheck.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \
 	  '$(call equivalence,$(1),$(BUILD)/$(1)/eqcheck,$(BUILD)/$(1)/place/place.v,$(addprefix $(ROOT)/,$(call rtl_files,$(1))))'
@@ -75,6 +94,8 @@ check-$(1): place-$(1)
 endef
 
 $(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
+
+views: $(foreach kit,$(KITS),views-$(kit))
 
 # Full sign-off of both builds, one at a time
 signoff: gds-asap7 gds-sg13g2
