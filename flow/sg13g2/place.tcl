@@ -12,7 +12,9 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} continue
   set box [$bterm getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 5.0}]]
+  # Brackets stay out of the new names, which extraction would otherwise read as bus bits
+  set stem [string map {[ _ ] {}} [$bterm getName]]
   insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -location $location \
-    -buffer_name "[$bterm getName]_buffer" -net_name "[$bterm getName]_buffered"
+    -buffer_name ${stem}_buffer -net_name ${stem}_buffered
   utl::info FLW 41 "[$bterm getName] buffered"
 }
