@@ -27,7 +27,8 @@ export SYNTH_NETLIST_FILES = $(TRU_BUILD)/synth/tru.v
 export SDC_FILE = $(TRU_ROOT)/constraints/asap7/func.sdc
 export TRU_SDC = $(SDC_FILE)
 export TRU_SCAN_FREE = 1
-override export SET_RC_TCL = $(TRU_ROOT)/flow/asap7/rc.tcl
+# The flow reads wire values from LAYER_PARASITICS_FILE and ignores SET_RC_TCL
+export LAYER_PARASITICS_FILE = $(TRU_ROOT)/flow/asap7/rc.tcl
 
 # Floorplan
 # A 1.5:1 core, wide along the data flow, at 60% of its area in synthesized cells
@@ -43,6 +44,7 @@ export PDN_TCL = $(TRU_ROOT)/flow/asap7/pdn.tcl
 export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TRU_ROOT)/flow/asap7/port_buffers.tcl
 
 # Clock tree
 # Port registers on gated and free branches must lie within 30 ps of the mean arrival
@@ -51,8 +53,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRU_ROOT)/flow/common/post_cts.tcl
 
 # Repair
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Margins in ps over sign-off's own extraction, which read 13 ps of setup and 5 ps of hold with none here
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2
