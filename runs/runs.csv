@@ -37,3 +37,5 @@ lane1_place_base,2026-12-20,be283f9,sg13g2,place,-1.14,-79.75,,,,,,"placement wi
 lane1_place_window_split,2026-12-20,be283f9,sg13g2,place,-0.80,-41.14,,,,,,"as lane1_place_base; lane 1 rows +0.42 ns, taps -0.22 ns, lane 1 products -0.77 ns; after repair WNS 0, rows +0.62 ns, products +0.23 ns"
 lane1_final,2026-12-20,e8c5762,sg13g2,synth,0.05,,,,,26991,414790.4,"full RTL after the lint changes, netlist as lane1_base but for the loop input name"
 lane1_final,2026-12-20,e8c5762,asap7,synth,0.005,,,,,19780,2812.1,"full RTL after the lint changes, netlist as lane1_base but for the loop input name"
+sg13g2_place,2026-12-20,9e80d33,sg13g2,place,-0.54,-1.96,0.28,,,30777,,"timing-driven global placement in a core drawn at 58% of the floorplan's cells, ideal clocks, before repair; lane 1 select paths met, worst is a lane 1 product behind an unsized select register"
+sg13g2_layout,2026-12-20,67a1c10,sg13g2,signoff,0.159,0.0,0.058,21,0,30853,504231,"routed, filled and streamed; core 1069.4 x 710.6 um at 58.2% starting utilization, timing-driven placement, scan inputs buffered; overflow is global route against the adjusted capacity; SIGNOFF PASS with the extra DRC rules, 32.4 mW, drop 0.04%"
