@@ -105,6 +105,20 @@ the configuration now declares (aclk and clk are related). The second failed
 parasitics, power and drop on the bracketed buffer names, and we stopped it
 during DRC.
 
+A build from a clean checkout of that commit (``make gds-sg13g2``) gave the
+same netlist and the same DEF, byte for byte, so the layout is rebuilt from
+the repository alone. On the routed netlist of that build the project's own
+checks pass: all eight chains shift with no wrong bit, and idle takes
+1.90 mW, 6.0% of the sustained read against the limit of 14%. The hand-off
+views (``make views-sg13g2``) were written from it too.
+
+The placer chose its own arrangement of the units. The CORDIC fills the west
+third, the coefficient table the north-east quarter above the interpolator,
+and the timing loop sits in the middle between them. The ADC port registers
+ended up beside the interpolator in the south-east, 600 to 800 um from their
+pins on the west edge, and the window and DFTs are not along the west edge as
+the plan draws them. Every port path still has over 1 ns to spare.
+
 Not checked
 -----------
 
