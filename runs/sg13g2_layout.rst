@@ -115,7 +115,7 @@ views (``make views-sg13g2``) were written from it too.
 The placer chose its own arrangement of the units. The CORDIC fills the west
 third, the coefficient table the north-east quarter above the interpolator,
 and the timing loop sits in the middle between them. The ADC port registers
-ended up beside the interpolator in the south-east, 600 to 800 um from their
+ended up beside the interpolator in the south-east, 500 to 860 um from their
 pins on the west edge, and the window and DFTs are not along the west edge as
 the plan draws them. Every port path still has over 1 ns to spare.
 
