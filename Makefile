@@ -7,6 +7,7 @@ KITS := asap7 sg13g2
 STAGE := scripts/stage.sh
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # Sources
 RTL_PKG ?= rtl/tru_pkg.sv
@@ -39,7 +40,11 @@ all: $(foreach kit,$(KITS),gds-$(kit))
 
 # CI: model tests, the bench with coverage and mutants on both levels, both kits through global
 # placement, then equivalence, early sign-off and the floorplan check
-ci: test-model $(foreach kit,$(KITS),function-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
+ci: ci-function $(foreach kit,$(KITS),ci-$(kit))
+
+ci-function: test-model $(foreach kit,$(KITS),function-$(kit))
+
+$(foreach kit,$(KITS),ci-$(kit)): ci-%: eqcheck-% early-% check-%
 
 test-model:
 	python3 -m pytest -q model
@@ -65,7 +70,8 @@ gds-$(1): place-$(1)
 	  'mkdir -p $(BUILD)/$(1)/final && \
 	   $(call flow,$(1),do-cts do-route do-finish do-gds) && \
 	   $(call layout_out,$(call results,$(1))/6_final.odb,$(BUILD)/$(1)/final/tru.def,$(BUILD)/$(1)/final/tru.v) && \
-	   cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/tru.gds'
+	   cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/tru.gds && \
+	   cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final/tru.spef'
 
 # The Liberty views are timed from a copy of the constraints without set_driving_cell, which would add
 # the port driver's delay to every arc of the block
@@ -97,7 +103,8 @@ $(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
 
 views: $(foreach kit,$(KITS),views-$(kit))
 
-# Full sign-off of both builds, one at a time
+# Full sign-off of both builds, one at a time, then the project's own checks on the final netlists
 signoff: gds-asap7 gds-sg13g2
 	signoff run signoff/tru_asap7.toml
 	signoff run signoff/tru_sg13g2.toml
+	$(MAKE) checks CHECK_STAGE=final

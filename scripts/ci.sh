@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# The test command: the model and bench checks, and each kit through placement, side by side.
+# Each make runs serially, because the flow's stage targets must run in order.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+make THREADS=4 ci-function > build/ci/function.log 2>&1 &
+function_job=$!
+make THREADS=4 ci-asap7 > build/ci/asap7.log 2>&1 &
+asap7_job=$!
+make THREADS=4 ci-sg13g2 > build/ci/sg13g2.log 2>&1 &
+sg13g2_job=$!
+
+passed=0
+failed=0
+for part in function:$function_job asap7:$asap7_job sg13g2:$sg13g2_job; do
+  name=${part%%:*}
+  if wait "${part##*:}"; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+    tail -40 "build/ci/$name.log"
+  fi
+  grep -E "^(PASS|FAIL|SIGNOFF|FLOORPLAN)|passed|failed" "build/ci/$name.log" | tail -30
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
