@@ -28,19 +28,26 @@ foreach bterm [$block getBTerms] {
     if {$clocked} continue
   }
 
-  # The cells keep the old net, and the port moves to a new one behind the buffer
+  # The port keeps a net of its own name, so the netlist needs no assign for it: an output moves to a
+  # new net behind the buffer, and an input's readers move to a new net after it
   set name [string trimright [regsub -all {[][]} [$bterm getName] _] _]
   set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
-  set port_net [odb::dbNet_create $block "${name}_port_net"]
-  $bterm disconnect
-  $bterm connect $port_net
   if {[$bterm getIoType] eq "OUTPUT"} {
+    set port_net [odb::dbNet_create $block "${name}_port_net"]
+    $bterm disconnect
+    $bterm connect $port_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
   } else {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
+    set inside_net [odb::dbNet_create $block "${name}_buffered"]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inside_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inside_net
   }
+
   # The buffer starts at the pin, and legalization moves it to the nearest free site of the core
   $buffer setLocation {*}[lrange [$bterm getFirstPinLocation] end-1 end]
   $buffer setPlacementStatus PLACED
