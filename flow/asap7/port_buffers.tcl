@@ -53,3 +53,6 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   utl::info FLW 50 "[$bterm getName] buffered"
 }
+
+# New buffers join the supplies by the grid's connection rules
+global_connect
