@@ -39,3 +39,8 @@ lane1_final,2026-12-20,e8c5762,sg13g2,synth,0.05,,,,,26991,414790.4,"full RTL af
 lane1_final,2026-12-20,e8c5762,asap7,synth,0.005,,,,,19780,2812.1,"full RTL after the lint changes, netlist as lane1_base but for the loop input name"
 sg13g2_place,2026-12-20,9e80d33,sg13g2,place,-0.54,-1.96,0.28,,,30777,,"timing-driven global placement in a core drawn at 58% of the floorplan's cells, ideal clocks, before repair; lane 1 select paths met, worst is a lane 1 product behind an unsized select register"
 sg13g2_layout,2026-12-20,67a1c10,sg13g2,signoff,0.159,0.0,0.058,21,0,30853,504231,"routed, filled and streamed; core 1069.4 x 710.6 um at 58.2% starting utilization, timing-driven placement, scan inputs buffered; overflow is global route against the adjusted capacity; SIGNOFF PASS with the extra DRC rules, 32.4 mW, drop 0.04%"
+asap7_route1,2026-12-20,3456261,asap7,signoff,0.013,0.0,0.005,0,2111,22469,3399.6,"first clock tree, route and GDS with M8 straps threaded over their own rails; M7.W.2 on the 1.5 um stack pads; structure and crossings failed on configuration; flow wire values not read (LAYER_PARASITICS_FILE)"
+asap7_route2,2026-12-20,3456261,asap7,signoff,0.049,0.0,0.010,0,88,,,"15 ps setup and 12 ps hold margins, four-cut stacks clear M7.W.2; an M8 strap on the top rail overlapped the stack cuts (64 router cut shorts, V8.W.1); drc slack clocks electrical only"
+asap7_route3,2026-12-20,f89202a,asap7,signoff,0.049,0.0,0.008,0,0,,,"M8 straps kept 1 um inside the core; scan_out[4] ended on its flop's own net until every bare output got a port buffer"
+asap7_route4,2026-12-20,3387ff9,asap7,signoff,0.048,0.0,0.010,0,0,,,"scan inputs and scan_en buffered too; the input assign from the port failed structure as two drivers"
+asap7_signoff,2026-12-20,1dfe956,asap7,signoff,0.048,0.0,0.009,0,0,22422,3343.4,"SIGNOFF PASS; core 83.8 x 55.6 um, 72.2% used, 6.6% SLVT, 7.31 mW over the sustained read, drop 0.56% fed at the M9 strap ends; clk and aclk trees 26 ps apart at SS"

@@ -1,4 +1,21 @@
 name,figure,value
+tru_asap7,bench_handoff_cycles,20
+tru_asap7,bench_idle_end_ns,5040.94
+tru_asap7,bench_idle_start_ns,1276.94
+tru_asap7,bench_timed_per_cycle,1.9607
+tru_asap7,bench_wake_cycles,2
+tru_asap7,cell_area_um2,3343.35
+tru_asap7,core_area_um2,4658.4
+tru_asap7,die_area_um2,5261.77
+tru_asap7,excepted_endpoints,0
+tru_asap7,exceptions,2
+tru_asap7,hold_slack_ns,0.009441
+tru_asap7,period_ns,0.941
+tru_asap7,power_mw,7.30844
+tru_asap7,setup_slack_ns,0.047879
+tru_asap7,synth_cells,19780
+tru_asap7,timed_endpoints,15390
+tru_asap7,wire_length_um,96098.3
 tru_sg13g2,bench_handoff_cycles,20
 tru_sg13g2,bench_idle_end_ns,30588.5
 tru_sg13g2,bench_idle_start_ns,7748.47
