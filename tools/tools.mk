@@ -7,7 +7,8 @@ LAYPNR := /usr/local/bin/laypnr
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4) > $(2).log 2>&1
 
 # Stages of the layout flow: $(call flow,KIT,TARGETS)
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's do- targets do not depend on each other, so they run in order even under make -j.
+flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/flow \
 	TRU_ROOT=$(ROOT) TRU_BUILD=$(BUILD)/$(1) NUM_CORES=$(THREADS) \
 	OPENROAD_EXE=$(LAYPNR) $(2)
