@@ -69,7 +69,12 @@ document gives the runs).
        stage were synthesized alone on both kits first.
      - Run records "Stage budgets of the loop update and the CORDIC" and
        "First placement of the full RTL" in ``runs/``, then placed and routed
-       timing of the sign-off command's ``slack`` check on both kits
+       timing of the sign-off command's ``slack`` check on both kits. Result:
+       the loop update synthesized alone has 567 ps of logic on ASAP7 and
+       3.69 ns on SG13G2, one CORDIC iteration 526 ps and 2.58 ns. Sign-off
+       of the routed layouts meets setup by 47.9 ps on ASAP7 and 0.159 ns on
+       SG13G2 at the slow corners (``runs/signoff_asap7.txt``,
+       ``runs/signoff_sg13g2.txt``).
    * - DR-6
      - Bursts on raw samples depended on the offset (magnitude 0.99 to 0.68,
        windows sliding 12.5 samples).
@@ -116,7 +121,10 @@ document gives the runs).
      - Vertical M9 straps with stacks to every M2 follow-pin, M8 straps joining
        them, cut pitch on the stacks.
      - The sign-off command's ``grid`` and ``ir`` checks on ``tru_asap7``, fed
-       at the ends of the M9 straps
+       at the ends of the M9 straps. Result: both pass, with a worst static
+       drop of 0.56% against the 3% limit (``runs/signoff_asap7.txt``). The M8
+       straps are 0.36 um wide and centred on rails of their own net, because
+       wider ones shorted to the stacks' M8 pads (``runs/asap7_route.rst``).
    * - note
      - The locked cell counts (92,000 and 60,000) are twice the requirement's.
      - none
