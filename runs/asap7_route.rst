@@ -95,7 +95,9 @@ The AXI responses are always OKAY and the two low address bits select nothing, w
 configuration now allows with those reasons, and ``aclk`` and ``clk`` are declared related, since
 ``aclk`` is ``clk`` halved outside the block.
 
-No ECO stage was needed: the routed database met every limit as built.
+No ECO stage was needed: the routed database met every limit as built. The signed-off layout was
+built with six threads; ``make gds-asap7`` at the default four gave the same netlist and the same DEF,
+and the decks passed again on its GDS. ``make views-asap7`` writes the hand-off views from it.
 
 Unchecked
 ---------
