@@ -2,8 +2,8 @@ ASAP7 clock tree, routing and sign-off
 ======================================
 
 The ASAP7 build went from placement through the clock tree, routing and GDS in seven runs of the
-layout flow, each judged by the sign-off command, and the last one signed off. The RTL is the integrated design at ``TAPS = 8``,
-synthesized at 941 ps. Every run routed with no overflow on real tracks and no router markers
+layout flow, each judged by the sign-off command, and the last one signed off. The RTL is the
+integrated design at ``TAPS = 8``, synthesized at 941 ps. Every run routed with no overflow on real tracks and no router markers
 except the one noted below, so the changes went to the grid, the repair margins and the ports.
 
 Wire values
@@ -22,7 +22,7 @@ M8 straps
 
 The plan's horizontal M8 straps cannot share a grid with the follow-pins. The grid builder then
 takes M8 for the layer that has to reach the rails, finds the rows between the M8 straps
-unconnected and stops (PDN-0179), which is why the first grid had none. In a second grid, built
+unconnected and stops (PDN-0179), which is why the placement trials had none. In a second grid, built
 after the first, 1.6 um straps were drawn but shorted to 1,315 shapes (PDN-0252). Every stack from
 M2 to M9 leaves an M8 pad on each rail it crosses, so under an M9 strap of one net the M8 layer
 holds a pad of that net every 0.54 um, and a wide strap of the other net runs into them.
