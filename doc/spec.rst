@@ -475,8 +475,28 @@ Power grid
 
 On ASAP7, M1 rails and M2 follow-pins carry the cells' supplies, and vertical
 M9 straps drop via stacks to every M2 follow-pin they cross. M8 runs parallel to
-the rails, so stacks from M8 alone would reach only the rails beneath it. Signals
+the rails, so stacks from M8 alone would reach only the rails beneath it. The
+horizontal M8 straps that join the M9 straps are 0.36 um wide and centred on a
+rail of their own net, because every stack leaves an M8 pad on each rail it
+crosses and a wider strap would short to the other net's pads. They tie the M9
+straps together and carry little current. Signals
 stay on M1 to M7. On SG13G2, Metal1 rails carry the supplies and TopMetal1
 straps drop stacks to every rail. Signals stay on Metal1 to Metal5, and
 TopMetal2 is left to the chip. The static drop is judged from the feed points
 that the integration notes give.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit e8c5762. From then on an RTL change needs a reason
+from a report, a review or a failing test. The outline that the frozen RTL
+needs at the specified starting utilization and a 1.5:1 aspect ratio comes from
+the layout runs of both kits (run records "ASAP7 clock tree, routing and
+sign-off" and "SG13G2 to GDS and sign-off"):
+
+==========  ==================  =====================  ============  ===============
+kit         core (um)           die (um)               die (um2)     starting use
+==========  ==================  =====================  ============  ===============
+ASAP7       83.8 x 55.6         87.844 x 59.899        5,261.8       61.0%
+SG13G2      1069.4 x 710.6      1089.630 x 733.125     798,835       58.2%
+==========  ==================  =====================  ============  ===============
