@@ -34,7 +34,7 @@ VIEW_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_libs_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
 VIEW_RCX_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: all ci signoff views test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) eqcheck-$(kit) early-$(kit) check-$(kit))
+.PHONY: all ci signoff views test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
@@ -44,7 +44,7 @@ ci: ci-function $(foreach kit,$(KITS),ci-$(kit))
 
 ci-function: test-model $(foreach kit,$(KITS),function-$(kit))
 
-$(foreach kit,$(KITS),ci-$(kit)): ci-%: eqcheck-% early-% check-%
+$(foreach kit,$(KITS),ci-$(kit)): ci-%: equiv-% early-% check-%
 
 test-model:
 	python3 -m pytest -q model
@@ -83,9 +83,9 @@ views-$(1): gds-$(1)
 	   $(foreach corner,$(VIEW_CORNERS_$(1)),$(call view_lib,$(call results,$(1))/6_final.odb,$(BUILD)/$(1)/views,$(BUILD)/$(1)/views/model.sdc,$(call view_libs_$(1),$(corner)),$(corner)) && ) \
 	   cp $(BUILD)/$(1)/final/tru.gds $(BUILD)/$(1)/views/tru.gds'
 
-eqcheck-$(1): place-$(1)
-	$(STAGE) $(BUILD)/$(1)/eqcheck.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \
-	  '$(call equivalence,$(1),$(BUILD)/$(1)/eqcheck,$(BUILD)/$(1)/place/place.v,$(addprefix $(ROOT)/,$(call rtl_files,$(1))))'
+equiv-$(1): place-$(1)
+	$(STAGE) $(BUILD)/$(1)/equiv.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \
+	  '$(call equivalence,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/place/place.v,$(addprefix $(ROOT)/,$(call rtl_files,$(1))))'
 
 function-$(1):
 	signoff run signoff/tru_$(1).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$(1)
