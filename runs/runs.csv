@@ -44,3 +44,5 @@ asap7_route2,2026-12-20,3456261,asap7,signoff,0.049,0.0,0.010,0,88,,,"15 ps setu
 asap7_route3,2026-12-20,f89202a,asap7,signoff,0.049,0.0,0.008,0,0,,,"M8 straps kept 1 um inside the core; scan_out[4] ended on its flop's own net until every bare output got a port buffer"
 asap7_route4,2026-12-20,3387ff9,asap7,signoff,0.048,0.0,0.010,0,0,,,"scan inputs and scan_en buffered too; the input assign from the port failed structure as two drivers"
 asap7_signoff,2026-12-20,1dfe956,asap7,signoff,0.048,0.0,0.009,0,0,22422,3343.4,"SIGNOFF PASS; core 83.8 x 55.6 um, 72.2% used, 6.6% SLVT, 7.31 mW over the sustained read, drop 0.56% fed at the M9 strap ends; clk and aclk trees 26 ps apart at SS"
+release_asap7,2026-12-20,cd75948,asap7,signoff,0.048,0.0,0.009,0,0,22422,3343.4,"make signoff from a clean checkout: SIGNOFF PASS, drop 0.56%, idle 6.27% of read, SLVT 6.62%, scan and reset checks pass"
+release_sg13g2,2026-12-20,cd75948,sg13g2,signoff,0.159,0.0,0.058,0,0,30853,504231,"make signoff from a clean checkout: SIGNOFF PASS with the extra DRC rules, drop 0.04%, idle 6.24% of read, scan and reset checks pass"

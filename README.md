@@ -1,0 +1,98 @@
+# Claret-TRU
+
+Claret-TRU is the timing acquisition and recovery block of a hard-disk read
+channel. It takes two 8-bit ADC samples a clock, estimates the phase and
+frequency of the 2T preamble, and then runs a Mueller-Muller timing loop that
+steers a two-lane, eight-tap polyphase interpolator, which hands one or two
+10-bit timed samples a cycle to the detector. It also finds the sync mark in
+read sectors and the servo address mark, Gray track ID and A to D bursts in servo
+wedges, and has an AXI4-Lite register port. One SystemVerilog RTL is hardened
+flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns.
+
+<img src="runs/asap7_layout.png" alt="ASAP7 layout" width="420">
+
+## Status
+
+Both builds are signed off. The sign-off command gave SIGNOFF PASS on
+`tru_asap7` and on `tru_sg13g2`, and the project's own checks pass on both
+final netlists. Nothing stands in `signoff/pending`. The RTL is frozen at
+commit e8c5762.
+
+What is open:
+
+* The ASAP7 build has 22,422 placed cells against the requirement's estimate of
+  about 46,000, with `TAPS` already at its largest accepted value of 8. The
+  SG13G2 build has 30,853 against about 30,000. No logic was added to reach a
+  size.
+* The outline is fixed in the specification (section "RTL freeze and outline")
+  but is not yet part of the locked limits.
+* The static drop on SG13G2 assumes the chip's TopMetal2 straps every 100 um for
+  each net (doc/integration.rst).
+
+## Targets and results
+
+All figures come from one release run: `make -j2 THREADS=6 signoff` on a clean
+checkout of commit cd75948, which built both kits from RTL to GDS in 31 minutes,
+gave SIGNOFF PASS on both levels and passed the own checks on the final
+netlists (excerpt in `runs/release_cd75948.txt`). The same figures were recorded
+in `runs/signoff.csv` by the closing runs of each kit (`runs/signoff_asap7.txt`,
+`runs/signoff_sg13g2.txt`).
+
+| target | limit | ASAP7 | SG13G2 |
+|---|---|---|---|
+| clock `clk` | 941 ps / 5.71 ns | 941 ps | 5.71 ns |
+| setup slack, slow corner, both modes | >= 0 | +47.9 ps | +0.159 ns |
+| hold slack, fast corner, both modes | >= 0 | +9.4 ps | +0.058 ns |
+| timing exceptions on the timing loop | none | none | none |
+| timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 |
+| handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 |
+| wake, read gate to first sample pair | <= 4 cycles | 2 | 2 |
+| idle power against sustained read | <= 18% / 14% | 6.27% | 6.24% |
+| static IR drop, worst rail | <= 3% / 2% | 0.56% | 0.04% |
+| SLVT cells | <= 32% | 6.62% | no SLVT |
+| DRC, LVS, router markers | 0 | 0 | 0 (extra rules included) |
+| port-register skew | 5% or 30 ps / 2% or 300 ps | 4.7 ps | 42 ps |
+| starting utilization | 60% / 58% | 61.0% | 58.2% |
+| cells, synthesized and placed | about 46,000 / 30,000 | 19,780 and 22,422 | 26,991 and 30,853 |
+| sustained-read power, typical corner | | 7.31 mW | 32.4 mW |
+
+The testbench passes all twelve runs on the RTL and on both netlists, coverage
+reaches 98.8% of lines and 99.0% of branches, and the mutant bars are met (29
+of 30 caught in the general draw against a bar of 85%, and 20 of 20 in control
+logic). The one survivor, `load_clamp` left out of the drain condition, changes
+no output, because `load_clamp` is never high without `load`, which the same
+condition already holds. The placed netlists are proved equal to the RTL.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `rtl/asap7/` and `rtl/sg13g2/` hold the clock gate wrapper of each kit |
+| `tb/` | the self-checking testbench and its AXI protocol checker |
+| `model/` | the bit-accurate Python reference model, the case generator and the model tests |
+| `tests/cases/` | stimulus and expected outputs written by `model/gen_cases.py` |
+| `constraints/` | the SDC of each kit and mode (`func`, `shift`) |
+| `flow/` | layout configuration and Tcl of each kit: floorplan, pins, grid, scan, clock tree, repair and feed points |
+| `scripts/` | the project's own checks, the CI script and build helpers |
+| `signoff/` | sign-off configurations and the locked limits |
+| `designs/` | the design description of each level for the sign-off command |
+| `doc/` | specification, interface, integration notes, verification and the design review |
+| `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts and layout pictures |
+| `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
+
+## Building
+
+The build needs the sign-off command `signoff`, OpenROAD-flow-scripts with its
+ASAP7 and IHP SG13G2 platforms, OpenROAD, KLayout, Verilator, Python 3 with
+NumPy and pytest, and the four tools that `tools/README.rst` lists. Outputs go
+under `build/`.
+
+| command | what it does |
+|---|---|
+| `scripts/ci.sh` | the test command: model tests, the bench with coverage and mutants on both levels, and each kit through global placement with equivalence, early sign-off and the floorplan and scan check |
+| `make gds-asap7`, `make gds-sg13g2` | synthesis to GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make signoff` | both kits to GDS, the sign-off command on each, then the own checks on the final netlists |
+| `make checks CHECK_STAGE=final` | scan shift, four-state reset, idle power and SLVT share |
+
+`.ci/run` installs pytest and NumPy and runs the test command.
