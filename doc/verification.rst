@@ -351,7 +351,9 @@ check-scan-asap7 check-scan-sg13g2``, made for this document at commit 2362e3e
 on the placed netlists then in the build folder (24 s). Run B is the idle
 power run on the placed netlists that came with the checks (commit ec79dac),
 which was not repeated because it takes minutes. The floorplan check was not
-run for this document.
+run for this document. Run C is the release run on the final routed netlists
+(``make signoff`` on a clean checkout of commit cd75948, excerpt in
+``runs/release_cd75948.txt``), which counts for the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +391,10 @@ run for this document.
      - 7.68%: 1.1926 mW idle against 15.5234 mW read
      - 14%
      - B
+   * - Final netlists, both kits
+     - reset 4 of 4 pass, every chain shifts on both kits, SLVT 6.62% of the
+       routed ASAP7 cells, idle 6.27% of read on ASAP7 (0.4655 against
+       7.4195 mW) and 6.24% on SG13G2 (2.0526 against 32.9026 mW) with
+       extracted parasitics
+     - as above
+     - C
