@@ -170,6 +170,9 @@ estimator and burst job in the CORDIC in   the estimator job enters, and the bur
 one cycle                                  in the holding register and enters next cycle
 both gates high                            the gate that rose first is served, servo wins
                                            a tie, ``gate_conflict`` is set
+served gate falls while the other gate is  the other gate is not served and no samples
+high                                       of it count until it is sampled low and then
+                                           high again
 =========================================  ================================================
 
 Configuration while a gate is high
@@ -225,6 +228,8 @@ event                  outcome
                        the sticky bits are not touched.
 first cycle after a    the first ready pulse after the reset is accepted and the
 reset ends             access completes normally
-gate high at the end   the gate is served as if it were first sampled high at edge
-of ``rst_n``           L+12, and the servo gate wins if both are high
+gate high at the end   a gate sampled high at edge L+12 is ignored until it is
+of ``rst_n``           sampled low, so no sequence starts on a sector already under
+                       way. A gate first sampled high at L+13 or later wakes as
+                       from idle.
 =====================  ============================================================

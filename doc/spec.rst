@@ -357,7 +357,18 @@ and is cleared at the next load.
 If both gates are high, the gate that rose first is served, the servo gate wins
 a tie, and the sticky bit ``gate_conflict`` is set. A gate that is not served
 is ignored until it falls. That holds for a gate that rises while the other is
-served, even if it is still high when the drain ends.
+served, even if it is still high when the served gate falls and when the drain
+ends. For example, a servo gate raised at edge 0 during a read whose gate falls
+at edge 10 starts nothing, and that wedge is lost. The formatter must drop the
+servo gate and raise it again, and ``gate_conflict`` tells it what happened. We
+chose this over starting the waiting gate after the drain, because by then its
+preamble is partly gone and the estimate would be taken on whatever follows.
+
+The same holds after ``rst_n``. Every gate is blocked while the ``clk`` domain is
+in reset, and a gate that is still high at the last reset edge stays ignored
+until it falls. A sector that was under way when the reset came is never
+acquired from its middle. A gate that first rises after the reset wakes as from
+idle.
 
 Clocks and branches
 -------------------
