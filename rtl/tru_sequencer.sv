@@ -125,8 +125,10 @@ module tru_sequencer
     if (clk_reset) begin
       state <= IDLE;
       servo_served <= 1'b0;
-      read_blocked <= 1'b0;
-      servo_blocked <= 1'b0;
+      // Both gates are blocked in reset, so a gate still high at the last reset
+      // edge is ignored until it falls and no sector is acquired from its middle.
+      read_blocked <= 1'b1;
+      servo_blocked <= 1'b1;
       read_leads <= 1'b0;
       acquire <= 1'b0;
       fmt_tracking <= 1'b0;
