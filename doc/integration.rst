@@ -15,10 +15,23 @@ every other rising edge of ``clk`` at the pins. The block times every path
 between the two clocks as a single-cycle path on that alignment and has no
 synchronizers, so a skew between the two pins counts directly against the
 ``clk`` period. The SDC of each kit models ``aclk`` as a clock of twice the
-``clk`` period on its own port with the same waveform origin. Keep the
-insertion delay of the two clocks from their common source matched to within
-the clock uncertainty of the specification (8 ps hold and 28 ps setup on ASAP7,
-50 ps and 170 ps on SG13G2).
+``clk`` period on its own port with the same waveform origin.
+
+The chip must deliver the two clocks to the block's pins within the arrival
+difference below, at every corner, in either direction. The divider and the
+separate trees make ``aclk`` late unless the chip balances them. Within the
+block, every path between ``clk`` and ``aclk`` carries this difference on top
+of the clock uncertainty, for setup and for hold, so the block's sign-off
+covers any difference up to the limit. A larger one can break hold on the
+status and configuration paths at any frequency, and chip timing with the
+block's Liberty view does not see those internal paths.
+
+======  ================================  =========================================
+kit     ``clk`` to ``aclk`` at the pins   uncertainty on paths between the clocks
+======  ================================  =========================================
+ASAP7   at most 30 ps either way          58 ps setup, 38 ps hold
+SG13G2  at most 0.15 ns either way        0.32 ns setup, 0.20 ns hold
+======  ================================  =========================================
 
 ``clk`` enters in the middle of the west edge, beside the ADC samples, and
 ``aclk`` on the north edge with the AXI bus.

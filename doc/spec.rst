@@ -381,7 +381,10 @@ gate, read (sync correlator) and servo (mark correlator, track ID, bursts).
 edge of ``clk``. It feeds the AXI handshake registers directly, and the
 configuration registers and coefficient table through write-enable gates. All
 paths between the two clocks are timed as single-cycle paths, and there are no
-synchronizers.
+synchronizers. The two clocks come from separate chip trees, so their arrival
+at the pins may differ by up to 30 ps on ASAP7 and 0.15 ns on SG13G2 (the
+integration notes, Clocks). Paths between them carry that difference on top of
+the uncertainty, both ways, for setup and hold.
 
 Resets
 ------

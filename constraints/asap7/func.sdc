@@ -7,6 +7,13 @@ create_clock -name clk -period 941 [get_ports clk]
 create_clock -name aclk -period 1882 -waveform {0 941} [get_ports aclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# clk and aclk reach the pins through separate chip trees, which the integration notes allow to
+# differ by up to 30 ps either way. Paths between them carry that on top of the uncertainty, both ways,
+# and since an inter-clock value replaces the clock's own, each figure below is the sum.
+set_clock_uncertainty -from clk -to aclk -setup 58
+set_clock_uncertainty -from aclk -to clk -setup 58
+set_clock_uncertainty -from clk -to aclk -hold 38
+set_clock_uncertainty -from aclk -to clk -hold 38
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -7,6 +7,13 @@ create_clock -name clk -period 20 [get_ports clk]
 create_clock -name aclk -period 20 [get_ports aclk]
 set_clock_uncertainty -setup 0.17 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# clk and aclk reach the pins through separate chip trees, which the integration notes allow to
+# differ by up to 0.15 ns either way. Paths between them carry that on top of the uncertainty, both ways,
+# and since an inter-clock value replaces the clock's own, each figure below is the sum.
+set_clock_uncertainty -from clk -to aclk -setup 0.32
+set_clock_uncertainty -from aclk -to clk -setup 0.32
+set_clock_uncertainty -from clk -to aclk -hold 0.20
+set_clock_uncertainty -from aclk -to clk -hold 0.20
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
