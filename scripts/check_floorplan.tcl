@@ -20,11 +20,13 @@ if {$kit eq "asap7"} {
   set lefs [list $platform/asap7/lef/asap7_tech_1x_201209.lef \
     $platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
   set start_utilization 60.0
+  set outline {87.844 59.899}
   set routing {M2 M7}
   set supply_layers {M1 M2 M8 M9}
 } else {
   set lefs [list $platform/ihp-sg13g2/lef/sg13g2_tech.lef $platform/ihp-sg13g2/lef/sg13g2_stdcell.lef]
   set start_utilization 58.0
+  set outline {1089.63 733.125}
   set routing {Metal2 Metal5}
   set supply_layers {Metal1 TopMetal1}
 }
@@ -35,9 +37,6 @@ if {[dict get $settings MIN_ROUTING_LAYER] eq [lindex $routing 0] && [dict get $
   pass "signal routing on [join $routing { to }]"
 } else {
   fail "signal routing on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], planned [join $routing { to }]"
-}
-if {[dict get $settings CORE_UTILIZATION] != $start_utilization} {
-  fail "CORE_UTILIZATION is [dict get $settings CORE_UTILIZATION], planned $start_utilization"
 }
 
 # Starting utilization: the floorplan's cells, scan flops counted as the flops that synthesis gave
@@ -65,6 +64,12 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$core dx]) / [$core dy]}]
+set size [list [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+if {abs([lindex $size 0] - [lindex $outline 0]) < 0.001 && abs([lindex $size 1] - [lindex $outline 1]) < 0.001} {
+  pass "die [join $size { by }] um, the frozen outline"
+} else {
+  fail "die [join $size { by }] um, frozen outline [join $outline { by }] um"
+}
 set utilization [expr {100.0 * $floor_cells / ([$core dx] * double([$core dy]))}]
 if {abs($utilization - $start_utilization) <= 1.5} {
   pass [format "starting utilization %.1f%%" $utilization]

@@ -31,10 +31,10 @@ export TRU_SCAN_FREE = 1
 export LAYER_PARASITICS_FILE = $(TRU_ROOT)/flow/asap7/rc.tcl
 
 # Floorplan
-# A 1.5:1 core, wide along the data flow, at 60% of its area in synthesized cells
-export CORE_UTILIZATION = 60
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 2
+# The outline frozen with the RTL: a 1.5:1 core, wide along the data flow, sized for 60% of its
+# area in synthesized cells, on the row and track grid
+export DIE_AREA = 0 0 87.844 59.899
+export CORE_AREA = 2.052 2.16 85.806 57.78
 export FOOTPRINT_TCL = $(TRU_ROOT)/flow/common/pins.tcl
 export TRU_PIN_LAYERS = M4 M5
 export POST_FLOORPLAN_TCL = $(TRU_ROOT)/flow/common/scan_swap.tcl

@@ -27,10 +27,10 @@ export TRU_SCAN_FREE = 1
 export LAYER_PARASITICS_FILE = $(TRU_ROOT)/flow/sg13g2/rc.tcl
 
 # Floorplan
-# A 1.5:1 core, wide along the data flow, at 58% of its area in the cells that the floorplan holds
-export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 10
+# The outline frozen with the RTL: a 1.5:1 core, wide along the data flow, sized for 58% of its
+# area in the cells that the floorplan holds, on the row and track grid
+export DIE_AREA = 0 0 1089.63 733.125
+export CORE_AREA = 10.08 11.34 1079.52 721.98
 export MAKE_TRACKS = $(TRU_ROOT)/flow/sg13g2/tracks.tcl
 export FOOTPRINT_TCL = $(TRU_ROOT)/flow/common/pins.tcl
 # The pin script runs as a footprint hook, which would also load the pad views; the block has no pads
