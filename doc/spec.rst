@@ -502,11 +502,15 @@ that the integration notes give.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit e8c5762. From then on an RTL change needs a reason
-from a report, a review or a failing test. The outline that the frozen RTL
-needs at the specified starting utilization and a 1.5:1 aspect ratio comes from
-the layout runs of both kits (run records "ASAP7 clock tree, routing and
-sign-off" and "SG13G2 to GDS and sign-off"):
+The RTL was frozen at commit e8c5762. From then on an RTL change needs a reason
+from a report, a review or a failing test. One change has been made since, at
+commit 1e016cd: the sequencer blocks both gates in reset, so that a gate still
+high after ``rst_n`` is not served (design review, second round). The outline
+that the frozen RTL needs at the specified starting utilization and a 1.5:1
+aspect ratio comes from the layout runs of both kits (run records "ASAP7 clock
+tree, routing and sign-off" and "SG13G2 to GDS and sign-off"). The flows set it
+directly, so it no longer follows the synthesized area, and the sign-off
+configurations hold the die to it:
 
 ==========  ==================  =====================  ============  ===============
 kit         core (um)           die (um)               die (um2)     starting use

@@ -116,3 +116,14 @@ sources.VSS = [
   ["M9", 78.652, 2.920], ["M9", 78.652, 57.020],
   ["M9", 84.052, 2.920], ["M9", 84.052, 57.020],
 ]
+
+# The outline fixed at RTL freeze (specification, RTL freeze and outline)
+[[goal]]
+figure = "die_width_um"
+min = 87.843
+max = 87.845
+
+[[goal]]
+figure = "die_height_um"
+min = 59.898
+max = 59.9

@@ -143,3 +143,14 @@ output_ns = [0.0, 10.0]
 name = "aresetn"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+
+# The outline fixed at RTL freeze (specification, RTL freeze and outline)
+[[goal]]
+figure = "die_width_um"
+min = 1089.629
+max = 1089.631
+
+[[goal]]
+figure = "die_height_um"
+min = 733.124
+max = 733.126
