@@ -244,6 +244,41 @@ def test_servo_track_id_and_bursts():
             assert abs(((second - first) % 65536) - 16384) < 2048, phases
 
 
+# Gate rules
+
+def sequencer_states(sequencer, first, levels):
+    """Ticks the sequencer at edges first, first + 1, ... with nothing in flight; returns its states."""
+    states = []
+    for edge, (read_gate, servo_gate) in enumerate(levels, first):
+        sequencer.tick(edge, read_gate, servo_gate, busy=False, load=False, estimating=False)
+        states.append(sequencer.state)
+    return states
+
+
+def test_gate_high_after_reset_waits():
+    # A read gate served from edge 0, rst_n sampled low at edge 50 only, so the reset edges are
+    # 55 to 62. The servo gate rises during the reset and both stay high long after it.
+    sequencer = tm.Sequencer()
+    assert sequencer_states(sequencer, 0, [(1, 0)] * 55)[-1] == tm.ACQUIRE
+    for edge in range(55, 63):
+        sequencer.reset(edge, 1, int(edge >= 58))
+    assert sequencer.state == tm.IDLE and not sequencer.fe_enable
+    assert set(sequencer_states(sequencer, 63, [(1, 1)] * 200)) == {tm.IDLE}
+    assert not sequencer.fe_enable
+
+    # The servo gate falls and rises again and wakes as from idle, while the read gate stays ignored
+    assert sequencer_states(sequencer, 263, [(1, 0), (1, 1), (1, 1)]) == [tm.IDLE, tm.IDLE, tm.WAKE]
+    assert sequencer.served == "servo" and sequencer.wake_edge == 264
+
+    # A gate first sampled high one edge after the last reset edge wakes as from idle
+    sequencer = tm.Sequencer()
+    sequencer_states(sequencer, 0, [(0, 1)] * 55)
+    for edge in range(55, 63):
+        sequencer.reset(edge, 0, 0)
+    assert sequencer_states(sequencer, 63, [(1, 0), (1, 0)]) == [tm.IDLE, tm.WAKE]
+    assert sequencer.served == "read" and sequencer.wake_edge == 63
+
+
 # Defaults and generated cases
 
 def test_defaults_follow_their_derivation():

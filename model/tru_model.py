@@ -705,6 +705,18 @@ class Sequencer:
         self.conflict = 0
         self.wake_edge = None
 
+    def reset(self, edge, read_gate, servo_gate):
+        """A clk edge with the domain in reset. The port registers still sample the gates, and both
+        gates are blocked, so a gate still high after the last reset edge waits until it falls."""
+        gates, rise = self.gates, self.rise
+        self.__init__()
+        self.blocked = {"read": 1, "servo": 1}
+        for name, level in (("read", read_gate), ("servo", servo_gate)):
+            if level and not gates[name]:
+                rise[name] = edge
+        self.rise = rise
+        self.gates = {"read": read_gate, "servo": servo_gate}
+
     @property
     def run(self):
         """Served gate still high, as its port register holds it."""
