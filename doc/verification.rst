@@ -52,6 +52,11 @@ estimate    3      L - 10 or L - 11    window 2 is complete and the loop not loa
 drain       5      F or F + 1          ``fmt_tracking`` fell at F, samples are in flight
 ==========  =====  ==================  ==========================================
 
+A case can also list ``STATUS`` lines, which the generator takes from the
+model's sequencer where a gate is high but ignored and the block is idle (the
+code is 0 and the served-gate bit names the gate served last). Every such line
+must be read, or the run fails.
+
 A read samples ``clk`` registers at an ``aclk`` edge, so only one of each pair
 can be read, and the wake only when its edge has the right parity. Reads closer
 than 24 edges to the one before are left out. Each case must still give at
@@ -101,13 +106,18 @@ Runs
        for the ``fmt_sam_found`` pulse.
      - DR-2
    * - ``both_gates``
-     - One gate rising first, and a tie, with ``gate_conflict``.
+     - One gate rising first, and a tie, with ``gate_conflict``. Then a gate
+       that rises while the other is served and stays high for 300 edges after
+       the served gate falls, both ways round. It must start nothing, and the
+       block must read idle, until it falls and rises again (below).
      -
    * - ``resets``
-     - Register tests, ``rst_n`` and ``aresetn`` alone in mid-traffic (below).
+     - Register tests, ``rst_n`` and ``aresetn`` alone in mid-traffic, gates
+       high at the end of ``rst_n``, and sticky bits across ``aresetn`` (below).
      - DR-8, DR-9, DR-10
    * - ``clears``
-     - Each sticky bit cleared against a hardware set and in idle (below).
+     - Each sticky bit cleared against a hardware set and in idle, and every
+       sticky bit kept through ``aresetn`` in idle (below).
      - DR-8
    * - ``config_during_gate``
      - ``LOOP`` and ``COEF`` written at set edges while tracking.
@@ -121,19 +131,52 @@ The ``resets`` run starts with the register tests: every configuration register
 written and read back, each byte strobe alone, writes to read-only and unlisted
 addresses ignored, a read whose data is sampled at the edge that performs a
 write to the same address (it must return the old value), and ``aresetn`` in
-idle. It then plays ``servo_p20`` and pulls ``rst_n`` low for six edges after
-the track ID, while ``STATUS`` is read back to back and a write is held. The
-ready outputs must be low from the first ``aclk`` edge after ``rst_n`` is sampled
-low until the edge the interface gives, no handshake may complete in between,
-reads sampled before the reset must still show tracking, every clk output must
-be zero from the fifth edge, and the held read and write must be taken at the
-first ready pulse. ``STICKY``, the estimate and ``TRACK_ID`` must read zero and
-the configuration must be kept. The case is then played again without being
-programmed and must match the model. The same follows for a one-edge ``rst_n``
-pulse. Last, ``aresetn`` is pulled low during tracking: the port must refuse and
+idle. It then plays ``servo_p20`` and pulls ``rst_n`` low three times after the
+track ID, while ``STATUS`` is read back to back and a write is held:
+
+=================  ============================  =====================================
+``rst_n`` low      first sampled low (S)         gates
+=================  ============================  =====================================
+six edges          where ``aclk`` does not rise  the servo gate held high through the
+                                                 reset and 120 edges past L + 12
+one edge           where ``aclk`` does not rise  the servo gate falls at S + 5, and the
+                                                 read gate rises at S + 8 and is held
+                                                 high 120 edges past L + 12
+one edge           where ``aclk`` rises          the servo gate falls at S + 5, and the
+                                                 case is played again with its gate
+                                                 first sampled high at L + 13
+=================  ============================  =====================================
+
+In each, a check at every ``aclk`` edge requires ``awready``, ``wready`` and
+``arready`` to be low from the first ``aclk`` edge after S until the first
+``aclk`` edge at or after L + 12, so that no handshake completes in between. The
+write is held from that first edge, and the write readies are first brought into
+the phase at which they would rise there, so that a ready that falls one edge
+late is seen. A read is placed so that its handshake is the last one allowed,
+at the first ``aclk`` edge after S, and it must read tracking. Every ``clk``
+output must be zero from S + 5, and the held read and write must be taken at the
+first ready pulse. A gate high at L + 12 must start nothing: the outputs stay
+zero and the back-to-back reads show idle until it falls, 120 edges later. The
+gate first sampled high at L + 13 must wake as from idle, so the reads show wake
+and then acquire, and the whole playback, which includes a second wedge after
+the gate falls and rises again, must match the model. ``STICKY``, the estimate
+and ``TRACK_ID`` must read zero after each reset, and the configuration must be
+kept. After the first two resets the case is played again without being
+programmed and must match the model.
+
+Last, ``aresetn`` is pulled low during tracking, twice. The port must refuse and
 give no response, ``fmt_tracking`` and ``det_valid0`` must carry on at every
 edge, the first accesses must be taken at the first ready pulse, and every
-configuration register must read its reset value.
+configuration register must read its reset value. A clear reaches ``clk`` as a
+toggle of its own bit, and ``aresetn`` resets the toggles, so a toggle left at
+one by an odd number of clears must not act as a clear. The bench counts the
+clears of each bit since the last ``aresetn``. Before the first reset every
+count is brought to an odd number and before the second to an even one, by
+writes in idle. A one-edge tie of the gates then sets ``gate_conflict``, a read
+sector cut after its mark sets ``sync_found``, a load clamped by a low
+``FREQ_MAX`` sets ``freq_clamp``, and the wedge sets ``sam_found`` and
+``track_valid`` before ``aresetn``. ``STICKY`` is read just before the reset
+and after it, and every bit set before must still be one.
 
 The third wedge of ``servo_p30`` also tests a wedge without bursts. It starts
 with ``BURST_OFFSET_A`` at 0 and ``BURST_LENGTH`` at 0, so that bit 0, which
@@ -154,7 +197,39 @@ is played at both edge parities: ``servo_p20`` for ``sam_found``,
 ``track_valid`` and ``burst_done``, ``workload`` cut 30 edges after the sync
 mark for ``sync_found``, a load clamped by a low ``FREQ_MAX`` for ``freq_clamp``,
 and a one-edge tie of the two gates for ``gate_conflict``. Between playbacks
-every set bit is cleared alone in idle and the others must stay.
+every set bit is cleared alone in idle and the others must stay. The run ends
+with ``aresetn`` alone in idle, once after an odd and once after an even number
+of clears of every bit. All six bits are set by hardware before it (as in the
+``resets`` run, with the full ``servo_p20`` case for ``burst_done``) and must
+all read one after it.
+
+The last gate pairs of ``both_gates`` test the rule that a gate which is high
+while the other is served is not served. A servo gate rises 10 edges before a
+tracking read gate falls and stays high for 300 edges. It must start nothing, so
+no wake, no ``fmt_tracking``, no timed sample after the read's drain and no
+result, and ``STATUS`` must read idle with the read gate as the one served last.
+The servo gate then falls and rises again, and the wedge that follows must match
+the model. The mirror case follows, a read gate raised during a served wedge.
+
+Each of these checks was seen to fail on a broken copy of the RTL, which was
+not kept:
+
+===============================  ==============  ============================================
+broken copy                      run             first failure
+===============================  ==============  ============================================
+sequencer of commit 921c0b4,     ``resets``      ``STATUS`` 0x12 three edges after the ready
+whose reset does not block                       outputs rose, with the servo gate held
+the gates                                        through the reset (0x02 when the read gate
+                                                 rises in it instead)
+sticky clears not masked in the  ``resets``,     ``STICKY`` 0x00 after ``aresetn``, 0x37
+cycle that ``aresetn`` resets    ``clears``      (0x3f in idle) before it, with an odd
+their toggles                                    number of clears of every bit
+bus block without the first      ``resets``      write readies high after aclk edge S + 2 of
+edge after ``rst_n`` is sampled                  the pulse sampled at an ``aclk`` edge (the
+low                                              pulse at the other phase passes)
+a gate that rises while the      ``both_gates``  ``STATUS`` 0x12 at the first read where the
+other is served not blocked                      servo gate is ignored
+===============================  ==============  ============================================
 
 Figures
 -------
@@ -231,7 +306,8 @@ Limits
 The ``freq_clamp`` clear is tried only against a clamp at the load, because a
 loop clamp repeats while the loop pushes against the bound. ``STATUS`` is
 read at one edge of each state and gate, not at the edges where the code
-changes, and its served-gate bit is not checked in idle. Gates that fall before
+changes, and its served-gate bit is checked in idle only where a gate is
+ignored. Gates that fall before
 their load get no ``STATUS`` read. ``LOOP_FREQ`` is checked only against the
 bounds. The estimator and a burst job meeting in the CORDIC cannot be reached
 from the pins with a well-formed wedge, so the holding register is untested
@@ -240,8 +316,8 @@ here. Bits of a register outside its defined fields are not checked.
 Model tests
 -----------
 
-``python3 -m pytest model`` runs the model's own tests. They passed, 14 of 14
-in 16 s, in the run made for this document at commit 2362e3e.
+``python3 -m pytest model`` runs the model's own tests. They passed, 15 of 15
+in 17 s, in the run made with the reset rule of the sequencer.
 
 ==========================================  =============================================
 test                                        what must hold
@@ -257,6 +333,9 @@ test_mark_found_at_the_error_limit          three mismatches found, four missed
 test_servo_without_bursts                   ``BURST_LENGTH`` 0 gives no burst job
 test_gray_decoding                          Gray to binary
 test_servo_track_id_and_bursts              track IDs, burst gains and phase steps
+test_gate_high_after_reset_waits            a gate high at the last reset edge starts
+                                            nothing until it falls and rises again, and
+                                            one first high after it wakes as from idle
 test_defaults_follow_their_derivation       coefficient table and mark distances
 test_cases_are_current                      committed cases equal a fresh run
 test_constants_match_package                sizes and reset values match the package

@@ -10,8 +10,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 import defaults  # noqa: E402
-from tru_model import (ADDR_ACQ, ADDR_BURST_AB, ADDR_BURST_LENGTH, WINDOW_PAIRS,  # noqa: E402
-                       Config, MarkCorrelator, Tru)
+from tru_model import (ADDR_ACQ, ADDR_BURST_AB, ADDR_BURST_LENGTH, IDLE, WAKE,  # noqa: E402
+                       WINDOW_PAIRS, Config, MarkCorrelator, Sequencer, Tru)
 from waveform import (Track, noise_sigma, pattern_2t, pattern_bits, read_sector,  # noqa: E402
                       sample, servo_wedge)
 
@@ -22,6 +22,8 @@ HANDOFF = 20
 DRAIN_GAP = 40
 WEDGE_GAP = 80
 WRITE_GAP = 24
+BLOCKED_LINES = 300
+STATUS_SPACING = 60
 
 
 class Stimulus:
@@ -113,11 +115,44 @@ class MarkRecorder(MarkCorrelator):
         return lane
 
 
+class StateRecorder(Sequencer):
+    """Sequencer that keeps STATUS[4:0] as it reads after every edge, tracking bit aside."""
+
+    def __init__(self):
+        super().__init__()
+        self.servo_bit = 0
+        self.codes = []
+
+    def tick(self, edge, *levels):
+        before = self.state
+        super().tick(edge, *levels)
+        if before == IDLE and self.state == WAKE:
+            self.servo_bit = int(self.served == "servo")
+        self.codes.append(self.servo_bit << 4 | self.state)
+
+
+def idle_status(lines, codes):
+    """STATUS reads in idle while a gate is high and ignored, at odd edges, well clear of the
+    drain before and the gate's fall after."""
+    reads = []
+    last = -STATUS_SPACING
+    for edge in range(1, len(codes) - STATUS_SPACING, 2):
+        stretch = range(edge - 30, edge + 30)
+        if all(codes[k] & 7 == IDLE and lines[k][2] | lines[k][3] for k in stretch) \
+                and edge - last >= STATUS_SPACING:
+            reads.append((edge, codes[edge]))
+            last = edge
+    return reads
+
+
 def run_model(lines, program, timed_writes):
-    """Model result of a stimulus, and the lane of each servo address mark."""
+    """Model result of a stimulus, the lane of each servo address mark, and STATUS reads where a
+    gate is ignored."""
     model = Tru(defaults.configured(program))
     model.sam = MarkRecorder()
+    model.sequencer = StateRecorder()
     result = model.run(lines, timed_writes)
+    result.status = idle_status(lines, model.sequencer.codes)
     return result, model.sam.marks
 
 
@@ -342,6 +377,23 @@ def both_gates(rng):
     stimulus.gate("read", rise, fall + 60)
     rise = max(fall + 60, placed.end) + DRAIN_GAP
 
+    # Servo rises while a read is tracking and is still high long after the read gate falls.
+    # It starts nothing until it falls, and the wedge that follows its next rise is served.
+    track = read_sector(rng, 400, defaults.SYNC_PATTERN, 300)
+    placed = stimulus.place(track, 0.020, rise=rise, rise_bit=40, snr_db=25)
+    fall = placed.end - 8
+    stimulus.gate("read", rise, fall)
+    stimulus.gate("servo", fall - 10, fall + BLOCKED_LINES)
+    rise = fall + BLOCKED_LINES + 20
+    track = servo_wedge(320, defaults.SAM_PATTERN, 0x6D2E9, (0.6, 1.0, 0.8, 0.3), (32, 96, 160, 224), 64)
+    placed = stimulus.place(track, 0.020, rise=rise, rise_bit=40, snr_db=25)
+    fall = placed.line_of_bit(len(track) - 6)
+    stimulus.gate("servo", rise, fall)
+
+    # The mirror: read rises during a served wedge and stays high after it
+    stimulus.gate("read", fall - 10, fall + BLOCKED_LINES)
+    rise = max(fall + BLOCKED_LINES, placed.end) + 20
+
     # Read alone again
     track = read_sector(rng, 400, defaults.SYNC_PATTERN, 300)
     placed = stimulus.place(track, 0.020, rise=rise, rise_bit=40, snr_db=25)
@@ -463,7 +515,10 @@ def check_case(name, lines, result, timed_writes=()):
     if name == "both_gates":
         assert "CONFLICT" in kinds
         served = [served for _, served in result.wakes]
-        assert served == ["read", "servo", "servo", "read"], served
+        assert served == ["read", "servo", "servo", "read", "servo", "read"], served
+        # Each ignored gate gets at least four idle reads, the served bit naming the gate before
+        assert [code for _, code in result.status].count(0x00) >= 4
+        assert [code for _, code in result.status].count(0x10) >= 4
     if name == "config_during_gate":
         assert kinds.count("SYNC") == 1
 
@@ -485,6 +540,8 @@ def write_case(name, lines, program, timed_writes, result, root=CASE_ROOT):
     with open(os.path.join(folder, "expected_events.txt"), "w") as handle:
         for _, text in result.events:
             handle.write(text + "\n")
+        for edge, code in result.status:
+            handle.write("STATUS %d %02x\n" % (edge, code))
     timed_path = os.path.join(folder, "timed_writes.txt")
     if timed_writes:
         with open(timed_path, "w") as handle:

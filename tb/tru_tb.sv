@@ -20,6 +20,8 @@ module tru_tb;
   localparam int TAIL_EDGES = 48;
   localparam int AXI_TIMEOUT_SLOTS = 64;
   localparam int IDLE_EDGES = 4000;
+  localparam int HELD_AFTER_RESET_EDGES = 120;
+  localparam int RISE_IN_RESET_EDGES = 8;
   localparam int WATCHDOG_EDGES = 250000;
   localparam string SERVO_CASE = "servo_p20";
   localparam string READ_CASE = "workload";
@@ -204,6 +206,9 @@ module tru_tb;
 
   logic [31:0] shadow [logic [11:0]];
 
+  // Clears of each STICKY bit performed since the last aresetn, which resets their toggles
+  int sticky_clears [6];
+
   function automatic bit is_coef(input logic [11:0] address);
     return address >= ADDR_COEF_BASE && address < ADDR_COEF_BASE + 12'(16 * 8)
            && address[1:0] == 2'b00 && address[2] * 4 < TAPS;
@@ -235,6 +240,9 @@ module tru_tb;
   endfunction
 
   function automatic void shadow_reset();
+    foreach (sticky_clears[b]) begin
+      sticky_clears[b] = 0;
+    end
     shadow.delete();
     shadow[ADDR_LOOP] = {7'd0, RESET_THRESHOLD, 4'd0, RESET_KI, 4'd0, RESET_KP};
     shadow[ADDR_ACQ] = {24'd0, RESET_SKIP};
@@ -256,6 +264,11 @@ module tru_tb;
   function automatic void shadow_write(input logic [11:0] address, input logic [31:0] data,
                                        input logic [3:0] strobe);
     logic [31:0] mask;
+    if (address == ADDR_STICKY && strobe[0]) begin
+      for (int b = 0; b < 6; b++) begin
+        sticky_clears[b] += data[b];
+      end
+    end
     mask = config_mask(address);
     if (mask == '0) begin
       return;
@@ -503,6 +516,13 @@ module tru_tb;
   task automatic axi_read_at(input int sample_edge, input logic [11:0] address,
                              output logic [31:0] data);
     read_acquire();
+    timed_read(sample_edge, address, data);
+    read_busy = 1'b0;
+  endtask
+
+  // The same on a read channel the caller holds
+  task automatic timed_read(input int sample_edge, input logic [11:0] address,
+                            output logic [31:0] data);
     align_ready(1'b0, sample_edge - 4);
     wait_edge(sample_edge - 4);
     if (!s_axi_arready) begin
@@ -517,7 +537,6 @@ module tru_tb;
     if (last_read_edge != sample_edge) begin
       fail("timed read sampled at the wrong edge");
     end
-    read_busy = 1'b0;
   endtask
 
   task automatic read_expect(input logic [11:0] address, input logic [31:0] mask,
@@ -602,6 +621,11 @@ module tru_tb;
     logic [15:0] phi2;
   } wake_alt_t;
 
+  typedef struct {
+    int rel;
+    logic [4:0] code;
+  } status_line_t;
+
   string case_name = "";
   string case_dir = "tests/cases/";
   logic [17:0] stimulus [$];
@@ -611,6 +635,7 @@ module tru_tb;
   event_t events_expected [$];
   estimate_t estimates [$];
   wake_alt_t wake_alts [$];
+  status_line_t status_lines [$];
   bit expect_clamp;
   bit expect_conflict;
 
@@ -669,6 +694,7 @@ module tru_tb;
     events_expected.delete();
     estimates.delete();
     wake_alts.delete();
+    status_lines.delete();
     expect_clamp = 1'b0;
     expect_conflict = 1'b0;
 
@@ -765,6 +791,13 @@ module tru_tb;
             fail($sformatf("bad WAKE_ALT line in expected_events.txt: %s", line));
           end
           wake_alts.push_back('{load: loads - 1, wake: e, phi1: a[15:0], phi2: b[15:0]});
+          continue;
+        end
+        "STATUS": begin
+          if ($sscanf(line, "%s %d %h", word, e, a) != 3) begin
+            fail($sformatf("bad STATUS line in expected_events.txt: %s", line));
+          end
+          status_lines.push_back('{rel: e, code: a[4:0]});
           continue;
         end
         "CLAMP": begin
@@ -894,6 +927,8 @@ module tru_tb;
   int  check_limit = 0;
   int  gate_low_from = 0;
   int  last_line = 0;
+  int  first_line = 0;
+  logic [1:0] gates_held = 2'b00;
   det_item_t det_queue [$];
   event_t event_queue [$];
   int  load_count = 0;
@@ -1169,25 +1204,33 @@ module tru_tb;
   // ---------------------------------------------------------------------------
   // Playback of a case
 
+  // A gate in gates_held is left to the run that holds it
+  function automatic void drive_gates(input logic read_gate, input logic servo_gate);
+    if (!gates_held[1]) begin
+      fmt_read_gate = read_gate;
+    end
+    if (!gates_held[0]) begin
+      fmt_servo_gate = servo_gate;
+    end
+  endfunction
+
   function automatic void drive_line(input int k);
     logic [17:0] line;
     line = (k >= 0 && k < stimulus.size()) ? stimulus[k] : 18'd0;
     adc_sample0 = line[17:10];
     adc_sample1 = line[9:2];
-    fmt_read_gate = k < gate_low_from ? line[1] : 1'b0;
-    fmt_servo_gate = k < gate_low_from ? line[0] : 1'b0;
+    drive_gates(k < gate_low_from ? line[1] : 1'b0, k < gate_low_from ? line[0] : 1'b0);
   endfunction
 
   task automatic drive_stimulus();
-    for (int k = 1; k <= last_line; k++) begin
+    for (int k = first_line + 1; k <= last_line; k++) begin
       @(negedge clk);
       drive_line(k);
     end
     @(negedge clk);
     adc_sample0 = '0;
     adc_sample1 = '0;
-    fmt_read_gate = 1'b0;
-    fmt_servo_gate = 1'b0;
+    drive_gates(1'b0, 1'b0);
     @(negedge clk);
     playing = 1'b0;
   endtask
@@ -1289,6 +1332,7 @@ module tru_tb;
     int last;
     bit servo;
     bit seen [string];
+    bit kept;
     status_plan.delete();
     load = -1;
     foreach (events_expected[i]) begin
@@ -1306,6 +1350,10 @@ module tru_tb;
         plan_add(events_expected[i].edge_rel + 1, servo, STATE_DRAIN, "drain");
       end
     end
+    foreach (status_lines[i]) begin
+      plan_add(status_lines[i].rel, status_lines[i].code[4], status_lines[i].code[2:0],
+               "ignored gate");
+    end
     wanted = status_plan;
     wanted.sort(item) with (item.rel);
     status_plan.delete();
@@ -1317,9 +1365,25 @@ module tru_tb;
         seen[wanted[i].phase] = 1'b1;
       end
     end
-    if (seen.size() != 4) begin
+    if (!(seen.exists("wake") && seen.exists("acquire") && seen.exists("estimate")
+          && seen.exists("drain"))) begin
       fail($sformatf("case %s allows no STATUS read in wake, acquire, estimate or drain",
                      case_name));
+    end
+
+    // Every read that the case gives is made
+    foreach (status_lines[i]) begin
+      kept = 1'b0;
+      foreach (status_plan[j]) begin
+        if (status_plan[j].rel == status_lines[i].rel
+            && status_plan[j].phase == "ignored gate") begin
+          kept = 1'b1;
+        end
+      end
+      if (!kept) begin
+        fail($sformatf("STATUS line for edge %0d of case %s cannot be read", status_lines[i].rel,
+                       case_name));
+      end
     end
   endfunction
 
@@ -1352,6 +1416,14 @@ module tru_tb;
   // gate_cut on and the playback stops after line stop, where -1 means the end of the case.
   task automatic start_case(input bit program_it, input int parity, input bit compare,
                             input int gate_cut, input int stop);
+    start_case_at(program_it, parity, compare, gate_cut, stop, -1, 0);
+  endtask
+
+  // The same, with line 0 at edge at_base unless that is -1, and the first line_from lines left
+  // out
+  task automatic start_case_at(input bit program_it, input int parity, input bit compare,
+                               input int gate_cut, input int stop, input int at_base,
+                               input int line_from);
     if (program_it) begin
       apply_program();
     end
@@ -1374,12 +1446,21 @@ module tru_tb;
     gate_low_from = gate_cut >= 0 ? gate_cut : stimulus.size() + TAIL_EDGES;
     last_line = stop >= 0 ? stop : stimulus.size() + TAIL_EDGES - 1;
     check_limit = gate_cut >= 0 ? gate_cut : last_line;
+    first_line = line_from;
 
-    do begin
-      @(negedge clk);
-    end while ((edge_count + 1) % 2 != parity);
-    base = edge_count + 1;
-    drive_line(0);
+    if (at_base >= 0) begin
+      if (edge_count >= at_base + line_from) begin
+        fail($sformatf("playback due at edge %0d starts late", at_base + line_from));
+      end
+      wait_edge(at_base + line_from - 1);
+      base = at_base;
+    end else begin
+      do begin
+        @(negedge clk);
+      end while ((edge_count + 1) % 2 != parity);
+      base = edge_count + 1;
+    end
+    drive_line(line_from);
     playing = 1'b1;
     case_on = compare;
     background_tasks += 2;
@@ -1470,54 +1551,93 @@ module tru_tb;
     generic_on = 1'b1;
   endtask
 
+  // Ready outputs while rst_n holds the port: low after every aclk edge from guard_low_from and
+  // before guard_high_from, so no handshake completes from the aclk edge after guard_low_from
+  // to guard_high_from. Values are taken before the edge, as the slave's flops see them.
+  int guard_low_from = -1;
+  int guard_high_from = -1;
+
+  always @(posedge aclk) begin
+    int launched;
+    launched = edge_count - 2;
+    if (guard_low_from >= 0 && launched >= guard_low_from && launched < guard_high_from
+        && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail($sformatf("ready outputs %b%b%b (aw, w, ar) after aclk edge %0d, valids %b%b%b, %s",
+                     s_axi_awready, s_axi_wready, s_axi_arready, launched, s_axi_awvalid,
+                     s_axi_wvalid, s_axi_arvalid, "while rst_n held the port"));
+    end
+  end
+
   // Back-to-back STATUS reads that carry on through rst_n; each result is judged by the edge
   // that sampled it
   bit stream_on = 1'b0;
   int stream_low_edge = 0;
+  int stream_first_low = 0;
   int stream_ready_edge = 0;
   int stream_first_after = -1;
+  int stream_wake_edge = -1;
+  bit stream_wake_servo = 1'b0;
+  logic [4:0] stream_before;
+
+  // STATUS after clk edge e once the reset has ended, with a gate first sampled high at
+  // stream_wake_edge if that is not -1
+  function automatic logic [4:0] status_after_reset(input int e);
+    if (stream_wake_edge < 0 || e <= stream_wake_edge) begin
+      return 5'h00;
+    end
+    return {stream_wake_servo, 1'b0, e == stream_wake_edge + 1 ? STATE_WAKE : STATE_ACQUIRE};
+  endfunction
 
   task automatic status_stream();
     logic [31:0] data;
     int accept_edge;
+    int wait_from;
     bit handshake;
     read_acquire();
+
+    // The last read that can be taken before the readies fall reads the state before the reset
+    timed_read(stream_first_low + 2, ADDR_STATUS, data);
+    if (data[4:0] != stream_before) begin
+      fail($sformatf("STATUS 0x%02h read by the handshake at edge %0d, expected 0x%02h",
+                     data[4:0], stream_first_low, stream_before));
+    end
+
     while (stream_on) begin
       align_slot();
       s_axi_araddr = ADDR_STATUS;
       s_axi_arvalid = 1'b1;
+      wait_from = edge_count > stream_ready_edge ? edge_count : stream_ready_edge;
       do begin
         handshake = s_axi_arready;
         axi_slot();
-        if (edge_count > stream_ready_edge + 16 && !handshake) begin
+        if (edge_count > wait_from + 16 && !handshake) begin
           fail("arready did not rise after rst_n");
         end
       end while (!handshake);
       accept_edge = edge_count;
       s_axi_arvalid = 1'b0;
       s_axi_araddr = '0;
-      if (accept_edge > stream_low_edge + 2 && accept_edge < stream_ready_edge + 2) begin
-        fail($sformatf("read accepted at edge %0d while the clk domain was in reset",
-                       accept_edge));
-      end
-      if (accept_edge > stream_low_edge + 2 && stream_first_after < 0
+      if (accept_edge > stream_first_low && stream_first_after < 0
           && accept_edge != stream_ready_edge + 2) begin
         fail($sformatf("first read after rst_n accepted at edge %0d, not %0d", accept_edge,
                        stream_ready_edge + 2));
       end
       finish_read(0, data);
 
-      // Data sampled before the clk registers were reset shows tracking, after it idle
+      // Data sampled before the clk registers were reset shows the gate as it was
       if (last_read_edge - 1 < stream_low_edge + RESET_TAKES_EDGES) begin
-        if (data[3:0] != 4'hC) begin
-          fail($sformatf("STATUS 0x%02h sampled before the reset, expected tracking", data[4:0]));
+        if (data[4:0] != stream_before) begin
+          fail($sformatf("STATUS 0x%02h sampled before the reset, expected 0x%02h", data[4:0],
+                         stream_before));
         end
       end else if (last_read_edge - 1 < stream_ready_edge) begin
         fail($sformatf("read data sampled at edge %0d while the clk domain was in reset",
                        last_read_edge));
       end else begin
-        if (data[4:0] != 5'h0) begin
-          fail($sformatf("STATUS 0x%02h after rst_n, expected idle", data[4:0]));
+        if (data[4:0] != status_after_reset(last_read_edge - 1)) begin
+          fail($sformatf("STATUS 0x%02h after edge %0d, %0d edges after rst_n, expected 0x%02h",
+                         data[4:0], last_read_edge - 1, last_read_edge - 1 - stream_ready_edge,
+                         status_after_reset(last_read_edge - 1)));
         end
         if (stream_first_after < 0) begin
           stream_first_after = accept_edge;
@@ -1525,14 +1645,19 @@ module tru_tb;
       end
     end
     read_busy = 1'b0;
-    background_tasks--;
   endtask
 
-  // A write whose valids are raised while the port refuses; it must be taken at accept_edge
+  // A write whose valids are raised while the port refuses; it must be taken at accept_edge.
+  // Unless raise_edge is -1, the write readies are first brought into the phase at which they
+  // would rise at raise_edge, and the valids are raised there.
   task automatic held_write(input logic [11:0] address, input logic [31:0] data,
-                            input int accept_edge);
+                            input int raise_edge, input int accept_edge);
     int taken_edge;
     write_acquire();
+    if (raise_edge >= 0) begin
+      align_ready(1'b1, raise_edge);
+      wait_edge(raise_edge);
+    end
     write_transfer(address, data, 4'hF, 0, 0, taken_edge);
     if (taken_edge != accept_edge) begin
       fail($sformatf("write held through a reset accepted at edge %0d, not %0d", taken_edge,
@@ -1559,15 +1684,33 @@ module tru_tb;
     return point;
   endfunction
 
-  // rst_n low for width edges during tracking, with status reads back to back
-  task automatic rst_n_in_traffic(input int width);
+  // What the gates do around rst_n. The served gate is held high through the reset and long
+  // after it, or it falls once the registers are in reset and either the other gate rises during
+  // the reset and stays high, or a new playback of the case has its gate first sampled high one
+  // edge after the last reset edge.
+  typedef enum int {
+    GATE_HELD,
+    GATE_RISES,
+    GATE_AFTER
+  } reset_gates_t;
+
+  // rst_n low for width edges during tracking, with status reads back to back and a write held
+  // from the first refused edge, at which its readies would otherwise rise. rst_n is first
+  // sampled low at an aclk edge when on_aclk is set.
+  task automatic rst_n_in_traffic(input int width, input bit on_aclk, input reset_gates_t gates);
     int mid;
     int low_edge;
     int last_low_edge;
     int ready_low_from;
     int ready_edge;
+    int release_edge;
+    int gate_line;
+    bit served_servo;
 
     mid = traffic_point();
+    if ((base + mid) % 2 != (on_aclk ? 0 : 1)) begin
+      mid++;
+    end
     wait_edge(base + first_event_edge(EV_TRACKING) + 2);
     while (estimate_pending.size() > 0 || read_busy) begin
       @(negedge clk);
@@ -1581,51 +1724,81 @@ module tru_tb;
     ready_low_from = low_edge + 1 + (low_edge + 1) % 2;
     ready_edge = last_low_edge + RESET_HOLDS_EDGES;
     ready_edge = ready_edge + ready_edge % 2;
+    release_edge = last_low_edge + RESET_HOLDS_EDGES + HELD_AFTER_RESET_EDGES;
+    gate_line = first_gate_line();
+    served_servo = servo_served_at(mid - 1);
     if (edge_count > low_edge - 8) begin
       fail("mid-traffic point reached before the bus was free");
     end
     stream_low_edge = low_edge;
+    stream_first_low = ready_low_from;
     stream_ready_edge = ready_edge;
+    stream_before = {served_servo, 1'b1, STATE_TRACK};
+    stream_wake_edge = -1;
     stream_first_after = -1;
     stream_on = 1'b1;
-    background_tasks++;
     fork
       status_stream();
+      held_write(ADDR_SYNC_PATTERN, shadow[ADDR_SYNC_PATTERN], ready_low_from, ready_edge + 2);
     join_none
 
-    // The case is compared up to the reset; the gates fall once the registers are in reset
+    // The case is compared up to the reset
     wait_edge(low_edge - 1);
     rst_n = 1'b0;
     check_limit = mid - 1;
     gate_low_from = mid + RESET_TAKES_EDGES;
-    last_line = mid + 60;
+    last_line = gates == GATE_AFTER ? mid + RESET_TAKES_EDGES : mid + 60;
+    if (gates == GATE_HELD) begin
+      gates_held = served_servo ? 2'b01 : 2'b10;
+    end
+    guard_low_from = ready_low_from;
+    guard_high_from = ready_edge;
+    fork
+      begin
+        wait_edge(low_edge + RESET_TAKES_EDGES);
+        zero_check = 1'b1;
+      end
+    join_none
     @(negedge clk);
     generic_on = 1'b0;
     wait_edge(last_low_edge);
     rst_n = 1'b1;
 
-    // A write held from the first refused edge is taken at the first ready pulse
     wait_edge(ready_low_from);
-    fork
-      held_write(ADDR_SYNC_PATTERN, shadow[ADDR_SYNC_PATTERN], ready_edge + 2);
-    join_none
-    while (edge_count < ready_edge) begin
-      if (edge_count % 2 == 0 && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-        fail("AXI ready output high while rst_n held the clk domain in reset");
+    case (gates)
+      GATE_RISES: begin
+        wait_edge(low_edge + RISE_IN_RESET_EDGES - 1);
+        gates_held = served_servo ? 2'b10 : 2'b01;
+        fmt_read_gate = served_servo;
+        fmt_servo_gate = !served_servo;
       end
-      if (edge_count == low_edge + RESET_TAKES_EDGES) begin
-        zero_check = 1'b1;
+      GATE_AFTER: begin
+        finish_case(1'b0);
+        stream_wake_edge = last_low_edge + RESET_HOLDS_EDGES + 1;
+        stream_wake_servo = servo_served_at(gate_line);
+        start_case_at(1'b0, 0, 1'b1, -1, -1, stream_wake_edge - gate_line, gate_line - 2);
       end
-      @(negedge clk);
-    end
-    wait_edge(ready_edge + 12);
-    if (stream_first_after < 0) begin
-      fail("no status read completed after rst_n");
+      default: ;
+    endcase
+
+    // A held gate falls long after the reset; STATUS must read idle until then
+    if (gates == GATE_HELD || gates == GATE_RISES) begin
+      wait_edge(release_edge - 1);
+      fmt_read_gate = 1'b0;
+      fmt_servo_gate = 1'b0;
+      gates_held = 2'b00;
+      wait_edge(release_edge + 16);
+    end else begin
+      wait_edge(ready_edge + 12);
     end
     stream_on = 1'b0;
     while (write_busy || read_busy) begin
       @(negedge clk);
     end
+    if (stream_first_after < 0) begin
+      fail("no status read completed after rst_n");
+    end
+    guard_low_from = -1;
 
     // Status cleared, configuration kept
     read_expect(ADDR_STICKY, 32'h0000_003F, 32'h0);
@@ -1634,19 +1807,42 @@ module tru_tb;
     read_expect(ADDR_EST_POS, 32'h00FF_FFFF, 32'h0);
     read_expect(ADDR_LOOP_FREQ, 32'h00FF_FFFF, 32'h0);
     read_expect(ADDR_TRACK_ID, 32'h000F_FFFF, 32'h0);
-    check_configuration();
-    finish_case(1'b0);
+    if (gates != GATE_AFTER) begin
+      check_configuration();
+      finish_case(1'b0);
+    end
+    $display("rst_n sampled low at edges %0d to %0d (%s aclk edge), readies low from %0d to %0d",
+             low_edge, last_low_edge, on_aclk ? "an" : "no", ready_low_from, ready_edge);
     zero_check = 1'b0;
     draining = 1'b0;
     prev_valid = 1'b0;
     generic_on = 1'b1;
   endtask
 
-  // aresetn low for four aclk edges during tracking, while the clk domain carries on
-  task automatic aresetn_in_traffic();
+  // STICKY bits set before aresetn must read one after it
+  function automatic void check_sticky_kept(input logic [5:0] sticky_before,
+                                            input logic [5:0] sticky_after, input string clears,
+                                            input string where);
+    if ((sticky_after & sticky_before) != sticky_before) begin
+      fail($sformatf("STICKY 0x%02h after aresetn %s, 0x%02h before it, with %s clears",
+                     sticky_after, where, sticky_before, clears));
+    end
+  endfunction
+
+  function automatic string clear_counts();
+    return $sformatf("%0d %0d %0d %0d %0d %0d", sticky_clears[0], sticky_clears[1],
+                     sticky_clears[2], sticky_clears[3], sticky_clears[4], sticky_clears[5]);
+  endfunction
+
+  // aresetn low for four aclk edges during tracking, while the clk domain carries on. The
+  // sticky bits in sticky_set must be set before it and stay set.
+  task automatic aresetn_in_traffic(input logic [5:0] sticky_set);
     int mid;
     int low_edge;
     int high_edge;
+    logic [31:0] sticky_before;
+    logic [31:0] sticky_after;
+    string clears;
 
     mid = traffic_point();
     wait_edge(base + first_event_edge(EV_TRACKING) + 2);
@@ -1656,6 +1852,12 @@ module tru_tb;
     write_acquire();
     read_acquire();
     wait_edge(base + mid);
+    read_transfer(ADDR_STICKY, 0, sticky_before);
+    if ((sticky_before[5:0] & sticky_set) != sticky_set) begin
+      fail($sformatf("STICKY 0x%02h before aresetn, expected 0x%02h set", sticky_before[5:0],
+                     sticky_set));
+    end
+    clears = clear_counts();
     align_slot();
 
     // First sampled low at aclk edge low_edge, first sampled high at high_edge. The slave
@@ -1683,17 +1885,102 @@ module tru_tb;
 
     // Accesses held from inside the reset are taken at the first ready pulse
     fork
-      held_write(ADDR_SAM_PATTERN, shadow[ADDR_SAM_PATTERN], high_edge + 4);
+      held_write(ADDR_SAM_PATTERN, shadow[ADDR_SAM_PATTERN], -1, high_edge + 4);
     join_none
     read_expect(ADDR_STATUS, 32'h0000_000F, 32'h0000_000C);
     if (last_read_edge != high_edge + 6) begin
       fail($sformatf("first read after aresetn sampled at edge %0d, not %0d", last_read_edge,
                      high_edge + 6));
     end
+    axi_read(ADDR_STICKY, sticky_after);
+    check_sticky_kept(sticky_before[5:0], sticky_after[5:0], clears, "in traffic");
     wait_edge(high_edge + 16);
     running_check = 1'b0;
     check_configuration();
     finish_case(1'b0);
+    $display("aresetn in traffic with clears %s: STICKY 0x%02h before, 0x%02h after", clears,
+             sticky_before[5:0], sticky_after[5:0]);
+  endtask
+
+  task automatic aresetn_in_idle();
+    align_slot();
+    aresetn = 1'b0;
+    axi_check_flush = 1'b1;
+    repeat (4) axi_slot();
+    aresetn = 1'b1;
+    axi_slot();
+    axi_check_flush = 1'b0;
+    shadow_reset();
+  endtask
+
+  // Clears of every STICKY bit since the last aresetn brought to the given parity, at least one
+  // for odd and two for even, by writes in idle
+  task automatic set_clear_parity(input int parity);
+    logic [31:0] mask;
+    for (int round = 0; round < 3; round++) begin
+      mask = '0;
+      for (int b = 0; b < 6; b++) begin
+        mask[b] = sticky_clears[b] < 2 - parity || sticky_clears[b] % 2 != parity;
+      end
+      if (mask != '0) begin
+        axi_write(ADDR_STICKY, mask, 4'hF, 0);
+      end
+    end
+    for (int b = 0; b < 6; b++) begin
+      if (sticky_clears[b] % 2 != parity) begin
+        fail($sformatf("clears of STICKY bit %0d not brought to parity %0d", b, parity));
+      end
+    end
+  endtask
+
+  // A one-edge tie of the gates, then the servo gate alone for five edges and its drain
+  task automatic gate_tie();
+    @(negedge clk);
+    fmt_read_gate = 1'b1;
+    fmt_servo_gate = 1'b1;
+    @(negedge clk);
+    fmt_read_gate = 1'b0;
+    repeat (5) @(negedge clk);
+    fmt_servo_gate = 1'b0;
+    repeat (60) @(negedge clk);
+  endtask
+
+  // gate_conflict, sync_found and freq_clamp set by hardware in idle, with no clear between
+  task automatic set_sticky_in_idle();
+    int cut;
+    int load_rel;
+    gate_tie();
+    load_case(READ_CASE);
+    cut = first_event_edge(EV_SYNC) + 30;
+    start_case(1'b1, 0, 1'b1, cut, cut + TAIL_EDGES);
+    finish_case(1'b0);
+    load_rel = first_event_edge(EV_TRACKING);
+    axi_write(ADDR_FREQ_MAX, shadow[ADDR_FREQ_MIN], 4'hF, 0);
+    start_case(1'b0, 0, 1'b0, load_rel, load_rel + TAIL_EDGES);
+    finish_case(1'b0);
+    axi_write(ADDR_FREQ_MAX, {8'd0, RESET_FREQ_MAX}, 4'hF, 0);
+  endtask
+
+  // Every sticky bit set by hardware, then aresetn alone in idle
+  task automatic aresetn_keeps_sticky_in_idle(input int parity);
+    logic [31:0] sticky_before;
+    logic [31:0] sticky_after;
+    string clears;
+    set_clear_parity(parity);
+    set_sticky_in_idle();
+    load_case(SERVO_CASE);
+    start_case(1'b1, 0, 1'b1, -1, -1);
+    finish_case(1'b0);
+    axi_read(ADDR_STICKY, sticky_before);
+    expect_equal("STICKY before aresetn in idle", sticky_before[5:0], 6'h3F);
+    clears = clear_counts();
+    aresetn_in_idle();
+    axi_read(ADDR_STICKY, sticky_after);
+    check_sticky_kept(sticky_before[5:0], sticky_after[5:0], clears, "in idle");
+    $display("aresetn in idle with clears %s: STICKY 0x%02h before, 0x%02h after", clears,
+             sticky_before[5:0], sticky_after[5:0]);
+    clear_in_idle();
+    read_expect(ADDR_STICKY, 32'h0000_003F, 32'h0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1792,14 +2079,7 @@ module tru_tb;
     end
 
     // aresetn alone in idle
-    align_slot();
-    aresetn = 1'b0;
-    axi_check_flush = 1'b1;
-    repeat (4) axi_slot();
-    aresetn = 1'b1;
-    axi_slot();
-    axi_check_flush = 1'b0;
-    shadow_reset();
+    aresetn_in_idle();
     check_configuration();
   endtask
 
@@ -1810,21 +2090,33 @@ module tru_tb;
       fail($sformatf("case %s has no load", SERVO_CASE));
     end
 
-    // rst_n for six edges in mid-traffic, then the case again with the configuration kept
+    // rst_n for six edges in mid-traffic with the served gate held high through it and long
+    // after, then the case again with the configuration kept
     start_case(1'b1, 0, 1'b1, -1, -1);
-    rst_n_in_traffic(6);
+    rst_n_in_traffic(6, 1'b0, GATE_HELD);
     start_case(1'b0, 0, 1'b1, -1, -1);
     finish_case(1'b1);
 
-    // A one-edge rst_n pulse, then the case again
+    // One-edge rst_n pulses sampled where aclk does not rise and where it does. In the first the
+    // other gate rises during the reset, then the case is played again. In the second the case
+    // is played again at once, with its gate first sampled high one edge after the reset.
     start_case(1'b0, 0, 1'b1, -1, -1);
-    rst_n_in_traffic(1);
+    rst_n_in_traffic(1, 1'b0, GATE_RISES);
     start_case(1'b0, 0, 1'b1, -1, -1);
     finish_case(1'b1);
-
-    // aresetn alone while the clk domain tracks
     start_case(1'b0, 0, 1'b1, -1, -1);
-    aresetn_in_traffic();
+    rst_n_in_traffic(1, 1'b1, GATE_AFTER);
+    finish_case(1'b1);
+
+    // aresetn alone while the clk domain tracks, after an odd and then an even number of clears
+    // of every sticky bit. All but burst_done are set before it.
+    for (int parity = 1; parity >= 0; parity--) begin
+      set_clear_parity(parity);
+      set_sticky_in_idle();
+      load_case(SERVO_CASE);
+      start_case(1'b1, 0, 1'b1, -1, -1);
+      aresetn_in_traffic(6'h37);
+    end
   endtask
 
   // A clear of one sticky bit that acts at clk edge clear_edge, read back afterwards
@@ -1981,6 +2273,10 @@ module tru_tb;
     read_expect(ADDR_STICKY, 32'h0000_0020, 32'h0000_0020);
     clear_in_idle();
     read_expect(ADDR_STICKY, 32'h0000_003F, 32'h0);
+
+    // aresetn alone in idle keeps every sticky bit, after an odd and an even number of clears
+    aresetn_keeps_sticky_in_idle(1);
+    aresetn_keeps_sticky_in_idle(0);
   endtask
 
   // Both gates low and no bus traffic while the ADC keeps sending samples
