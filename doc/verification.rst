@@ -300,6 +300,15 @@ With these cases the check caught 30 of 30 mutants in the general draw and 20
 of 20 in control logic, and the runs reach 98.8% of the RTL's lines and 99.0%
 of its branches.
 
+The run made with the reset and gate checks above, on the RTL whose sequencer
+blocks both gates in reset, gave the same coverage and 30 of 30 in the general
+draw, but 19 of 20 in control logic. The survivor inverts ``est_job_valid`` in
+the condition that loads the CORDIC holding register's index and operands. The
+earlier runs proved it equivalent, and this time the proof did not finish
+within its limit. It only changes what the holding register keeps while it is
+empty, and the register is used only when an estimator job and a burst job
+meet, which no case can cause (see Limits).
+
 Limits
 ------
 
