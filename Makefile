@@ -34,7 +34,7 @@ VIEW_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_libs_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
 VIEW_RCX_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: all ci signoff views test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
+.PHONY: all ci signoff views pictures test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
@@ -102,6 +102,13 @@ endef
 $(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
 
 views: $(foreach kit,$(KITS),views-$(kit))
+
+# Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LAYERS_asap7 := 30 40 50 60 70 80 90
+PICTURE_LAYERS_sg13g2 := 30 50 67 126
+pictures: gds-asap7 gds-sg13g2
+	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/layout_picture.py $(BUILD)/$(kit)/final/tru.gds runs/$(kit)_layout.png --show $(PICTURE_LAYERS_$(kit)) && ) true
 
 # Full sign-off of both builds, one at a time, then the project's own checks on the final netlists
 signoff: gds-asap7 gds-sg13g2
