@@ -46,3 +46,5 @@ asap7_route4,2026-12-20,3387ff9,asap7,signoff,0.048,0.0,0.010,0,0,,,"scan inputs
 asap7_signoff,2026-12-20,1dfe956,asap7,signoff,0.048,0.0,0.009,0,0,22422,3343.4,"SIGNOFF PASS; core 83.8 x 55.6 um, 72.2% used, 6.6% SLVT, 7.31 mW over the sustained read, drop 0.56% fed at the M9 strap ends; clk and aclk trees 26 ps apart at SS"
 release_asap7,2026-12-20,cd75948,asap7,signoff,0.048,0.0,0.009,0,0,22422,3343.4,"make signoff from a clean checkout: SIGNOFF PASS, drop 0.56%, idle 6.27% of read, SLVT 6.62%, scan and reset checks pass"
 release_sg13g2,2026-12-20,cd75948,sg13g2,signoff,0.159,0.0,0.058,0,0,30853,504231,"make signoff from a clean checkout: SIGNOFF PASS with the extra DRC rules, drop 0.04%, idle 6.24% of read, scan and reset checks pass"
+allowance_asap7,2026-12-20,0b99693,asap7,signoff,0.040,0.0,0.009,0,0,23291,3417.8,"clk-to-aclk allowance of 30 ps on crossings, outline fixed, gates blocked in reset: SIGNOFF PASS; 2,366 hold buffers against 1,642; worst setup now an aclk-to-clk crossing"
+allowance_sg13g2,2026-12-20,0b99693,sg13g2,signoff,0.014,0.0,0.048,0,0,30660,501023,"clk-to-aclk allowance of 0.15 ns on crossings, outline fixed, gates blocked in reset: SIGNOFF PASS; worst setup the lane 1 select at +0.014 ns, crossings +0.225 ns"
