@@ -10,9 +10,11 @@ there is one. Runs of the testbench are named ``test=NAME``, model tests
 ``model/test_model.py::NAME``.
 
 The results come from these runs. The twelve testbench runs in the design files
-passed on the RTL with commit 2362e3e, where the sign-off command's mutant check
-caught 30 of 30 mutants in the general draw and 20 of 20 in control logic. The
-fourteen model tests passed at the same commit. The four-state reset check
+passed on the RTL and on both final netlists in the sign-off runs of commit
+0b99693, where the mutant check caught 30 of 30 mutants in the general draw and
+19 of 20 in control logic (the survivor is in the CORDIC holding register, which
+no sequence of the pins reaches, as the verification document explains). The
+fifteen model tests passed at the same commit. The four-state reset check
 passed on the RTL and the placed netlists of both kits (the verification
 document gives the runs).
 
@@ -72,7 +74,7 @@ document gives the runs).
        timing of the sign-off command's ``slack`` check on both kits. Result:
        the loop update synthesized alone has 567 ps of logic on ASAP7 and
        3.69 ns on SG13G2, one CORDIC iteration 526 ps and 2.58 ns. Sign-off
-       of the routed layouts meets setup by 47.9 ps on ASAP7 and 0.159 ns on
+       of the routed layouts meets setup by 40.3 ps on ASAP7 and 0.014 ns on
        SG13G2 at the slow corners (``runs/signoff_asap7.txt``,
        ``runs/signoff_sg13g2.txt``).
    * - DR-6
@@ -122,7 +124,7 @@ document gives the runs).
        them, cut pitch on the stacks.
      - The sign-off command's ``grid`` and ``ir`` checks on ``tru_asap7``, fed
        at the ends of the M9 straps. Result: both pass, with a worst static
-       drop of 0.56% against the 3% limit (``runs/signoff_asap7.txt``). The M8
+       drop of 0.52% against the 3% limit (``runs/signoff_asap7.txt``). The M8
        straps are 0.36 um wide and centred on rails of their own net, because
        wider ones shorted to the stacks' M8 pads (``runs/asap7_route.rst``).
    * - note
@@ -133,3 +135,77 @@ document gives the runs).
      - Run record "First placement of the full RTL" in ``runs/``. Result:
        with ``TAPS`` at 8, synthesis gave 17,735 cells on ASAP7 and 23,889 on
        SG13G2.
+
+Second round
+------------
+
+A second review read the plan and the requirements again, after the first full
+pass, and again reported only cases it could work through by hand. Each case
+held for the plan. The table gives what the design does about it now and the
+test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The plan set no limit on the arrival difference of ``clk`` and
+       ``aclk`` at the pins, and timed the paths between them with the clock
+       uncertainty alone. A divided ``aclk`` arriving 40 ps late breaks hold
+       on a status bit closed at zero slack, and the chip's timing with the
+       block's Liberty view cannot see it.
+     - high
+     - The integration notes allow 30 ps (ASAP7) and 0.15 ns (SG13G2) either
+       way, and the constraints of both modes add it to the uncertainty of
+       every path between the clocks, for setup and hold.
+     - The sign-off command's ``slack`` check on both kits with the new
+       constraints, and the run record "Clock arrival allowance and the
+       frozen outline". Result: both kits signed off, with the worst crossing
+       at +40.3 ps setup and +11.3 ps hold on ASAP7 and +0.225 ns and
+       +0.074 ns on SG13G2, the allowance included.
+   * - SR-2
+     - With an odd number of clears made, ``aresetn`` alone returns the clear
+       toggle to zero while the ``clk`` copy is still one, and the ``clk``
+       side sees a clear and loses a sticky bit that software has not read.
+     - medium
+     - Already in the design: the ``clk`` side masks the clear for the cycle
+       in which the bus reset changes the toggles, and the copy follows the
+       toggle through any reset.
+     - ``test=resets`` (``aresetn`` in traffic) and ``test=clears``
+       (``aresetn`` in idle), each after odd and after even clear counts of
+       every bit, with the bits set by hardware before the reset. Result: both
+       pass, and both fail on a copy without the mask.
+   * - SR-3
+     - A one-edge ``rst_n`` pulse sampled at an edge between ``aclk`` edges is
+       gone before the ready registers look at it, so ready falls only with
+       the ``clk`` reset, and a transfer is accepted while the logic behind
+       the port is in reset.
+     - medium
+     - Already in the design: ready is held low from the first ``aclk`` edge
+       after ``rst_n`` is sampled low by a flag that covers the reset delay and
+       the stretched reset.
+     - ``test=resets``, with one-edge pulses sampled at and between ``aclk``
+       edges, back-to-back reads, a held write and a check at every ``aclk``
+       edge. Result: passes, and fails on a copy whose flag misses the first
+       edge after ``rst_n`` is sampled low.
+   * - SR-4
+     - The plan did not say whether a gate still high when the served gate
+       falls is then served, nor whether a gate high when ``rst_n`` ends
+       starts at once. The formatter's designer could rely on one reading
+       while the block did the other, and starting at once after a reset
+       acquires on user data.
+     - medium
+     - A gate that is not served waits until it falls, as the specification
+       already stated. After ``rst_n`` the design started a gate that was
+       still high. The sequencer now blocks both gates in reset, so such a
+       gate also waits until it falls (specification, Drain and gate rules).
+     - ``test=both_gates`` (a gate high for 300 edges after the served gate
+       falls, both ways round), ``test=resets`` (gates high at the end of
+       ``rst_n``, and one first high one edge after it) and
+       ``model/test_model.py::test_gate_high_after_reset_waits``. Result: all
+       pass. ``test=resets`` fails on the sequencer as it was before the fix.
