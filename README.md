@@ -15,53 +15,67 @@ flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns.
 
 Both builds are signed off. The sign-off command gave SIGNOFF PASS on
 `tru_asap7` and on `tru_sg13g2`, and the project's own checks pass on both
-final netlists. Nothing stands in `signoff/pending`. The RTL is frozen at
-commit e8c5762.
+final netlists. Nothing stands in `signoff/pending`. The RTL was frozen at
+commit e8c5762 and has changed once since, at commit 1e016cd, so that a gate
+still high after `rst_n` starts nothing until it falls (design review, second
+round). The outline is the one recorded at the freeze, and the sign-off goals
+hold the die to it.
 
 What is open:
 
-* The ASAP7 build has 22,422 placed cells against the requirement's estimate of
+* The ASAP7 build has 23,291 placed cells against the requirement's estimate of
   about 46,000, with `TAPS` already at its largest accepted value of 8. The
-  SG13G2 build has 30,853 against about 30,000. No logic was added to reach a
+  SG13G2 build has 30,660 against about 30,000. No logic was added to reach a
   size.
+* The SG13G2 setup margin is thin: +0.014 ns on the lane 1 coefficient select,
+  whose slack moves with each placement (`runs/lane1_select.rst`).
+* The chip must deliver `clk` and `aclk` to the pins within 30 ps (ASAP7) or
+  0.15 ns (SG13G2) of each other. The block is closed for that difference
+  (doc/integration.rst), not for more.
 * The outline is fixed in the specification (section "RTL freeze and outline")
-  but is not yet part of the locked limits.
+  and in the sign-off goals, but is not yet part of the locked limits.
 * The static drop on SG13G2 assumes the chip's TopMetal2 straps every 100 um for
   each net (doc/integration.rst).
+* One control mutant survives, in the CORDIC holding register, which no
+  sequence at the pins reaches (doc/verification.rst).
 
 ## Targets and results
 
-All figures come from one release run: `make -j2 THREADS=6 signoff` on a clean
-checkout of commit cd75948, which built both kits from RTL to GDS in 31 minutes,
-gave SIGNOFF PASS on both levels and passed the own checks on the final
-netlists (excerpt in `runs/release_cd75948.txt`). The same figures were recorded
-in `runs/signoff.csv` by the closing runs of each kit (`runs/signoff_asap7.txt`,
-`runs/signoff_sg13g2.txt`).
+All figures come from the sign-off runs of commit 0b99693 (`runs/signoff_asap7.txt`,
+`runs/signoff_sg13g2.txt`), which recorded them in `runs/signoff.csv`, and from
+the own checks on the final netlists of the same build (idle power and SLVT
+share).
+RELEASE_SENTENCE
 
 | target | limit | ASAP7 | SG13G2 |
 |---|---|---|---|
 | clock `clk` | 941 ps / 5.71 ns | 941 ps | 5.71 ns |
-| setup slack, slow corner, both modes | >= 0 | +47.9 ps | +0.159 ns |
-| hold slack, fast corner, both modes | >= 0 | +9.4 ps | +0.058 ns |
+| setup slack, slow corner, both modes | >= 0 | +40.3 ps | +0.014 ns |
+| hold slack, fast corner, both modes | >= 0 | +9.4 ps | +0.048 ns |
 | timing exceptions on the timing loop | none | none | none |
 | timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 |
 | handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 |
 | wake, read gate to first sample pair | <= 4 cycles | 2 | 2 |
-| idle power against sustained read | <= 18% / 14% | 6.27% | 6.24% |
-| static IR drop, worst rail | <= 3% / 2% | 0.56% | 0.04% |
-| SLVT cells | <= 32% | 6.62% | no SLVT |
+| idle power against sustained read | <= 18% / 14% | 5.94% | 6.32% |
+| static IR drop, worst rail | <= 3% / 2% | 0.52% | 0.05% |
+| SLVT cells | <= 32% | 4.37% | no SLVT |
 | DRC, LVS, router markers | 0 | 0 | 0 (extra rules included) |
-| port-register skew | 5% or 30 ps / 2% or 300 ps | 4.7 ps | 42 ps |
-| starting utilization | 60% / 58% | 61.0% | 58.2% |
-| cells, synthesized and placed | about 46,000 / 30,000 | 19,780 and 22,422 | 26,991 and 30,853 |
-| sustained-read power, typical corner | | 7.31 mW | 32.4 mW |
+| port-register skew | 5% or 30 ps / 2% or 300 ps | 7.0 ps | 61 ps |
+| starting utilization | 60% / 58% | 60.9% | 58.1% |
+| cells, synthesized and placed | about 46,000 / 30,000 | 19,722 and 23,291 | 27,022 and 30,660 |
+| sustained-read power, typical corner | | 7.37 mW | 32.1 mW |
+
+Paths between `clk` and `aclk` carry the allowed arrival difference at the pins
+(30 ps, 0.15 ns) on top of the clock uncertainty, for setup and hold
+(`runs/clock_allowance.rst`).
 
 The testbench passes all twelve runs on the RTL and on both netlists, coverage
-reaches 98.8% of lines and 99.0% of branches, and the mutant bars are met (29
-of 30 caught in the general draw against a bar of 85%, and 20 of 20 in control
-logic). The one survivor, `load_clamp` left out of the drain condition, changes
-no output, because `load_clamp` is never high without `load`, which the same
-condition already holds. The placed netlists are proved equal to the RTL.
+reaches 98.8% of lines and 99.0% of branches, and the mutant bars are met (30
+of 30 caught in the general draw against a bar of 85%, and 19 of 20 in control
+logic against 70%). The survivor inverts one term of the condition that loads
+the CORDIC holding register, which is used only when an estimator job and a
+burst job meet, and that cannot happen with a well-formed wedge. The placed
+netlists are proved equal to the RTL.
 
 ## Layout of the repository
 
@@ -94,5 +108,6 @@ under `build/`.
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make signoff` | both kits to GDS, the sign-off command on each, then the own checks on the final netlists |
 | `make checks CHECK_STAGE=final` | scan shift, four-state reset, idle power and SLVT share |
+| `make pictures` | the layout pictures in `runs/`, from the final GDS |
 
 `.ci/run` installs pytest and NumPy and runs the test command.
