@@ -45,7 +45,6 @@ All figures come from the sign-off runs of commit 0b99693 (`runs/signoff_asap7.t
 `runs/signoff_sg13g2.txt`), which recorded them in `runs/signoff.csv`, and from
 the own checks on the final netlists of the same build (idle power and SLVT
 share).
-RELEASE_SENTENCE
 
 | target | limit | ASAP7 | SG13G2 |
 |---|---|---|---|
