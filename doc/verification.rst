@@ -440,8 +440,8 @@ on the placed netlists then in the build folder (24 s). Run B is the idle
 power run on the placed netlists that came with the checks (commit ec79dac),
 which was not repeated because it takes minutes. The floorplan check was not
 run for this document. Run C is the release run on the final routed netlists
-(``make signoff`` on a clean checkout of commit cd75948, excerpt in
-``runs/release_cd75948.txt``), which counts for the hand-off.
+(``make signoff`` on a clean checkout of commit c06376b, excerpt in
+``runs/release_c06376b.txt``), which counts for the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +480,9 @@ run for this document. Run C is the release run on the final routed netlists
      - 14%
      - B
    * - Final netlists, both kits
-     - reset 4 of 4 pass, every chain shifts on both kits, SLVT 6.62% of the
-       routed ASAP7 cells, idle 6.27% of read on ASAP7 (0.4655 against
-       7.4195 mW) and 6.24% on SG13G2 (2.0526 against 32.9026 mW) with
+     - reset 4 of 4 pass, every chain shifts on both kits, SLVT 4.37% of the
+       routed ASAP7 cells, idle 5.94% of read on ASAP7 (0.4448 against
+       7.4818 mW) and 6.32% on SG13G2 (2.0608 against 32.6051 mW) with
        extracted parasitics
      - as above
      - C

@@ -48,3 +48,5 @@ release_asap7,2026-12-20,cd75948,asap7,signoff,0.048,0.0,0.009,0,0,22422,3343.4,
 release_sg13g2,2026-12-20,cd75948,sg13g2,signoff,0.159,0.0,0.058,0,0,30853,504231,"make signoff from a clean checkout: SIGNOFF PASS with the extra DRC rules, drop 0.04%, idle 6.24% of read, scan and reset checks pass"
 allowance_asap7,2026-12-20,0b99693,asap7,signoff,0.040,0.0,0.009,0,0,23291,3417.8,"clk-to-aclk allowance of 30 ps on crossings, outline fixed, gates blocked in reset: SIGNOFF PASS; 2,366 hold buffers against 1,642; worst setup now an aclk-to-clk crossing"
 allowance_sg13g2,2026-12-20,0b99693,sg13g2,signoff,0.014,0.0,0.048,0,0,30660,501023,"clk-to-aclk allowance of 0.15 ns on crossings, outline fixed, gates blocked in reset: SIGNOFF PASS; worst setup the lane 1 select at +0.014 ns, crossings +0.225 ns"
+release2_asap7,2026-12-20,c06376b,asap7,signoff,0.040,0.0,0.009,0,0,23291,3417.8,"make signoff from a clean checkout: SIGNOFF PASS with the record check, drop 0.52%, idle 5.94% of read, SLVT 4.37%, scan and reset checks pass"
+release2_sg13g2,2026-12-20,c06376b,sg13g2,signoff,0.014,0.0,0.048,0,0,30660,501023,"make signoff from a clean checkout: SIGNOFF PASS with the extra DRC rules and the record check, drop 0.05%, idle 6.32% of read, scan and reset checks pass"

@@ -44,7 +44,10 @@ What is open:
 All figures come from the sign-off runs of commit 0b99693 (`runs/signoff_asap7.txt`,
 `runs/signoff_sg13g2.txt`), which recorded them in `runs/signoff.csv`, and from
 the own checks on the final netlists of the same build (idle power and SLVT
-share).
+share). A release run, `make -j2 THREADS=6 signoff` on a clean checkout of
+commit c06376b, rebuilt both kits from RTL to GDS in 31 minutes and gave the
+same figures, SIGNOFF PASS on both levels with the record check included, and
+passing own checks (excerpt in `runs/release_c06376b.txt`).
 
 | target | limit | ASAP7 | SG13G2 |
 |---|---|---|---|
