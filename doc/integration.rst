@@ -55,6 +55,12 @@ pair is captured two edges after a gate is sampled high. A gate that falls start
 a drain, and results can still appear up to 22 edges after the gate is sampled
 low, so the formatter must keep listening for that long.
 
+A sequence starts only when a gate rises. A gate that rises while the other is
+served is not served when the other falls, and ``gate_conflict`` records the
+overlap, so the formatter must drop it and raise it again for that wedge or
+sector. The same holds for a gate that is still high when an ``rst_n`` reset
+ends. The specification (Drain and gate rules) gives the edges.
+
 Scan
 ----
 
