@@ -38,6 +38,12 @@ What is open:
   each net (doc/integration.rst).
 * One control mutant survives, in the CORDIC holding register, which no
   sequence at the pins reaches (doc/verification.rst).
+* Partial checks: the ASAP7 deck runs on 36 of the die's 54 windows a draw,
+  and the release draw and two more (seeds 2 and 3) passed, without a tally of
+  which windows they took. Density rules and metal fill were not run on IHP.
+  The sign-off command's RTL comparison rests 325 of 11,433 compare points on
+  random simulation, and the placed netlists are proved equal to the RTL by
+  the equivalence step.
 
 ## Targets and results
 
