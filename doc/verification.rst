@@ -110,15 +110,15 @@ Runs
        that rises while the other is served and stays high for 300 edges after
        the served gate falls, both ways round. It must start nothing, and the
        block must read idle, until it falls and rises again (below).
-     -
+     - SR-4
    * - ``resets``
      - Register tests, ``rst_n`` and ``aresetn`` alone in mid-traffic, gates
        high at the end of ``rst_n``, and sticky bits across ``aresetn`` (below).
-     - DR-8, DR-9, DR-10
+     - DR-8, DR-9, DR-10, SR-2, SR-3, SR-4
    * - ``clears``
      - Each sticky bit cleared against a hardware set and in idle, and every
        sticky bit kept through ``aresetn`` in idle (below).
-     - DR-8
+     - DR-8, SR-2
    * - ``config_during_gate``
      - ``LOOP`` and ``COEF`` written at set edges while tracking.
      -
