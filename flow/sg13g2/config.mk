@@ -53,8 +53,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRU_ROOT)/flow/common/post_cts.tcl
 
 # Repair
+# Sign-off's extraction at the slow corner read the lane 1 select 0.17 ns worse than the
+# estimate after global routing, so setup repair stops only 0.2 ns clear of the clock.
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
