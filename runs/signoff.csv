@@ -21,15 +21,15 @@ tru_sg13g2,bench_idle_end_ns,30588.5
 tru_sg13g2,bench_idle_start_ns,7748.47
 tru_sg13g2,bench_timed_per_cycle,1.9607
 tru_sg13g2,bench_wake_cycles,2
-tru_sg13g2,cell_area_um2,501023
+tru_sg13g2,cell_area_um2,506702
 tru_sg13g2,core_area_um2,759987
 tru_sg13g2,die_area_um2,798835
 tru_sg13g2,excepted_endpoints,0
 tru_sg13g2,exceptions,2
-tru_sg13g2,hold_slack_ns,0.048303
+tru_sg13g2,hold_slack_ns,0.04999
 tru_sg13g2,period_ns,5.71
-tru_sg13g2,power_mw,32.1176
-tru_sg13g2,setup_slack_ns,0.013809
+tru_sg13g2,power_mw,32.2006
+tru_sg13g2,setup_slack_ns,0.208458
 tru_sg13g2,synth_cells,27022
 tru_sg13g2,timed_endpoints,15390
-tru_sg13g2,wire_length_um,1.31712e+06
+tru_sg13g2,wire_length_um,1.32197e+06
