@@ -10,11 +10,13 @@ there is one. Runs of the testbench are named ``test=NAME``, model tests
 ``model/test_model.py::NAME``.
 
 The results come from these runs. The twelve testbench runs in the design files
-passed on the RTL and on both final netlists in the sign-off runs of commit
-0b99693, where the mutant check caught 30 of 30 mutants in the general draw and
-19 of 20 in control logic (the survivor is in the CORDIC holding register, which
-no sequence of the pins reaches, as the verification document explains). The
-fifteen model tests passed at the same commit. The four-state reset check
+passed on the RTL and on both final netlists in the release run of commit
+1b6243f. Its mutant check caught 30 of 30 mutants in the general draw on ASAP7
+and 29 of 30 on SG13G2, where the proof that ``load_clamp`` in the drain
+condition changes no output did not finish. It caught 19 of 20 in control logic
+on both. That survivor is in the CORDIC holding register, which no sequence at
+the pins reaches, as the verification document explains. The fifteen model
+tests passed at the same commit. The four-state reset check
 passed on the RTL and the placed netlists of both kits (the verification
 document gives the runs).
 
@@ -74,7 +76,7 @@ document gives the runs).
        timing of the sign-off command's ``slack`` check on both kits. Result:
        the loop update synthesized alone has 567 ps of logic on ASAP7 and
        3.69 ns on SG13G2, one CORDIC iteration 526 ps and 2.58 ns. Sign-off
-       of the routed layouts meets setup by 40.3 ps on ASAP7 and 0.014 ns on
+       of the routed layouts meets setup by 40.3 ps on ASAP7 and 0.208 ns on
        SG13G2 at the slow corners (``runs/signoff_asap7.txt``,
        ``runs/signoff_sg13g2.txt``).
    * - DR-6
@@ -166,8 +168,8 @@ test or run that shows it.
      - The sign-off command's ``slack`` check on both kits with the new
        constraints, and the run record "Clock arrival allowance and the
        frozen outline". Result: both kits signed off, with the worst crossing
-       at +40.3 ps setup and +11.3 ps hold on ASAP7 and +0.225 ns and
-       +0.074 ns on SG13G2, the allowance included.
+       at +40.3 ps setup and +11.3 ps hold on ASAP7 and +0.341 ns and
+       +0.081 ns on SG13G2, the allowance included.
    * - SR-2
      - With an odd number of clears made, ``aresetn`` alone returns the clear
        toggle to zero while the ``clk`` copy is still one, and the ``clk``

@@ -440,8 +440,8 @@ on the placed netlists then in the build folder (24 s). Run B is the idle
 power run on the placed netlists that came with the checks (commit ec79dac),
 which was not repeated because it takes minutes. The floorplan check was not
 run for this document. Run C is the release run on the final routed netlists
-(``make signoff`` on a clean checkout of commit c06376b, excerpt in
-``runs/release_c06376b.txt``), which counts for the hand-off.
+(``make signoff`` on a clean checkout of commit 1b6243f, excerpt in
+``runs/release_1b6243f.txt``), which counts for the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +482,7 @@ run for this document. Run C is the release run on the final routed netlists
    * - Final netlists, both kits
      - reset 4 of 4 pass, every chain shifts on both kits, SLVT 4.37% of the
        routed ASAP7 cells, idle 5.94% of read on ASAP7 (0.4448 against
-       7.4818 mW) and 6.32% on SG13G2 (2.0608 against 32.6051 mW) with
+       7.4818 mW) and 6.30% on SG13G2 (2.0607 against 32.6895 mW) with
        extracted parasitics
      - as above
      - C

@@ -47,7 +47,32 @@ path before). On SG13G2 the worst setup path is still the lane 1 coefficient
 select (``u_timing_loop.pos[0]`` to ``u_interp.select_coef[1][1]``), which came
 out at +0.014 ns in this placement against +0.159 ns before. The crossings are
 not involved. Its slack moves with each placement, as the run record "Lane 1
-select on SG13G2" explains, so this margin is thin and is listed as open.
+select on SG13G2" explains.
 
-Both kits signed off with the new constraints. The full figures are in
-``runs/signoff_asap7.txt`` and ``runs/signoff_sg13g2.txt``.
+Both kits signed off with the new constraints (commit 0b99693).
+
+Setup margin on SG13G2
+----------------------
+
+The flow's estimate after global routing had put the lane 1 select at
++0.186 ns, and sign-off read +0.014 ns on the extracted layout at the slow
+corner. Setup repair had run with no margin, so it stopped as soon as the
+estimate was positive. We set ``SETUP_SLACK_MARGIN`` to 0.2 ns (commit 5c4f5b2)
+and rebuilt from synthesis:
+
+=============================  ===============  ===============
+figure                         margin 0         margin 0.2 ns
+=============================  ===============  ===============
+estimate after the tree        +0.252 ns        +0.384 ns
+estimate after global route    +0.186 ns        +0.353 ns
+sign-off setup, slow           +0.014 ns        +0.208 ns
+sign-off hold, fast            +0.048 ns        +0.050 ns
+crossing setup, slow           +0.225 ns        +0.341 ns
+crossing hold, fast            +0.074 ns        +0.081 ns
+placed cells                   30,660           31,174
+cell area                      501,023 um2      506,702 um2
+=============================  ===============  ===============
+
+The layout signed off with +0.208 ns of setup slack, for 1.1% more cell area.
+The full figures are in ``runs/signoff_asap7.txt`` (commit 0b99693) and
+``runs/signoff_sg13g2.txt`` (commit 5c4f5b2).

@@ -52,3 +52,5 @@ release2_asap7,2026-12-20,c06376b,asap7,signoff,0.040,0.0,0.009,0,0,23291,3417.8
 release2_sg13g2,2026-12-20,c06376b,sg13g2,signoff,0.014,0.0,0.048,0,0,30660,501023,"make signoff from a clean checkout: SIGNOFF PASS with the extra DRC rules and the record check, drop 0.05%, idle 6.32% of read, scan and reset checks pass"
 drc_seeds_asap7,2026-12-20,0b99693,asap7,drc,,,,,0,23291,3417.8,"sign-off DRC alone with seeds 2 and 3, 36 of 54 windows each: both pass"
 margin_sg13g2,2026-12-20,5c4f5b2,sg13g2,signoff,0.208,0.0,0.050,0,0,31174,506702,"setup repair margin 0.2 ns: SIGNOFF PASS, setup +0.208 ns against +0.014 ns, cell area +1.1%, idle 6.30% of read"
+release3_asap7,2026-12-20,1b6243f,asap7,signoff,0.040,0.0,0.009,0,0,23291,3417.8,"make signoff from a clean checkout: SIGNOFF PASS with the record check, drop 0.52%, idle 5.94% of read, SLVT 4.37%, scan and reset checks pass"
+release3_sg13g2,2026-12-20,1b6243f,sg13g2,signoff,0.208,0.0,0.050,0,0,31174,506702,"make signoff from a clean checkout: SIGNOFF PASS with the extra DRC rules and the record check, drop 0.05%, idle 6.30% of read, scan and reset checks pass"

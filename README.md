@@ -25,10 +25,8 @@ What is open:
 
 * The ASAP7 build has 23,291 placed cells against the requirement's estimate of
   about 46,000, with `TAPS` already at its largest accepted value of 8. The
-  SG13G2 build has 30,660 against about 30,000. No logic was added to reach a
+  SG13G2 build has 31,174 against about 30,000. No logic was added to reach a
   size.
-* The SG13G2 setup margin is thin: +0.014 ns on the lane 1 coefficient select,
-  whose slack moves with each placement (`runs/lane1_select.rst`).
 * The chip must deliver `clk` and `aclk` to the pins within 30 ps (ASAP7) or
   0.15 ns (SG13G2) of each other. The block is closed for that difference
   (doc/integration.rst), not for more.
@@ -47,42 +45,47 @@ What is open:
 
 ## Targets and results
 
-All figures come from the sign-off runs of commit 0b99693 (`runs/signoff_asap7.txt`,
-`runs/signoff_sg13g2.txt`), which recorded them in `runs/signoff.csv`, and from
-the own checks on the final netlists of the same build (idle power and SLVT
-share). A release run, `make -j2 THREADS=6 signoff` on a clean checkout of
-commit c06376b, rebuilt both kits from RTL to GDS in 31 minutes and gave the
+The figures come from the sign-off runs with `--record` of commit 0b99693 for
+ASAP7 (`runs/signoff_asap7.txt`) and of commit 5c4f5b2 for SG13G2
+(`runs/signoff_sg13g2.txt`), which set a 0.2 ns setup margin for repair, and
+from the own checks on the final netlists of the same builds (idle power and
+SLVT share). A release run, `make -j2 THREADS=6 signoff` on a clean checkout of
+commit 1b6243f, rebuilt both kits from RTL to GDS in 30 minutes and gave the
 same figures, SIGNOFF PASS on both levels with the record check included, and
-passing own checks (excerpt in `runs/release_c06376b.txt`).
+passing own checks (excerpt in `runs/release_1b6243f.txt`).
 
 | target | limit | ASAP7 | SG13G2 |
 |---|---|---|---|
 | clock `clk` | 941 ps / 5.71 ns | 941 ps | 5.71 ns |
-| setup slack, slow corner, both modes | >= 0 | +40.3 ps | +0.014 ns |
-| hold slack, fast corner, both modes | >= 0 | +9.4 ps | +0.048 ns |
+| setup slack, slow corner, both modes | >= 0 | +40.3 ps | +0.208 ns |
+| hold slack, fast corner, both modes | >= 0 | +9.4 ps | +0.050 ns |
 | timing exceptions on the timing loop | none | none | none |
 | timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 |
 | handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 |
 | wake, read gate to first sample pair | <= 4 cycles | 2 | 2 |
-| idle power against sustained read | <= 18% / 14% | 5.94% | 6.32% |
+| idle power against sustained read | <= 18% / 14% | 5.94% | 6.30% |
 | static IR drop, worst rail | <= 3% / 2% | 0.52% | 0.05% |
 | SLVT cells | <= 32% | 4.37% | no SLVT |
 | DRC, LVS, router markers | 0 | 0 | 0 (extra rules included) |
-| port-register skew | 5% or 30 ps / 2% or 300 ps | 7.0 ps | 61 ps |
+| port-register skew | 5% or 30 ps / 2% or 300 ps | 7.0 ps | 59 ps |
 | starting utilization | 60% / 58% | 60.9% | 58.1% |
-| cells, synthesized and placed | about 46,000 / 30,000 | 19,722 and 23,291 | 27,022 and 30,660 |
-| sustained-read power, typical corner | | 7.37 mW | 32.1 mW |
+| cells, synthesized and placed | about 46,000 / 30,000 | 19,722 and 23,291 | 27,022 and 31,174 |
+| sustained-read power, typical corner | | 7.37 mW | 32.2 mW |
 
 Paths between `clk` and `aclk` carry the allowed arrival difference at the pins
 (30 ps, 0.15 ns) on top of the clock uncertainty, for setup and hold
 (`runs/clock_allowance.rst`).
 
 The testbench passes all twelve runs on the RTL and on both netlists, coverage
-reaches 98.8% of lines and 99.0% of branches, and the mutant bars are met (30
-of 30 caught in the general draw against a bar of 85%, and 19 of 20 in control
-logic against 70%). The survivor inverts one term of the condition that loads
-the CORDIC holding register, which is used only when an estimator job and a
-burst job meet, and that cannot happen with a well-formed wedge. The placed
+reaches 98.8% of lines and 99.0% of branches, and the mutant bars are met. In
+the general draw 30 of 30 were caught on ASAP7 and 29 of 30 on SG13G2 (bar
+85%), and in control logic 19 of 20 on both (bar 70%). The control survivor
+inverts one term of the condition that loads the CORDIC holding register, which
+is used only when an estimator job and a burst job meet, and that cannot happen
+with a well-formed wedge. The general survivor on SG13G2 leaves `load_clamp` out
+of the drain condition. It changes no output, because `load_clamp` is never
+high without `load`, which the same condition holds. The ASAP7 run proved it
+equivalent, and the SG13G2 run did not finish that proof. The placed
 netlists are proved equal to the RTL.
 
 ## Layout of the repository
