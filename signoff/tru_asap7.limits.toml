@@ -1,7 +1,8 @@
 # Claret-TRU timing recovery block, ASAP7 build: the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 92000
+# Planned size corrected after the first synthesis at the largest TAPS: about 20,000 cells.
+cells = 40000
 
 [limits]
 ir_drop_pct = 3
@@ -107,3 +108,8 @@ max = 22
 [[goal]]
 figure = "bench_wake_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: 1.5:1 at 60% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 5262.0

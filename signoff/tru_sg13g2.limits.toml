@@ -107,3 +107,8 @@ max = 22
 [[goal]]
 figure = "bench_wake_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: 1.5:1 at 58% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 798840
