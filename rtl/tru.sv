@@ -67,6 +67,7 @@ module tru
   logic                          read_enable;
   logic                          servo_enable;
   logic                          acquire;
+  logic                          config_capture;
   logic                          abort;
   logic                          servo_served;
   logic                          gate_conflict;
@@ -197,6 +198,7 @@ module tru
     .read_enable   (read_enable),
     .servo_enable  (servo_enable),
     .acquire       (acquire),
+    .config_capture(config_capture),
     .abort         (abort),
     .servo_served  (servo_served),
     .fmt_tracking  (fmt_tracking),
@@ -421,6 +423,7 @@ module tru
     .clk                (clk_servo),
     .clk_reset          (clk_reset),
     .load               (load),
+    .config_capture     (config_capture),
     .servo_served       (servo_served),
     .slice_sample0      (slice_sample0),
     .slice_sample1      (slice_sample1),

@@ -27,6 +27,7 @@ module tru_sequencer
   output logic       read_enable,
   output logic       servo_enable,
   output logic       acquire,
+  output logic       config_capture,
   output logic       abort,
   output logic       servo_served,
   output logic       fmt_tracking,
@@ -94,6 +95,11 @@ module tru_sequencer
   assign active = (state == WAKE) | (state == RUN);
   assign abort = ~(active & served_gate);
   assign gate_conflict = read_gate_port & servo_gate_port;
+
+  // Configuration capture
+  // Wake ends at edge 2, where the estimator takes its skip and the servo its
+  // burst settings
+  assign config_capture = (state == WAKE);
 
   always_comb begin
     state_next = state;

@@ -10,6 +10,7 @@ module tru_servo
   input  logic                      clk_reset,
 
   input  logic                      load,
+  input  logic                      config_capture,
   input  logic                      servo_served,
 
   // Slicer stage
@@ -82,6 +83,8 @@ module tru_servo
   logic                        hold_from0;
   logic                        hold_from1;
 
+  logic [3:0][11:0]            gate_offset;
+  logic [7:0]                  gate_length;
   logic [3:0][BIT_W-1:0]       burst_last;
   logic                        burst_empty;
   logic [3:0]                  window0;
@@ -194,22 +197,36 @@ module tru_servo
     end
   end
 
+  // Burst settings of this gate
+  // We copy them once, at edge 2, and every burst and hold compare reads the
+  // copies. A write during a wedge would otherwise meet the compare pipeline
+  // half-way and mix old and new windows for a few cycles.
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      gate_offset <= {RESET_BURST_OFFSET_D, RESET_BURST_OFFSET_C, RESET_BURST_OFFSET_B, RESET_BURST_OFFSET_A};
+      gate_length <= RESET_BURST_LENGTH;
+    end else if (config_capture) begin
+      gate_offset <= burst_offset;
+      gate_length <= burst_length;
+    end
+  end
+
   // Window compares
   // They are made one cycle ahead on the next bit numbers, so the accumulators
   // only see registered flags. Before the mark the flags are not used, and
   // bit 0 on lane 1 of the marking cycle is compared with the offsets directly.
-  assign burst_empty = burst_length == 8'd0;
+  assign burst_empty = gate_length == 8'd0;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      burst_last[k] <= BIT_W'(burst_offset[k]) + BIT_W'(burst_length) - BIT_W'(1);
-      window0[k] <= ~burst_empty & (count_next >= BIT_W'(burst_offset[k])) & (count_next <= burst_last[k]);
-      window1[k] <= ~burst_empty & (count_next_plus1 >= BIT_W'(burst_offset[k])) & (count_next_plus1 <= burst_last[k]);
+      burst_last[k] <= BIT_W'(gate_offset[k]) + BIT_W'(gate_length) - BIT_W'(1);
+      window0[k] <= ~burst_empty & (count_next >= BIT_W'(gate_offset[k])) & (count_next <= burst_last[k]);
+      window1[k] <= ~burst_empty & (count_next_plus1 >= BIT_W'(gate_offset[k])) & (count_next_plus1 <= burst_last[k]);
       ends0[k] <= ~burst_empty & (count_next == burst_last[k]);
       ends1[k] <= ~burst_empty & (count_next_plus1 == burst_last[k]);
     end
-    hold_from0 <= count_next >= BIT_W'(burst_offset[0]);
-    hold_from1 <= count_next_plus1 >= BIT_W'(burst_offset[0]);
+    hold_from0 <= count_next >= BIT_W'(gate_offset[0]);
+    hold_from1 <= count_next_plus1 >= BIT_W'(gate_offset[0]);
   end
 
   // Loop hold from bit BURST_OFFSET_A on
@@ -217,7 +234,7 @@ module tru_servo
     if (clk_reset | load) begin
       hold_flag <= 1'b0;
     end else begin
-      hold_flag <= hold_flag | (numbered0 & hold_from0) | (numbered1 & (marked ? hold_from1 : burst_offset[0] == 12'd0));
+      hold_flag <= hold_flag | (numbered0 & hold_from0) | (numbered1 & (marked ? hold_from1 : gate_offset[0] == 12'd0));
     end
   end
 
@@ -259,7 +276,7 @@ module tru_servo
     logic odd_in;
 
     assign in0 = numbered0 & window0[k];
-    assign in1 = numbered1 & (marked ? window1[k] : ~burst_empty & (burst_offset[k] == 12'd0));
+    assign in1 = numbered1 & (marked ? window1[k] : ~burst_empty & (gate_offset[k] == 12'd0));
     assign even_in = even_lane0 ? in0 : in1;
     assign odd_in = odd_lane0 ? in0 : marked & in1;
     assign burst_done[k] = (numbered0 & ends0[k]) | (numbered1 & (marked ? ends1[k] : ~burst_empty & (burst_last[k] == '0)));
