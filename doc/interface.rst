@@ -178,27 +178,29 @@ high                                       of it count until it is sampled low a
 Configuration while a gate is high
 ----------------------------------
 
-The ``clk`` logic reads the configuration directly, so a write takes effect at
-the first ``clk`` edge after the ``aclk`` edge W that performs it.
+The ``clk`` logic reads most of the configuration directly, so a write takes
+effect at the first ``clk`` edge after the ``aclk`` edge W that performs it,
+which is edge W+1. ``ACQ`` and the three burst registers are different. A
+sequence takes them once, at edge 2 of its gate (the edge at which
+``STATUS[2:0]`` turns to 2, with the gate first sampled high at edge 0), and
+keeps them until the gate falls. A write performed at ``aclk`` edge W therefore
+applies to a gate whose edge 2 is W+1 or later, and a write performed later
+applies from the next gate. For example, a write at edge 101 applies to a gate
+first sampled high at edge 100 (edge 2 at 102), and a gate first sampled high
+at edge 99 (edge 2 at 101) runs to its end with the old value.
 
 ==================  =======================  ==============================================
 register            may change during gate   effect of a change
 ==================  =======================  ==============================================
 ``LOOP``            yes                      gains and threshold apply from the next cycle
-``ACQ``             between the load and     the skip is taken at edge 2 of each gate, so a
-                    the gate's fall          write between the wake and the load leaves
-                                             that gate's estimate undefined
+``ACQ``             yes                      the skip is taken at edge 2 of each gate
 ``FREQ_MIN/MAX``    yes                      bounds apply from the next update or load
 ``SYNC_PATTERN``,   yes                      the search uses the new pattern from the next
 ``SAM_PATTERN``,                             cycle
 ``MARK_ERRORS``
-``BURST_AB``,       only where no sample is  the burst windows follow the new values from
-``BURST_CD``,       accumulated              ``clk`` edge W+3, and the samples accumulated
-``BURST_LENGTH``                             at W+1 and W+2 meet a mix of old and new
-                                             values, so a write during a servo gate leaves
-                                             that wedge's bursts undefined unless every
-                                             sample accumulated around it adds nothing
-                                             (for example, in an erased stretch)
+``BURST_AB``,       yes                      the offsets and the length are taken at edge 2
+``BURST_CD``,                                of each servo gate and set the burst windows
+``BURST_LENGTH``                             and the hold for the whole gate
 ``COEF``            yes                      a lane uses the table as it is at the edge
                                              that selects its coefficients
 ==================  =======================  ==============================================

@@ -53,6 +53,16 @@ A gate from the formatter starts a sequence:
 6. Drain. When the gate falls, tracking ends, the work in flight leaves on the
    ports, and the clock branches close.
 
+A sequence takes ``ACQ.skip`` and the burst settings (``BURST_AB``,
+``BURST_CD``, ``BURST_LENGTH``) once, at edge 2, which is the first edge in
+acquire. A write performed at ``aclk`` edge W reaches the ``clk`` logic at edge
+W+1, so it applies to a gate whose edge 2 is W+1 or later and otherwise from
+the next gate. The estimator loads its skip counter at that edge, and the servo
+copies the four offsets and the length into registers of its own that every
+burst and hold compare reads. Without the copies, a write during a wedge would
+meet the window compares half-way through their pipeline and mix old and new
+windows for a few cycles.
+
 Sample window
 -------------
 
@@ -503,14 +513,17 @@ RTL freeze and outline
 ----------------------
 
 The RTL was frozen at commit e8c5762. From then on an RTL change needs a reason
-from a report, a review or a failing test. One change has been made since, at
-commit 1e016cd: the sequencer blocks both gates in reset, so that a gate still
-high after ``rst_n`` is not served (design review, second round). The outline
-that the frozen RTL needs at the specified starting utilization and a 1.5:1
-aspect ratio comes from the layout runs of both kits (run records "ASAP7 clock
-tree, routing and sign-off" and "SG13G2 to GDS and sign-off"). The flows set it
-directly, so it no longer follows the synthesized area, and the sign-off
-configurations hold the die to it:
+from a report, a review or a failing test. Two changes have been made since. At
+commit 1e016cd the sequencer blocks both gates in reset, so that a gate still
+high after ``rst_n`` is not served (design review, second round). At commit
+1a615b8 the servo copies the burst settings at edge 2 of each gate (Operation),
+so that a configuration write during a gate has a stated outcome. It adds 56
+flops, and the outline was not changed for it. The outline that the frozen RTL
+needs at the specified starting utilization and a 1.5:1 aspect ratio comes from
+the layout runs of both kits (run records "ASAP7 clock tree, routing and
+sign-off" and "SG13G2 to GDS and sign-off"). The flows set it directly, so it no
+longer follows the synthesized area, and the sign-off configurations hold the
+die to it:
 
 ==========  ==================  =====================  ============  ===============
 kit         core (um)           die (um)               die (um2)     starting use
