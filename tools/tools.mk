@@ -28,3 +28,9 @@ equivalence = tools/equivalence.sh $(2) $(3) $(BUILD)/$(1)/synth/stages $(subst 
 
 # Simulation of the testbench: $(call simulate,FILE_LIST,SEED)
 simulate = poppy sim -f $(1) --top tru_tb --seed $(2)
+
+# Hold buffers of a routed database with the hold path each serves:
+# $(call hold_dump,ODB,SDC,SPEF,SLOW_LIBS,FAST_LIBS,SCAN_PINS,OUT_DIR)
+hold_dump = TRU_ODB=$(1) TRU_SDC=$(2) TRU_SPEF=$(3) TRU_LIBS_SLOW="$(strip $(4))" TRU_LIBS_FAST="$(strip $(5))" \
+	TRU_SCAN_PINS="$(6)" TRU_HOLD_PATTERN='hold*' TRU_OUT=$(7) \
+	$(LAYPNR) -no_init -exit $(ROOT)/scripts/hold_buffers/dump.tcl > $(7)/dump.log 2>&1
