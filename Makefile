@@ -34,7 +34,7 @@ VIEW_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_libs_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
 VIEW_RCX_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: all ci signoff views pictures test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
+.PHONY: all ci signoff views pictures cell-kinds test-model $(foreach kit,$(KITS),hold-buffers-$(kit)) $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
@@ -109,6 +109,41 @@ PICTURE_LAYERS_asap7 := 30 40 50 60 70 80 90
 PICTURE_LAYERS_sg13g2 := 30 50 67 126
 pictures: gds-asap7 gds-sg13g2
 	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/layout_picture.py $(BUILD)/$(kit)/final/tru.gds runs/$(kit)_layout.png --show $(PICTURE_LAYERS_$(kit)) && ) true
+
+# Cells by kind on both kits, synthesized and final, and the combinational cells of some register groups
+CELL_GROUPS := u_interp.product u_interp.timed_sample u_interp.select_coef u_coef_table.value \
+	u_axi_regs.s_axi_rdata u_cordic.stage_x u_cordic.stage_y u_cordic.stage_z u_preamble_est.load_pos \
+	u_servo.acc_i u_timing_loop.pos u_timing_loop.freq u_servo.window0
+cell-kinds: gds-asap7 gds-sg13g2
+	{ echo "Cells by kind: scripts/cell_kinds.py on the synthesized and final netlists of $(BUILD)"; echo; \
+	  python3 scripts/cell_kinds.py \
+	    asap7-synth=asap7:$(BUILD)/asap7/synth/tru.v asap7-final=asap7:$(BUILD)/asap7/final/tru.v \
+	    sg13g2-synth=sg13g2:$(BUILD)/sg13g2/synth/tru.v sg13g2-final=sg13g2:$(BUILD)/sg13g2/final/tru.v \
+	    --groups $(CELL_GROUPS); \
+	} > $(BUILD)/cell_kinds.txt
+	cp $(BUILD)/cell_kinds.txt runs/cell_kinds.txt
+
+# Hold buffers of each final layout by the path they serve; margins in the kit's time unit
+HOLD_SCAN_PINS_asap7 := SI SE QN
+HOLD_SCAN_PINS_sg13g2 := SCD SCE Q
+HOLD_CORNERS_asap7 := SS FF
+HOLD_CORNERS_sg13g2 := slow_1p08V_125C fast_1p32V_m40C
+HOLD_MARGINS_asap7 := 12 8 5 0
+HOLD_MARGINS_sg13g2 := 50 25 0
+HOLD_DETAIL_asap7 := --detail
+
+define hold_rules
+hold-buffers-$(1): gds-$(1)
+	rm -rf $(BUILD)/$(1)/hold_buffers && mkdir -p $(BUILD)/$(1)/hold_buffers
+	$$(call hold_dump,$(call results,$(1))/6_final.odb,$(call results,$(1))/6_final.sdc,$(BUILD)/$(1)/final/tru.spef,\
+	  $$(call view_libs_$(1),$$(word 1,$(HOLD_CORNERS_$(1)))),$$(call view_libs_$(1),$$(word 2,$(HOLD_CORNERS_$(1)))),\
+	  $(HOLD_SCAN_PINS_$(1)),$(BUILD)/$(1)/hold_buffers)
+	python3 scripts/hold_buffers/report.py $(BUILD)/$(1)/hold_buffers --logs $(BUILD)/$(1)/flow/logs/$(PLATFORM_$(1))/tru/base \
+	  --title "Hold buffers of $(BUILD)/$(1), 6_final.odb: scripts/hold_buffers/dump.tcl and report.py" \
+	  --margins $(HOLD_MARGINS_$(1)) $(HOLD_DETAIL_$(1)) > $(BUILD)/$(1)/hold_buffers/report.txt
+	cp $(BUILD)/$(1)/hold_buffers/report.txt runs/$(1)_hold_buffers.txt
+endef
+$(foreach kit,$(KITS),$(eval $(call hold_rules,$(kit))))
 
 # Full sign-off of both builds, one at a time, then the project's own checks on the final netlists
 signoff: gds-asap7 gds-sg13g2
