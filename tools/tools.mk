@@ -23,6 +23,11 @@ views = TRU_ODB=$(1) TRU_OUT=$(2) TRU_SDC=$(3) TRU_LIBS="$(strip $(4))" TRU_RCX=
 view_lib = TRU_ODB=$(1) TRU_OUT=$(2) TRU_SDC=$(3) TRU_LIBS="$(strip $(4))" TRU_CORNER=$(5) \
 	$(LAYPNR) -no_init -exit $(ROOT)/scripts/write_views.tcl > $(2)/$(5).log 2>&1
 
+# Port register report of a database, printed after its log: $(call port_registers,KIT,ODB,SPEF,LIBS,REPORT)
+# OpenROAD itself can't read the router's databases, so the router runs the script.
+port_registers = (TRU_KIT=$(1) TRU_ODB=$(2) TRU_SPEF=$(3) TRU_LIBS="$(strip $(4))" \
+	$(LAYPNR) -no_init -exit scripts/port_registers.tcl > $(5) 2>&1; code=$$?; sed -n '/^Port registers of/,$$p' $(5); exit $$code)
+
 # Equivalence of a netlist with the RTL, guided by the stages of its synthesis: $(call equivalence,KIT,DIR,NETLIST,RTL_FILES)
 equivalence = tools/equivalence.sh $(2) $(3) $(BUILD)/$(1)/synth/stages $(subst ',,$(EQ_LIBS_$(1))) -- $(4)
 
