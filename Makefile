@@ -34,7 +34,7 @@ VIEW_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_libs_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
 VIEW_RCX_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: all ci signoff views pictures test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
+.PHONY: all ci signoff views pictures port-report test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
@@ -109,6 +109,12 @@ PICTURE_LAYERS_asap7 := 30 40 50 60 70 80 90
 PICTURE_LAYERS_sg13g2 := 30 50 67 126
 pictures: gds-asap7 gds-sg13g2
 	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/layout_picture.py $(BUILD)/$(kit)/final/tru.gds runs/$(kit)_layout.png --show $(PICTURE_LAYERS_$(kit)) && ) true
+
+# Port registers of the routed builds: distance from the pins, port slack and skew at the slow corner
+REPORTS ?= $(BUILD)/reports
+port-report:
+	@mkdir -p $(REPORTS)
+	$(foreach kit,$(KITS),$(call port_registers,$(kit),$(call results,$(kit))/6_final.odb,$(BUILD)/$(kit)/final/tru.spef,$(call view_libs_$(kit),$(firstword $(VIEW_CORNERS_$(kit)))),$(REPORTS)/port_registers_$(kit).txt) && ) true
 
 # Full sign-off of both builds, one at a time, then the project's own checks on the final netlists
 signoff: gds-asap7 gds-sg13g2
