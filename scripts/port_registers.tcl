@@ -196,8 +196,11 @@ foreach bterm [$block getBTerms] {
   if {$direction eq "input"} {
     lassign [registers_after $net [expr {[matches $port $through_logic] ? $logic_depth : 0}]] registers others
     if {[llength $registers] == 0 && [llength $others] == 0} {
-      if {![matches $port $unused]} { fail "$port has no load" }
-      lappend unused_ports $port
+      if {[matches $port $unused]} {
+        lappend unused_ports $port
+      } else {
+        fail "$port has no port register and drives no load"
+      }
       continue
     }
     if {[llength $others]} { fail "$port also reaches [lindex $others 0] ([llength $others] cells that are not its register)" }
@@ -311,7 +314,7 @@ if {[llength $rows]} {
 if {[llength $failures]} {
   puts ""
   foreach text $failures { puts "FAIL $text" }
-  puts "PORT REGISTERS FAIL: [llength $failures] problems"
+  puts "PORT REGISTERS FAIL: [llength $failures] of the above"
   exit 1
 }
 puts "PORT REGISTERS PASS"
