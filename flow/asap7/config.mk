@@ -42,9 +42,10 @@ export PDN_TCL = $(TRU_ROOT)/flow/asap7/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.70
-export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/clock_gates.tcl
-export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/global_place_post.tcl
 export PRE_RESIZE_TCL = $(TRU_ROOT)/flow/asap7/port_buffers.tcl
+
 
 # Clock tree
 # Port registers on gated and free branches must lie within 30 ps of the mean arrival

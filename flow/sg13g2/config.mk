@@ -42,8 +42,9 @@ export PDN_TCL = $(TRU_ROOT)/flow/sg13g2/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/clock_gates.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/sg13g2/place.tcl
+
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves, and the root needs a buffer distance.

@@ -1,6 +1,6 @@
-# Scan chains, then a buffer on each scan input that meets its first flop directly
+# Port registers released and scan chains stitched, then a buffer on each scan input that meets its first flop directly
 
-source $::env(TRU_ROOT)/flow/common/scan_stitch.tcl
+source $::env(TRU_ROOT)/flow/common/global_place_post.tcl
 
 # Port buffers went in before the chains had loads, so a chain that starts on its port's own net gets one now
 set block [ord::get_db_block]
