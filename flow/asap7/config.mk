@@ -52,6 +52,8 @@ export PRE_RESIZE_TCL = $(TRU_ROOT)/flow/asap7/port_buffers.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRU_ROOT)/flow/common/post_cts.tcl
+# One buffer at the aclk root, where the tree comes out shallower than clk's
+export TRU_ACLK_DELAY = BUFx4_ASAP7_75t_L 1
 
 # Repair
 # Margins in ps over sign-off's own extraction, which read 13 ps of setup and 5 ps of hold with none here

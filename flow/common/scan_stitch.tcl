@@ -5,27 +5,7 @@ set db [ord::get_db]
 set chain_count 8
 lassign $::env(TRU_SCAN_PINS) data_pin enable_pin output_pin
 
-# Clock port behind a register's clock pin, through clock gates and buffers
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    set next "NULL"
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
-        set next [$input getNet]
-      }
-    }
-    set net $next
-  }
-  return ""
-}
+source $::env(TRU_ROOT)/flow/common/clock_root.tcl
 
 # Scan flops by clock domain; gated branches of clk count as clk
 set scan_masters [dict values [dict create {*}$::env(TRU_SCAN_TWINS)]]
