@@ -46,6 +46,12 @@ export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/global_place_post.tcl
 export PRE_RESIZE_TCL = $(TRU_ROOT)/flow/asap7/port_buffers.tcl
 
+# Spare cells: 12 clusters of 12 gates and 2 flops, each input on a tie cell of its own
+export TRU_SPARE_GRID = 4 3
+export TRU_SPARE_CELLS = INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 \
+                         XOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 DFFHQNx1_ASAP7_75t_L 2
+export TRU_SPARE_TIE = TIELOx1_ASAP7_75t_L
+export TRU_SPARE_TIE_PIN = L
 
 # Clock tree
 # Port registers on gated and free branches must lie within 30 ps of the mean arrival

@@ -6,3 +6,4 @@ foreach name $::tru_port_registers {
 }
 
 source $::env(TRU_ROOT)/flow/common/scan_stitch.tcl
+source $::env(TRU_ROOT)/flow/common/spare_cells.tcl

@@ -45,6 +45,12 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/common/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/sg13g2/place.tcl
 
+# Spare cells: 24 clusters of 13 gates and 2 flops, each input on a tie cell of its own
+export TRU_SPARE_GRID = 6 4
+export TRU_SPARE_CELLS = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1 \
+                         sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_1 1 sg13g2_dfrbpq_1 2
+export TRU_SPARE_TIE = sg13g2_tielo
+export TRU_SPARE_TIE_PIN = L_LO
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves, and the root needs a buffer distance.

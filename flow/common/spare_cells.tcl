@@ -1,0 +1,56 @@
+# Spare cells for a metal-only change
+# A grid of equal clusters spread over the core. Each spare gate has a tie cell of its own on all of its
+# inputs, so no tie net exceeds the fanout limit, and the gates and ties are kept from repair with
+# dont-touch. Spare flops hang on clk with their data input tied, so the tree reaches them and a change
+# needs no clock wiring. They are left free of dont-touch, which the tree builder refuses on a clock sink.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+lassign $::env(TRU_SPARE_GRID) columns rows
+set tie_master [$db findMaster $::env(TRU_SPARE_TIE)]
+set tie_pin $::env(TRU_SPARE_TIE_PIN)
+set clock_net [[$block findBTerm clk] getNet]
+
+proc spare_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+  return $net
+}
+
+set count 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {[$core xMin] + int(($column + 0.5) * [$core dx] / $columns)}]
+    set y [expr {[$core yMin] + int(($row + 0.5) * [$core dy] / $rows)}]
+    foreach {cell copies} $::env(TRU_SPARE_CELLS) {
+      set master [$db findMaster $cell]
+      if {$master eq "NULL"} { utl::error FLW 70 "spare cell $cell is not in the library" }
+      for {set copy 0} {$copy < $copies} {incr copy} {
+        set kind [string tolower [regsub {_ASAP7_75t_.*} [regsub {^sg13g2_} $cell {}] {}]]
+        set name "spare_${column}_${row}_${kind}_$copy"
+        set inst [odb::dbInst_create $block $master $name]
+        set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+        set tied [odb::dbNet_create $block "${name}_tied"]
+        [$tie findITerm $tie_pin] connect $tied
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} continue
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            $iterm connect $clock_net
+          } else {
+            $iterm connect $tied
+          }
+        }
+        foreach placed [list $inst $tie] {
+          $placed setLocation $x $y
+          $placed setPlacementStatus PLACED
+        }
+        $tie setDoNotTouch 1
+        if {![$master isSequential]} { $inst setDoNotTouch 1 }
+        incr count
+      }
+    }
+  }
+}
+global_connect
+utl::info FLW 71 "$count spare cells in $columns by $rows clusters"
