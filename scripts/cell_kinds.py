@@ -11,9 +11,10 @@ import sys
 KINDS = [
     "adder", "complex", "simple", "inverter", "buffer", "delay", "mux",
     "flop", "scan flop", "latch", "clock gate", "tie",
-    "fill", "tap", "decap", "antenna",
+    "fill", "tap", "decap", "antenna", "spare",
 ]
-PHYSICAL = {"fill", "tap", "decap", "antenna"}
+# Spare cells and their ties stand apart from the logic, as the planned size leaves them out
+PHYSICAL = {"fill", "tap", "decap", "antenna", "spare"}
 
 # Cell names by kind, on the name with the kit's prefix, size and threshold taken off
 PATTERNS = {
@@ -209,7 +210,7 @@ def main():
         counts = collections.Counter()
         areas = collections.Counter()
         for cell, name, pins in instances:
-            kind = kind_of(kit, cell)
+            kind = "spare" if name.startswith("spare_") else kind_of(kit, cell)
             if kind is None or cell not in sizes:
                 unknown[(kit, cell)] += 1
             kinds.append(kind)
