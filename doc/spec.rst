@@ -470,6 +470,45 @@ handshake and port registers, about 250 flops on the two clocks, and leakage.
 The specification's limit is 18% of sustained-read standard-cell power on ASAP7
 and 14% on SG13G2.
 
+Planned size
+------------
+
+The requirements estimated about 46,000 cells on ASAP7 and 30,000 on SG13G2.
+Synthesis of the RTL with ``TAPS`` at 8, the largest accepted value, gives
+20,012 cells on ASAP7 and 27,150 on SG13G2, both with 3,826 flop bits. The
+planned size is therefore about 20,000 synthesized and 22,000 placed cells on
+ASAP7, and about 27,000 synthesized and 31,000 placed cells on SG13G2. The
+spare cells are not part of it.
+
+The two kits hold the same registers, so the whole difference is in the
+combinational logic. ASAP7 maps the arithmetic onto full adders and majority
+cells, and the selects and compares onto wide AND-OR cells such as AO222 and
+AO332, so its mean logic gate has 4.0 inputs. SG13G2 has no adder cell, and its
+widest complex gates take four inputs, so the same functions come out of gates
+with 2.8 inputs on average. The interpolator's multipliers take 2,363 cells on
+ASAP7 and 3,899 on SG13G2, and the tap sums with rounding and saturation 562 and
+1,247. ASAP7 therefore needs 0.74 times the cells of SG13G2 for this design,
+where the estimate had assumed 1.5 times. The cells by kind (run record "Cells
+by kind", from the build of commit 1f6e18a):
+
+=================  ===============  ===============  ===============  ===============
+kind               ASAP7 synth.     ASAP7 placed     SG13G2 synth.    SG13G2 placed
+=================  ===============  ===============  ===============  ===============
+adder, majority    1,757            1,760            0                0
+complex gate       6,729            6,726            9,487            9,487
+simple gate        3,008            2,996            10,169           10,169
+inverter           4,632            4,977            2,553            4,783
+buffer, delay      0                1,612            1,053            2,147
+flop               3,826            3,826            3,826            3,826
+clock gate         46               46               46               46
+tie, mux           14               22               16               556
+total              20,012           21,965           27,150           31,014
+=================  ===============  ===============  ===============  ===============
+
+Placed counts are from the final netlist without fill, tap and decap cells and
+without the spare cells. On SG13G2 each scan flop without a reset takes a tie
+cell on its reset pin, which gives the 540 extra tie cells.
+
 Floorplan
 ---------
 
@@ -484,6 +523,18 @@ configuration registers and coefficient table form a strip under the north pins,
 with the table above the interpolator. The CORDIC sits north-west between the
 DFTs and the result registers. The clock root and the three root gates are at
 the core's centre, fed from the ``clk`` pin in the middle of the west edge.
+
+Every register that takes an input port or drives an output port is placed on
+the free row sites nearest its pin before global placement, found from the
+port's net through buffers and inverters, and held there while the placer
+spreads the rest. This covers the ADC, detector, formatter and AXI port
+registers and the two reset port registers, 198 in all on each kit. The placer
+then draws each interface's logic towards its edge, and legalization moves the
+port registers by a few sites at most. The placer is otherwise free. It puts the
+CORDIC along the west edge rather than in the north-west, and the sample window
+registers beside the interpolator lanes, which read them, rather than at the
+ADC pins. No unit is fenced, because every interface has slack to spare at its
+ports and a fence would split the repair and clock buffers from their loads.
 
 ============  ===========================================================
 edge          pins
@@ -508,6 +559,53 @@ stay on M1 to M7. On SG13G2, Metal1 rails carry the supplies and TopMetal1
 straps drop stacks to every rail. Signals stay on Metal1 to Metal5, and
 TopMetal2 is left to the chip. The static drop is judged from the feed points
 that the integration notes give.
+
+The specification's limit on the static drop is 3% of the supply per rail on
+ASAP7 and 2% on SG13G2, counted from the chip's supply to the cells, so the
+drop in the chip's grid and the drop in the block's grid add. The block keeps
+a third of the limit and leaves the rest to the chip, because the chip's grid
+carries the current over far longer distances, from the bumps or pads to the
+block's feed points:
+
+======  =========  ==============  ==============  =======================================
+kit     limit      block's share   chip's share    feed points assumed
+======  =========  ==============  ==============  =======================================
+ASAP7   3%         1.0%            2.0%            both ends of every M9 strap
+SG13G2  2%         0.67%           1.33%           chip TopMetal2 straps every 100 um a net
+======  =========  ==============  ==============  =======================================
+
+Sign-off judges the block's drop against the whole limit, and the block's own
+design target is its share. The measured drops are in the README and the
+integration notes.
+
+Spare cells
+-----------
+
+A block in production keeps spare gates so that a change after tape-out can
+be made in the metal layers alone. After global placement, clusters of spare
+cells are placed at the centres of an even grid over the core, and
+legalization spreads each cluster over the nearest free sites. Every input of
+a spare gate is tied low by a tie cell of its own, so no tie net has more than
+four loads, and spare gates and ties are marked dont-touch so that repair
+neither sizes nor removes them. Spare flops take ``clk`` on their clock pin, so
+the clock tree reaches them and a change needs no clock wiring, and their data
+and reset inputs are tied low.
+
+======  ========  =============================================================  ========================
+kit     grid      each cluster                                                   in all
+======  ========  =============================================================  ========================
+ASAP7   4 x 3,    2 INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, XOR2x1, AOI22x1,   144 gates, 24 flops,
+        21 x 19   OAI21x1, BUFx2, 2 DFFHQNx1 (LVT)                               168 tie cells
+        um apart
+SG13G2  6 x 4,    2 inv_1, 2 nand2_1, 2 nor2_1, and2_1, or2_1, xor2_1, a22oi_1,   312 gates, 48 flops,
+        178 um    o21ai_1, mux2_1, buf_1, 2 dfrbpq_1                             360 tie cells
+        apart
+======  ========  =============================================================  ========================
+
+Any point of the core is then within half a grid step of a cluster, about
+10 um on ASAP7 and 90 um on SG13G2, and a change of a few dozen gates finds
+enough of each common kind within two clusters. The spare cells are counted
+apart from the planned size and from the cell counts in the README.
 
 RTL freeze and outline
 ----------------------

@@ -46,18 +46,26 @@ proc next_link {net} {
   return [list "" $visited]
 }
 
-# The pin on a chain's last net that leads to its scan output port
-proc end_target {net port depth} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} { return $bterm }
+# The pin that takes a chain's end: walking back from the scan output port, a cell whose output feeds
+# nothing else moves with the chain, while a net shared with functional loads keeps its driver and
+# hands the port itself over
+proc end_target {block port} {
+  set target [$block findBTerm $port]
+  set net [$target getNet]
+  while {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$loads != 1 || $driver eq "" || [single_output $driver] eq "NULL"} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set target $iterm }
+    }
+    set net [$target getNet]
   }
-  if {$depth == 0} { return "" }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set onward [single_output [$iterm getInst]]
-    if {$onward ne "NULL" && [end_target $onward $port [expr {$depth - 1}]] ne ""} { return $iterm }
-  }
-  return ""
+  return $target
 }
 
 # Existing chains, traced from their scan inputs
@@ -86,8 +94,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     lassign [next_link [[$inst findITerm $output_pin] getNet]] link passed
     lappend link_buffers {*}$passed
   }
-  set end [end_target [[[lindex $flops end] findITerm $output_pin] getNet] "scan_out\[$chain\]" 40]
-  if {$end eq ""} { utl::error FLW 81 "chain $chain does not reach scan_out\[$chain\]" }
+  set end [end_target $block "scan_out\[$chain\]"]
   lappend chains [dict create index $chain start $start end $end flops $flops]
 }
 
