@@ -1,6 +1,7 @@
-# The project's own checks beside the sign-off command: scan shift, four-state reset, idle power and
-# SLVT share. Simulator command lines come from tools/checks.mk. CHECK_STAGE=final runs them on the
-# routed netlists. A check fails when its netlist is missing, so build the stage first.
+# The project's own checks beside the sign-off command: scan shift, four-state reset, idle power,
+# SLVT share and the CORDIC holding register. Simulator command lines come from tools/checks.mk.
+# CHECK_STAGE=final runs them on the routed netlists. A check fails when its netlist is missing, so
+# build the stage first.
 
 BUILD ?= $(abspath build)
 KITS ?= asap7 sg13g2
@@ -18,9 +19,9 @@ stage_netlist = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/final/tru.v,$(
 stage_def = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/final/tru.def,$(BUILD)/$(1)/place/place.def)
 stage_spef = $(if $(filter final,$(CHECK_STAGE)),$(wildcard $(BUILD)/$(1)/final/tru.spef))
 
-.PHONY: checks check-reset check-slvt $(foreach kit,$(KITS),check-scan-$(kit) check-power-$(kit))
+.PHONY: checks check-reset check-slvt check-cordic $(foreach kit,$(KITS),check-scan-$(kit) check-power-$(kit))
 
-checks: check-reset check-slvt $(foreach kit,$(KITS),check-scan-$(kit) check-power-$(kit))
+checks: check-reset check-slvt check-cordic $(foreach kit,$(KITS),check-scan-$(kit) check-power-$(kit))
 
 define check_rules
 
@@ -44,3 +45,7 @@ check-reset:
 check-slvt:
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) $(BUILD)/asap7/synth/tru.v $(BUILD)/asap7/place/place.v \
 	  $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/asap7/final/tru.v)
+
+# RTL only, so CHECK_STAGE does not apply
+check-cordic:
+	TRU_OUT=$(CHECKS)/cordic TRU_SIM='$(check_sim)' tclsh scripts/cordic_hold/run.tcl
