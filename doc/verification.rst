@@ -305,9 +305,94 @@ blocks both gates in reset, gave the same coverage and 30 of 30 in the general
 draw, but 19 of 20 in control logic. The survivor inverts ``est_job_valid`` in
 the condition that loads the CORDIC holding register's index and operands. The
 earlier runs proved it equivalent, and this time the proof did not finish
-within its limit. It only changes what the holding register keeps while it is
-empty, and the register is used only when an estimator job and a burst job
-meet, which no case can cause (see Limits).
+within its limit. A mutant run of commit e9951b8 (``--only
+lock,design,mutants``) gave the same result, 30 of 30 and 19 of 20 with this
+survivor. It only changes what the holding register keeps while it is empty,
+and the next section shows that the register is never loaded from the pins,
+so the survivor stays listed as one that no test can kill.
+
+CORDIC holding register
+-----------------------
+
+No sequence at the pins brings an estimator job and a burst job to the CORDIC
+in the same cycle, so the holding register is never loaded. ``hold_valid`` is
+cleared by ``clk_reset`` and can only become one in a cycle where
+``est_job_valid`` and ``burst_job_valid`` are both high, so we follow those two
+flags. Edges are counted as in the specification, from edge 0, where the gate's
+port register first holds it high, and *s* is the skip taken at edge 2.
+
+Estimator jobs. The estimator leaves idle at edge 2, the first front-end edge,
+counts *s* skip edges and 32 edges per window, and registers
+``est_job_valid`` at edges 34+s (window 1) and 66+s (window 2). The wait, final
+and done states issue no job, and the estimator returns to idle once
+``acquire`` falls. A gate that falls at edge F can still have a job registered
+at F+1, but only if F+1 is at most 66+s. A later ``ACQ`` write does not move
+these edges, because the skip count is loaded only at edge 2.
+
+Burst jobs. A burst ends only on a numbered bit, and a bit is numbered only
+with a slicer valid. The slicer valids follow ``tracking`` by four edges, and
+``tracking`` is set only by a load that is not aborted. The load is registered
+at 84+s, ``tracking`` rises at 85+s and the first slicer valid is at 89+s. The
+same load clears the servo's mark, bit count, pending bursts and sums at 85+s.
+The address mark counts only once 24 bits have entered since the load, at
+most two per edge. A mark on lane 1 completes at 100+s at the earliest and bit
+0 follows on lane 0 at 101+s. A mark on lane 0 with bit 0 beside it on lane 1
+completes at 101+s at the earliest. With ``BURST_OFFSET_A`` 0 and
+``BURST_LENGTH`` 1 either way the first burst job is registered at 102+s, 36
+edges after window 2's job. The burst registers only decide which bit ends a
+burst, never how early a bit can be numbered, so no setting of ``BURST_AB``,
+``BURST_CD`` or ``BURST_LENGTH``, written at any time, gets below this. The same
+holds if the servo takes these settings once per gate.
+
+Between gates. ``burst_job_valid`` is one only with a pending burst, and the
+drain waits for pending bursts, the CORDIC stages and ``fmt_burst_valid``. A
+burst job registered at edge j leaves stage 16 at j+16 and sets
+``fmt_burst_valid`` at j+17, so the drain ends at j+19 at the earliest and the
+next gate counts as first sampled high there. Its first estimator job is then
+at j+53+s or later. In a read gate the servo branch is stopped, so the servo
+keeps the mark and count of the last wedge, but it sees no bit until the next
+servo gate, whose load clears it first. Only the served gate starts jobs, and
+a gate that meets it is ignored until it falls.
+
+Resets. With ``rst_n`` first sampled low at S and last at L, a burst job can
+still be registered at S+4, and ``clk_reset`` then clears the estimator's job,
+the CORDIC stages and holding register, the pending bursts and the servo from
+S+5 to L+12. Every gate is blocked in reset, so the earliest gate to wake is
+first high at L+13, and its first estimator job is at L+47+s, at least 43
+edges after that burst job.
+
+The argument takes ``scan_en`` low, as in functional use.
+
+``make check-cordic`` tries these limits on the RTL. It plays eight random
+sequences of 100,000 edges (``scripts/cordic_hold/``): servo wedges whose mark
+falls at the load, gates that fall around a burst's last bit or around the
+estimator's edges, the next gate raised at once, in the drain or later, gates
+that meet, ``rst_n`` pulses of 1 to 13 edges, and ``ACQ``, ``BURST_AB``,
+``BURST_CD`` and ``BURST_LENGTH`` written at any point, with skips from 0 to 255,
+offsets from 0 to 4,095 and lengths from 0 to 255. A watcher bound into the top
+fails the run on two jobs in one cycle or a full holding register, and the
+check fails when a burst job comes less than 36 edges after an estimator job
+or an estimator job less than 43 edges after a burst job.
+
+==================================================  ==========  ===========
+closest approach, in edges                          from RTL    seen
+==================================================  ==========  ===========
+burst job after window 2's job, one servo gate      36          36
+estimator job after a burst job, across a drain     53          53
+estimator job after a burst job, across ``rst_n``   43          47
+==================================================  ==========  ===========
+
+The first two figures were seen in the check at commit a0590bf (39 s, 3,102
+estimator and 519 burst jobs, none meeting), and again in a longer run of the
+same scripts with 40 sequences of 200,000 edges (``TRU_SEQUENCES=40
+TRU_LINES=200000``, 31,781 estimator and 6,277 burst jobs, none meeting).
+Neither came closer than 53 edges across ``rst_n``. The 47 edges of the third
+row were seen once, in a run of 40 such sequences from a draft of the same
+generator and watcher (33,040 estimator and 6,911 burst jobs, none meeting). The twelve bench runs, played once with a watcher of the
+same kind bound in, show no meeting either. The check failed on two broken RTL copies kept outside
+the repository. With an estimator job added in the done state the jobs met and
+the holding register filled, and with one added in the final state the jobs
+did not meet but came 20 edges apart, which the bound caught.
 
 Limits
 ------
@@ -318,9 +403,9 @@ read at one edge of each state and gate, not at the edges where the code
 changes, and its served-gate bit is checked in idle only where a gate is
 ignored. Gates that fall before
 their load get no ``STATUS`` read. ``LOOP_FREQ`` is checked only against the
-bounds. The estimator and a burst job meeting in the CORDIC cannot be reached
-from the pins with a well-formed wedge, so the holding register is untested
-here. Bits of a register outside its defined fields are not checked.
+bounds. The estimator and a burst job cannot meet in the CORDIC (see CORDIC
+holding register), so the path through the holding register is never run.
+Bits of a register outside its defined fields are not checked.
 
 Model tests
 -----------
@@ -353,11 +438,13 @@ test_constants_match_package                sizes and reset values match the pac
 Checks beside the sign-off command
 ----------------------------------
 
-Four short checks of our own cover what the sign-off command does not: scan
-shift, the four-state reset, idle power and the SLVT share. ``make checks``
+Five short checks of our own cover what the sign-off command does not: scan
+shift, the four-state reset, idle power, the SLVT share and the CORDIC holding
+register, which the section of that name describes. ``make checks``
 runs them from ``scripts/checks.mk``, on the placed netlists, or on the routed
-ones with ``CHECK_STAGE=final``, which is what ``make signoff`` does. The limits
-stand in ``scripts/checks.mk`` as the specification gives them. A fifth check,
+ones with ``CHECK_STAGE=final``, which is what ``make signoff`` does. The CORDIC
+check always runs on the RTL. The limits
+stand in ``scripts/checks.mk`` as the specification gives them. A sixth check,
 ``scripts/check_floorplan.tcl``, holds the placed design to the floorplan and
 scan targets in CI (``make check-asap7`` and ``make check-sg13g2``). Every check
 fails when its netlist, case file or tool run is missing, and when a run ends
