@@ -587,9 +587,10 @@ cells are placed at the centres of an even grid over the core, and
 legalization spreads each cluster over the nearest free sites. Every input of
 a spare gate is tied low by a tie cell of its own, so no tie net has more than
 four loads, and spare gates and ties are marked dont-touch so that repair
-neither sizes nor removes them. Spare flops take ``clk`` on their clock pin, so
-the clock tree reaches them and a change needs no clock wiring, and their data
-and reset inputs are tied low.
+neither sizes nor removes them. Spare flops hang on the
+front-end branch, so the clock tree reaches them and a change needs no clock
+wiring, while in idle their branch is stopped like the rest of the datapath.
+Their data and reset inputs are tied low.
 
 ======  ========  =============================================================  ========================
 kit     grid      each cluster                                                   in all

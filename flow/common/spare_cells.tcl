@@ -1,8 +1,9 @@
 # Spare cells for a metal-only change
 # A grid of equal clusters spread over the core. Each spare gate has a tie cell of its own on all of its
 # inputs, so no tie net exceeds the fanout limit, and the gates and ties are kept from repair with
-# dont-touch. Spare flops hang on clk with their data input tied, so the tree reaches them and a change
-# needs no clock wiring. They are left free of dont-touch, which the tree builder refuses on a clock sink.
+# dont-touch. Spare flops hang on the front-end branch with their data input tied, so the tree reaches
+# them and a change needs no clock wiring, while in idle their branch is stopped. They are left free of
+# dont-touch, which the tree builder refuses on a clock sink.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,7 +11,11 @@ set core [$block getCoreArea]
 lassign $::env(TRU_SPARE_GRID) columns rows
 set tie_master [$db findMaster $::env(TRU_SPARE_TIE)]
 set tie_pin $::env(TRU_SPARE_TIE_PIN)
-set clock_net [[$block findBTerm clk] getNet]
+set clock_gate [$block findInst $::env(TRU_SPARE_CLOCK)]
+if {$clock_gate eq "NULL"} { utl::error FLW 72 "no clock gate $::env(TRU_SPARE_CLOCK) for the spare flops" }
+foreach iterm [$clock_gate getITerms] {
+  if {[$iterm isOutputSignal]} { set clock_net [$iterm getNet] }
+}
 
 proc spare_net {block name} {
   set net [$block findNet $name]

@@ -50,6 +50,7 @@ export TRU_SPARE_GRID = 6 4
 export TRU_SPARE_CELLS = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1 \
                          sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_1 1 sg13g2_dfrbpq_1 2
 export TRU_SPARE_TIE = sg13g2_tielo
+export TRU_SPARE_CLOCK = u_gate_fe.u_icg
 export TRU_SPARE_TIE_PIN = L_LO
 
 # Clock tree
