@@ -16,12 +16,19 @@ flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A saved stage as DEF and netlist: $(call layout_out,ODB,DEF,NETLIST)
 layout_out = TRU_ODB=$(1) TRU_DEF=$(2) TRU_VERILOG=$(3) $(LAYPNR) -no_init -exit scripts/write_layout.tcl > $(2).log 2>&1
 
-# Hand-off views of a routed database, and the Liberty of one corner:
-# $(call views,ODB,OUT_DIR,SDC,LIBS,RCX_RULES) and $(call view_lib,ODB,OUT_DIR,SDC,LIBS,CORNER)
+# Hand-off views of a routed database, the Liberty of one corner and the SDC of one mode:
+# $(call views,ODB,OUT_DIR,SDC,LIBS,RCX_RULES), $(call view_lib,ODB,OUT_DIR,SDC,LIBS,CORNER) and
+# $(call view_sdc,ODB,OUT_DIR,SDC,LIBS,MODE)
 views = TRU_ODB=$(1) TRU_OUT=$(2) TRU_SDC=$(3) TRU_LIBS="$(strip $(4))" TRU_RCX=$(5) \
 	$(LAYPNR) -no_init -exit $(ROOT)/scripts/write_views.tcl > $(2)/views.log 2>&1
 view_lib = TRU_ODB=$(1) TRU_OUT=$(2) TRU_SDC=$(3) TRU_LIBS="$(strip $(4))" TRU_CORNER=$(5) \
 	$(LAYPNR) -no_init -exit $(ROOT)/scripts/write_views.tcl > $(2)/$(5).log 2>&1
+view_sdc = TRU_ODB=$(1) TRU_OUT=$(2) TRU_SDC=$(3) TRU_LIBS="$(strip $(4))" TRU_MODE=$(5) \
+	$(LAYPNR) -no_init -exit $(ROOT)/scripts/write_views.tcl > $(2)/$(5).log 2>&1
+
+# A report script of OpenROAD commands on a routed database, its settings in the environment:
+# $(call layout_report,SCRIPT,LOG)
+layout_report = $(LAYPNR) -no_init -exit $(1) > $(2) 2>&1
 
 # Equivalence of a netlist with the RTL, guided by the stages of its synthesis: $(call equivalence,KIT,DIR,NETLIST,RTL_FILES)
 equivalence = tools/equivalence.sh $(2) $(3) $(BUILD)/$(1)/synth/stages $(subst ',,$(EQ_LIBS_$(1))) -- $(4)
