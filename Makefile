@@ -33,6 +33,22 @@ VIEW_RCX_asap7 := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_libs_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
 VIEW_RCX_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEW_MODES := func shift
+views_dir = $(BUILD)/$(1)/views
+final_odb = $(call results,$(1))/6_final.odb
+
+# Clock insertion delay at one corner, from the routed database and its extraction: $(call insertion_report,KIT,CORNER)
+insertion_report = TRU_ODB=$(call final_odb,$(1)) TRU_LIBS="$(strip $(call view_libs_$(1),$(2)))" \
+	TRU_SPEF=$(call views_dir,$(1))/tru.spef TRU_SDC=$(call views_dir,$(1))/reports/model.sdc TRU_CORNER=$(2) \
+	TRU_REPORT=$(call views_dir,$(1))/reports/clock_insertion_$(2).txt \
+	$(call layout_report,$(ROOT)/scripts/clock_insertion.tcl,$(call views_dir,$(1))/reports/clock_insertion_$(2).log)
+
+# Scan chains of the routed netlist, traced for length and polarity, beside the stitching's own log
+scan_report = TRU_KIT=$(1) TRU_NETLIST=$(call views_dir,$(1))/tru.v TRU_CONFIG=flow/$(1)/config.mk \
+	TRU_OUT=$(call views_dir,$(1))/reports/scan_chains.f \
+	openroad -no_init -exit scripts/scan_shift/trace_chains.tcl > $(call views_dir,$(1))/reports/scan_chains.txt 2>&1 && \
+	grep -h "FLW-002[12]" $(BUILD)/$(1)/flow/logs/$(PLATFORM_$(1))/tru/base/3_3_place_gp.log \
+	  > $(call views_dir,$(1))/reports/scan_stitch.txt
 
 .PHONY: all ci signoff views pictures test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
 
@@ -74,14 +90,22 @@ gds-$(1): place-$(1)
 	   cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final/tru.spef'
 
 # The Liberty views are timed from a copy of the constraints without set_driving_cell, which would add
-# the port driver's delay to every arc of the block
+# the port driver's delay to every arc of the block. Each corner and each mode has a session of its own.
+# Reports for the integration notes go to views/reports: clock insertion at each corner and the scan chains.
 views-$(1): gds-$(1)
-	$(STAGE) $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final/tru.def $(BUILD)/$(1)/final/tru.gds scripts/write_views.tcl constraints/$(1)/func.sdc tools/tools.mk -- \
-	  'rm -rf $(BUILD)/$(1)/views && mkdir -p $(BUILD)/$(1)/views && \
-	   grep -v set_driving_cell constraints/$(1)/func.sdc > $(BUILD)/$(1)/views/model.sdc && \
-	   $(call views,$(call results,$(1))/6_final.odb,$(BUILD)/$(1)/views,$(ROOT)/constraints/$(1)/func.sdc,$(call view_libs_$(1),$(firstword $(VIEW_CORNERS_$(1)))),$(VIEW_RCX_$(1))) && \
-	   $(foreach corner,$(VIEW_CORNERS_$(1)),$(call view_lib,$(call results,$(1))/6_final.odb,$(BUILD)/$(1)/views,$(BUILD)/$(1)/views/model.sdc,$(call view_libs_$(1),$(corner)),$(corner)) && ) \
-	   cp $(BUILD)/$(1)/final/tru.gds $(BUILD)/$(1)/views/tru.gds'
+	$(STAGE) $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final/tru.def $(BUILD)/$(1)/final/tru.gds \
+	  scripts/write_views.tcl scripts/clock_insertion.tcl scripts/scan_shift/trace_chains.tcl \
+	  $(foreach mode,$(VIEW_MODES),constraints/$(1)/$(mode).sdc) tools/tools.mk -- \
+	  'rm -rf $(call views_dir,$(1)) && mkdir -p $(call views_dir,$(1))/reports && \
+	   grep -v set_driving_cell constraints/$(1)/func.sdc > $(call views_dir,$(1))/reports/model.sdc && \
+	   $(call views,$(call final_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(1)/func.sdc,$(call view_libs_$(1),$(firstword $(VIEW_CORNERS_$(1)))),$(VIEW_RCX_$(1))) && \
+	   $(foreach corner,$(VIEW_CORNERS_$(1)),\
+	     $(call view_lib,$(call final_odb,$(1)),$(call views_dir,$(1)),$(call views_dir,$(1))/reports/model.sdc,$(call view_libs_$(1),$(corner)),$(corner)) && \
+	     $(call insertion_report,$(1),$(corner)) && ) \
+	   $(foreach mode,$(VIEW_MODES),\
+	     $(call view_sdc,$(call final_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(1)/$(mode).sdc,$(call view_libs_$(1),$(firstword $(VIEW_CORNERS_$(1)))),$(mode)) && ) \
+	   $(call scan_report,$(1)) && \
+	   cp $(BUILD)/$(1)/final/tru.gds $(call views_dir,$(1))/tru.gds'
 
 equiv-$(1): place-$(1)
 	$(STAGE) $(BUILD)/$(1)/equiv.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \

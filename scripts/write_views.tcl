@@ -14,16 +14,19 @@ if {[info exists ::env(TRU_CORNER)]} {
   exit
 }
 
+# Constraints of one mode as read, with clocks propagated and budgets from the built tree
+if {[info exists ::env(TRU_MODE)]} {
+  foreach lib $::env(TRU_LIBS) { read_liberty $lib }
+  read_spef $out/tru.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(TRU_SDC)
+  write_sdc $out/tru_$::env(TRU_MODE).sdc
+  exit
+}
+
 # Abstract, netlist and parasitics
 write_abstract_lef -bloat_occupied_layers $out/tru.lef
 write_verilog $out/tru.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(TRU_RCX)
 write_spef $out/tru.spef
-
-# Constraints as read, with clocks propagated and budgets from the built tree
-foreach lib $::env(TRU_LIBS) { read_liberty $lib }
-read_spef $out/tru.spef
-set ::clock_tree_built 1
-read_sdc $::env(TRU_SDC)
-write_sdc $out/tru.sdc
