@@ -50,7 +50,19 @@ scan_report = TRU_KIT=$(1) TRU_NETLIST=$(call views_dir,$(1))/tru.v TRU_CONFIG=f
 	grep -h "FLW-002[12]" $(BUILD)/$(1)/flow/logs/$(PLATFORM_$(1))/tru/base/3_3_place_gp.log \
 	  > $(call views_dir,$(1))/reports/scan_stitch.txt
 
-.PHONY: all ci signoff views pictures test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
+# Read-back of the views: technology LEF first, then the cells' LEFs for the routed DEF
+VIEW_LEFS_asap7 := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+VIEW_LEFS_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+readback_options = --views $(2) --corners $(VIEW_CORNERS_$(1)) \
+	--tech-lef $(firstword $(VIEW_LEFS_$(1))) --cell-lefs $(wordlist 2,$(words $(VIEW_LEFS_$(1))),$(VIEW_LEFS_$(1))) \
+	--def $(BUILD)/$(1)/final/tru.def --limits signoff/tru_$(1).limits.toml --config signoff/tru_$(1).toml
+readback = openroad -python -exit scripts/readback/readback.py $(call readback_options,$(1),$(call views_dir,$(1))) \
+	--report $(call views_dir,$(1))/reports/readback.txt
+
+.PHONY: all ci signoff views pictures test-model $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) readback-$(kit) readback-test-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
@@ -106,6 +118,14 @@ views-$(1): gds-$(1)
 	     $(call view_sdc,$(call final_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(1)/$(mode).sdc,$(call view_libs_$(1),$(firstword $(VIEW_CORNERS_$(1)))),$(mode)) && ) \
 	   $(call scan_report,$(1)) && \
 	   cp $(BUILD)/$(1)/final/tru.gds $(call views_dir,$(1))/tru.gds'
+	$(call readback,$(1))
+
+# Read-back of the views alone, and the same on copies with one fault each, every one of which must fail
+readback-$(1):
+	$(call readback,$(1))
+
+readback-test-$(1):
+	python3 scripts/readback/bad_inputs.py --work $(BUILD)/$(1)/readback_test $(call readback_options,$(1),$(call views_dir,$(1)))
 
 equiv-$(1): place-$(1)
 	$(STAGE) $(BUILD)/$(1)/equiv.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Runs the read-back on copies of a kit's views with one fault each; every run must fail for its fault."""
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def edit(path, pattern, replacement, count=1, flags=0):
+    with open(path) as file:
+        text = file.read()
+    changed, made = re.subn(pattern, replacement, text, count=count, flags=flags)
+    if made == 0:
+        raise SystemExit(f"bad input not made: {pattern} not found in {path}")
+    with open(path, "w") as file:
+        file.write(changed)
+
+
+def rename_pin(views, corners):
+    edit(f"{views}/tru.lef", r"(PIN|END) det_valid1\b", r"\1 det_valid_1", count=2)
+
+
+def drop_strap(views, corners):
+    edit(f"{views}/tru.lef", r"(PIN VDD.*?LAYER \S+ ;\n)\s*RECT[^\n]*\n", r"\1", flags=re.S)
+
+
+def open_layer(views, corners):
+    with open(f"{views}/tru.lef") as file:
+        text = file.read()
+    obstruction = text[text.index("  OBS"):]
+    layers = re.findall(r"LAYER (\S+) ;", obstruction)
+    signal_layer = next(layer for layer in layers if layer in ("M3", "Metal3"))
+    edit(f"{views}/tru.lef", rf"(  OBS.*?)    LAYER {signal_layer} ;\n(\s*RECT[^\n]*\n)*", r"\1", flags=re.S)
+
+
+def output_as_input(views, corners):
+    edit(f"{views}/tru_{corners[0]}.lib", r'(pin\("det_valid0"\) \{\s*direction : )output', r"\1input")
+
+
+def narrow_bus(views, corners):
+    edit(f"{views}/tru.v", r"output \[9:0\] det_sample0;", "output [8:0] det_sample0;")
+
+
+def slow_arcs(views, corners):
+    edit(f"{views}/tru_{corners[0]}.lib", r'time_unit : "1(\w+)"', r'time_unit : "10\1"')
+
+
+def fast_from_slow(views, corners):
+    slow, fast = f"{views}/tru_{corners[0]}.lib", f"{views}/tru_{corners[-1]}.lib"
+    os.remove(fast)
+    shutil.copy(slow, fast)
+    edit(fast, rf"library \(tru_{corners[0]}\)", f"library (tru_{corners[-1]})")
+
+
+def missing_view(views, corners):
+    os.remove(f"{views}/tru_{corners[1]}.lib")
+
+
+def cut_view(views, corners):
+    path = f"{views}/tru_{corners[0]}.lib"
+    with open(path) as file:
+        text = file.read()
+    with open(path, "w") as file:
+        file.write(text[: len(text) // 2])
+
+
+FAULTS = [
+    (rename_pin, "has port det_valid1, which the LEF lacks"),
+    (drop_strap, "LEF pin VDD has"),
+    (open_layer, "has no obstruction there"),
+    (output_as_input, "has input det_valid0"),
+    (narrow_bus, "has output det_sample0[8:0]"),
+    (slow_arcs, "EXCEEDS"),
+    (fast_from_slow, "has the clock-to-output of"),
+    (missing_view, "is missing"),
+    (cut_view, "ends inside a group"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--corners", required=True, nargs="+")
+    options, readback_options = parser.parse_known_args()
+
+    passed = failed = 0
+    for fault, expected in FAULTS:
+        views = os.path.join(options.work, fault.__name__)
+        shutil.rmtree(views, ignore_errors=True)
+        os.makedirs(views)
+        for name in os.listdir(options.views):
+            if name.endswith((".lef", ".lib", ".v")):
+                shutil.copy(os.path.join(options.views, name), views)
+        fault(views, options.corners)
+        command = ["openroad", "-python", "-exit", os.path.join(HERE, "readback.py"), "--views", views,
+                   "--corners", *options.corners, *readback_options, "--report", os.path.join(views, "readback.txt")]
+        run = subprocess.run(command, capture_output=True, text=True, timeout=600)
+        output = run.stdout + run.stderr
+        with open(os.path.join(views, "readback.log"), "w") as file:
+            file.write(output)
+        if run.returncode != 0 and expected in output:
+            passed += 1
+            print(f"pass {fault.__name__}: exit {run.returncode}, '{expected}'")
+        else:
+            failed += 1
+            print(f"FAIL {fault.__name__}: exit {run.returncode}, '{expected}' not reported "
+                  f"(see {views}/readback.log)")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+main()
