@@ -4,7 +4,180 @@ Integration notes
 These notes are for the chip team that places ``tru`` in the drive controller SoC
 (ASAP7) or in the spin-stand tester ASIC (SG13G2). The block is one flat hard
 macro with no memories. Hand-off views per kit are the GDS, the LEF, Liberty for
-each corner, the netlist, SPEF and the SDC, built by ``make views``.
+each corner, the netlist, SPEF and the SDC of each mode, built by ``make views``.
+
+The figures in these notes come from the build of commit 06e66c0, made by
+``make views`` on a clean checkout. Each table names the report it was taken
+from. The reports are written beside the views, in ``build/KIT/views/reports``.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each kit into ``build/KIT/views`` from the
+routed database, after the layout has reached GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - View
+     - File
+     - How it is made
+   * - layout
+     - ``tru.gds``
+     - GDS of the routed database with the cells' layouts merged in, as the
+       layout flow writes it
+   * - abstract
+     - ``tru.lef``
+     - abstract of the routed database: signal pins with their shapes, the
+       supply pins on the grid's top straps, and an obstruction over the whole
+       block on every layer the block uses
+   * - netlist
+     - ``tru.v``
+     - the routed netlist, with the scan chains, clock tree and port buffers
+   * - timing
+     - ``tru_CORNER.lib``
+     - timing model of the routed block at one corner, written from the SPEF
+       below in a session with that corner alone
+   * - parasitics
+     - ``tru.spef``
+     - extraction of the routed database with the kit's extraction rules
+   * - constraints
+     - ``tru_func.sdc``, ``tru_shift.sdc``
+     - the constraints of each mode as read once the clock tree is built,
+       self-contained
+
+Each Liberty view is written in a session of its own, because with several
+corners loaded in one session every view gets the slow corner's clock-to-output,
+which would hide hold at the chip. The views are timed from the functional constraints less
+their ``set_driving_cell`` lines, because the port driver's delay would
+otherwise be counted into every arc. The arcs start at the block's clock pin and
+include the clock tree, whose earliest and latest paths the views also carry
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+In the written SDC every port budget refers to the clock pin of one port
+register at the mean arrival, as the sign-off constraints do (see Clocks below).
+The shift SDC holds ``scan_en`` high and clocks both clock pins at the shift
+clock.
+
+The SPEF comes from the extraction rules of the layout flow's platform for each
+kit. They hold one process corner, so the three Liberty views of a kit share
+that SPEF and the spread of the wires between corners is not modelled. The cell
+corners are those of the kits' libraries:
+
+======  ==========================  ===============================
+kit     Liberty view                cell library corner
+======  ==========================  ===============================
+ASAP7   ``tru_SS``                  SS, 0.63 V, 100 C
+ASAP7   ``tru_TT``                  TT, 0.70 V, 25 C
+ASAP7   ``tru_FF``                  FF, 0.77 V, 0 C
+SG13G2  ``tru_slow_1p08V_125C``     slow, 1.08 V, 125 C
+SG13G2  ``tru_typ_1p20V_25C``       typical, 1.20 V, 25 C
+SG13G2  ``tru_fast_1p32V_m40C``     fast, 1.32 V, -40 C
+======  ==========================  ===============================
+
+The last step of ``make views`` reads the views back in a fresh session with
+the kit's technology LEF and compares them with each other and with the routed
+database (verification document, Read-back of the hand-off views). In the build
+of commit 06e66c0 it passed on both kits. The 42 ports (227 bits) agree in name,
+direction and width in the LEF, the netlist and all three Liberty views, the
+supply pins are exactly the grid's top straps, and the obstructions cover every
+layer the block uses and no other.
+
+The read-back also holds each Liberty view to the port budgets of the
+specification. A budget counts from the clock at the port registers, so the
+read-back adds the view's latest clock tree path to the setup time and subtracts
+the earliest from the clock-to-output. It takes the worst value over every
+transition in the tables and the specification's load, and subtracts the setup
+uncertainty from the budget. At the slow corner (``readback.txt``):
+
+=============================  ==========  ==========  ============  ============
+ports                          ASAP7       budget      SG13G2        budget
+=============================  ==========  ==========  ============  ============
+``adc_*`` setup                244 ps      537 ps      1.591 ns      3.250 ns
+``det_*`` clock-to-output      203 ps      490 ps      1.641 ns      2.970 ns
+``fmt_*`` inputs, setup        223 ps      395 ps      1.364 ns      2.400 ns
+``fmt_*`` clock-to-output      287 ps      395 ps      1.636 ns      2.400 ns
+``rst_n`` setup                221 ps      395 ps      1.348 ns      2.400 ns
+``s_axi_*`` setup              260 ps      913 ps      1.809 ns      5.540 ns
+``s_axi_*`` clock-to-output    209 ps      913 ps      1.419 ns      5.540 ns
+``aresetn`` setup              256 ps      913 ps      1.640 ns      5.540 ns
+=============================  ==========  ==========  ============  ============
+
+The typical and fast views leave more margin on every line.
+
+Pins and routing over the block
+-------------------------------
+
+The pins are placed by interface, each group spread evenly in bus order over
+its edge with 5% of the edge kept free at each corner. ``clk`` sits in the
+middle of the west edge, with ``adc_sample0`` below it and ``adc_sample1`` above,
+each from bit 0 upward. Each pin is on a layer whose tracks run at right angles
+to its edge (``readback.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 9 10 65
+
+   * - Edge
+     - Pins
+     - ASAP7
+     - SG13G2
+     - Ports, in order
+   * - west
+     - 17
+     - M4
+     - Metal3
+     - ``adc_sample0[7:0]``, ``clk``, ``adc_sample1[7:0]``, south to north
+   * - east
+     - 22
+     - M4
+     - Metal3
+     - ``det_sample0[9:0]``, ``det_valid0``, ``det_sample1[9:0]``,
+       ``det_valid1``, south to north
+   * - north
+     - 171
+     - M5
+     - Metal2
+     - ``fmt_*``, ``rst_n``, ``aclk``, ``aresetn``, then the AXI write
+       address, write data, write response, read address and read data
+       channels, west to east
+   * - south
+     - 17
+     - M5
+     - Metal2
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, west to east
+
+The chip's wires must not cross the block on any layer that the LEF obstructs.
+On ASAP7 that is every metal layer up to M9, so only the layer above M9 (Pad) is
+free. On SG13G2 TopMetal2 is free and the chip's grid crosses the block there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 30 30 14
+
+   * - Kit
+     - Signal layers
+     - Grid layers
+     - Supply pins
+     - Free layers
+   * - ASAP7
+     - M1 to M7
+     - M1 and M2 (rails), M5 and M6 (patches at the via stacks), M8 and M9
+       (straps)
+     - VDD on 15 and VSS on 16 vertical M9 straps, 1.6 um wide, each net at a
+       5.4 um pitch
+     - Pad
+   * - SG13G2
+     - Metal1 to Metal5
+     - Metal1 (rails), Metal5 (patches at the via stacks), TopMetal1 (straps)
+     - VDD on 28 and VSS on 29 vertical TopMetal1 straps, 4 um wide, each net
+       at a 37.8 um pitch
+     - TopMetal2
+
+The supply pins are the full straps of the block's grid, so the chip can join
+them anywhere along their length. The section on power feed points says where
+the block's drop was judged.
 
 Clocks
 ------
@@ -36,6 +209,30 @@ SG13G2  at most 0.15 ns either way        0.32 ns setup, 0.20 ns hold
 ``clk`` enters in the middle of the west edge, beside the ADC samples, and
 ``aclk`` on the north edge with the AXI bus.
 
+The insertion delay below is the arrival of a rising edge at the registers'
+clock pins after an ideal edge at the block's pin, with the SPEF's wires and
+nominal delays (the 5% OCV of the constraints left out). The port budgets count
+from the clock at the port registers, so the chip's tree should treat each clock
+pin as a sink whose own delay is the mean below. The two trees differ inside the
+block, for example by 79 ps at the SG13G2 slow corner, and sign-off times the
+paths between the clocks with those trees, so the chip only has to keep the
+difference at the pins within the limit above. Figures are from
+``clock_insertion_CORNER.txt``.
+
+======  ========  ====================================  ====================================
+kit     corner    ``clk`` earliest, mean, latest        ``aclk`` earliest, mean, latest
+======  ========  ====================================  ====================================
+ASAP7   SS        135.1, 144.7, 154.6 ps                112.6, 126.1, 138.1 ps
+ASAP7   TT        98.7, 107.8, 116.2 ps                 84.9, 93.0, 100.8 ps
+ASAP7   FF        77.4, 87.2, 94.6 ps                   68.8, 74.3, 81.4 ps
+SG13G2  slow      1.172, 1.204, 1.262 ns                1.254, 1.283, 1.315 ns
+SG13G2  typical   0.751, 0.771, 0.802 ns                0.795, 0.814, 0.836 ns
+SG13G2  fast      0.512, 0.526, 0.545 ns                0.539, 0.552, 0.567 ns
+======  ========  ====================================  ====================================
+
+Every ``clk`` register (2,366 of them, on the free and the gated branches) and
+every ``aclk`` register (1,404) is counted.
+
 Resets
 ------
 
@@ -66,12 +263,35 @@ Scan
 
 Scan is full scan with eight chains, stitched by location after placement. Five
 chains hold the ``clk`` flops, all branches together, and three hold the
-``aclk`` flops. No chain crosses from one clock to the other. In shift mode
-(``scan_en`` high) both clock pins carry the tester's shift clock in phase, and
-every clock gate is opened by ``scan_en`` on its test enable. ``scan_in[i]``
-enters on the south edge and ``scan_out[i]`` leaves there. On ASAP7 the scan
-flops have an inverting output, so a chain may invert its data; the chain
-lengths and polarities are reported by the layout flow.
+``aclk`` flops. No chain crosses from one clock to the other. Chain *i* runs
+from ``scan_in[i]`` to ``scan_out[i]``, and every scan pin is on the south edge.
+
+In shift mode ``scan_en`` is held high, both clock pins carry the tester's shift
+clock in phase, and every clock gate is opened by ``scan_en`` on its test
+enable. The shift SDC clocks the chains at 10 ns (100 MHz) on ASAP7 and 20 ns
+(50 MHz) on SG13G2, with ``scan_in``, ``scan_en`` and ``scan_out`` timed at half
+the period each way.
+
+The lengths are those that the stitching reported (``scan_stitch.txt``). The
+trace of the routed netlist found the same lengths, every scan flop in a chain,
+and no chain that inverts (``scan_chains.txt``). The ASAP7 scan flops shift out
+through an inverting output, and every chain holds an even number of them. The
+table holds for both kits:
+
+=====  ========  =======  ============
+chain  clock     flops    polarity
+=====  ========  =======  ============
+0      ``clk``   474      not inverted
+1      ``clk``   474      not inverted
+2      ``clk``   474      not inverted
+3      ``clk``   474      not inverted
+4      ``clk``   470      not inverted
+5      ``aclk``  468      not inverted
+6      ``aclk``  468      not inverted
+7      ``aclk``  468      not inverted
+=====  ========  =======  ============
+
+A pattern therefore needs 474 shift cycles to load every chain.
 
 Power feed points
 -----------------
@@ -91,3 +311,24 @@ chip's grid to cross the block with horizontal TopMetal2 straps, each net every
 strap. The block is fed where these straps cross its own straps of the same
 net, about 200 points for each net, and the drop is judged from there. A chip
 grid with a wider TopMetal2 pitch gives the block a larger drop.
+
+What was not checked
+--------------------
+
+* Metal fill and density on SG13G2. The layout flow inserts no metal fill (its
+  fill stage passes the routed database on unchanged), and the sign-off run
+  notes that density was not checked. Density rules hold over windows of the
+  finished die, so the chip must fill over the block and check density with the
+  block in place.
+* Design rules on ASAP7 in full. The kit's deck ran on 36 of the die's 54
+  windows in each sign-off draw, and three draws passed. The chip's run over the
+  merged GDS covers the rest.
+* Antennas on nets that cross the block's edge. The SG13G2 LEF carries the
+  pins' gate and diffusion areas for the chip's router, and the ASAP7 kit has
+  no antenna rules. Neither was checked with a chip around the block.
+* Hold at the ports against the Liberty views. The read-back judges setup and
+  clock-to-output only. Hold inside the block is signed off at the fast corner.
+* The spread of the wires between corners, and crosstalk. Each view uses the one
+  SPEF of its kit.
+* Layout versus schematic from the LEF. The abstract has no cells, so the chip's
+  LVS must read the block's GDS and netlist.
