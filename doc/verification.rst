@@ -486,3 +486,39 @@ run for this document. Run C is the release run on the final routed netlists
        extracted parasitics
      - as above
      - C
+
+Read-back of the hand-off views
+-------------------------------
+
+``make views`` ends with ``scripts/readback/readback.py``, which OpenROAD runs in
+a fresh session (``make readback-KIT`` runs it alone). It reads the LEF with
+the kit's technology LEF, every Liberty view, the netlist and the routed DEF,
+and exits 1 on any mismatch or on a file that is missing or can't be read. It
+checks that:
+
+* every port has the same name, direction and bus width in the LEF, the
+  netlist and each Liberty view, and every pin of the LEF is where the routed
+  database has it,
+* the LEF has one power and one ground pin, and their shapes are exactly the
+  vertical straps of the grid's top layer (``top_supply_layer`` in the
+  limits) in the routed database,
+* the obstructions cover the whole block on every routing layer that the
+  block's wires, grid and cells use, and on no other,
+* each Liberty view meets the port budgets of the limits at the ports that
+  have an arc (setup at the inputs, clock-to-output at the outputs, counted
+  from the registers' clock as the integration notes explain), and a port with
+  a budget but no arc fails unless the sign-off configuration lists it as
+  constant or unread,
+* the supply voltage rises and the worst clock-to-output falls from each
+  corner's view to the next faster one, so no view is a copy of another.
+
+``make readback-test-KIT`` runs it on copies of the views with one fault each,
+written on the fly by ``scripts/readback/bad_inputs.py``, and passes only when
+every copy fails with the message of its fault. The faults are a LEF pin
+renamed, one VDD strap taken from the LEF, the obstruction of the third metal
+layer taken out, an output turned into an input in the slow view, a bus one bit
+narrower in the netlist, the slow view's time unit multiplied by ten, the fast
+view replaced by a copy of the slow one, a view missing and a view cut in half.
+On the build of commit 06e66c0 all nine copies failed as intended on both kits,
+and the read-back of the views themselves passed on both. Hold at the ports is
+not judged.
