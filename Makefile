@@ -56,7 +56,7 @@ VIEW_LEFS_asap7 := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 VIEW_LEFS_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-readback_options = --views $(2) --corners $(VIEW_CORNERS_$(1)) \
+readback_options = --views $(2) --corners $(VIEW_CORNERS_$(1)) --modes $(VIEW_MODES) \
 	--tech-lef $(firstword $(VIEW_LEFS_$(1))) --cell-lefs $(wordlist 2,$(words $(VIEW_LEFS_$(1))),$(VIEW_LEFS_$(1))) \
 	--def $(BUILD)/$(1)/final/tru.def --limits signoff/tru_$(1).limits.toml --config signoff/tru_$(1).toml
 readback = openroad -python -exit scripts/readback/readback.py $(call readback_options,$(1),$(call views_dir,$(1))) \

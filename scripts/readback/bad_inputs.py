@@ -16,6 +16,8 @@ def edit(path, pattern, replacement, count=1, flags=0):
     changed, made = re.subn(pattern, replacement, text, count=count, flags=flags)
     if made == 0:
         raise SystemExit(f"bad input not made: {pattern} not found in {path}")
+    if os.path.islink(path):
+        os.remove(path)
     with open(path, "w") as file:
         file.write(changed)
 
@@ -56,6 +58,20 @@ def fast_from_slow(views, corners):
     edit(fast, rf"library \(tru_{corners[0]}\)", f"library (tru_{corners[-1]})")
 
 
+def shift_at_func_clock(views, corners):
+    with open(f"{views}/tru_func.sdc") as file:
+        period = re.search(r"create_clock -name clk -period (\S+)", file.read()).group(1)
+    edit(f"{views}/tru_shift.sdc", r"(create_clock -name clk -period )\S+", rf"\g<1>{period}")
+
+
+def shift_held_low(views, corners):
+    edit(f"{views}/tru_shift.sdc", r"set_case_analysis 1 (\[get_ports \{?scan_en)", r"set_case_analysis 0 \1")
+
+
+def spef_of_another_design(views, corners):
+    edit(f"{views}/tru.spef", r'\*DESIGN "tru"', '*DESIGN "tru_top"')
+
+
 def missing_view(views, corners):
     os.remove(f"{views}/tru_{corners[1]}.lib")
 
@@ -76,6 +92,9 @@ FAULTS = [
     (narrow_bus, "has output det_sample0[8:0]"),
     (slow_arcs, "EXCEEDS"),
     (fast_from_slow, "has the clock-to-output of"),
+    (shift_at_func_clock, "the shift SDC clocks clk at"),
+    (shift_held_low, "the shift SDC does not hold scan_en at 1"),
+    (spef_of_another_design, "the SPEF is not of design tru"),
     (missing_view, "is missing"),
     (cut_view, "ends inside a group"),
 ]
@@ -86,6 +105,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--corners", required=True, nargs="+")
+    parser.add_argument("--modes", required=True, nargs="+")
     options, readback_options = parser.parse_known_args()
 
     passed = failed = 0
@@ -93,12 +113,16 @@ def main():
         views = os.path.join(options.work, fault.__name__)
         shutil.rmtree(views, ignore_errors=True)
         os.makedirs(views)
+        # The large views are linked, and a fault that edits a file writes a copy of its own
         for name in os.listdir(options.views):
-            if name.endswith((".lef", ".lib", ".v")):
+            if name.endswith((".lef", ".lib", ".v", ".sdc")):
                 shutil.copy(os.path.join(options.views, name), views)
+            elif name.endswith((".spef", ".gds")):
+                os.symlink(os.path.join(os.path.abspath(options.views), name), os.path.join(views, name))
         fault(views, options.corners)
         command = ["openroad", "-python", "-exit", os.path.join(HERE, "readback.py"), "--views", views,
-                   "--corners", *options.corners, *readback_options, "--report", os.path.join(views, "readback.txt")]
+                   "--corners", *options.corners, "--modes", *options.modes, *readback_options,
+                   "--report", os.path.join(views, "readback.txt")]
         run = subprocess.run(command, capture_output=True, text=True, timeout=600)
         output = run.stdout + run.stderr
         with open(os.path.join(views, "readback.log"), "w") as file:

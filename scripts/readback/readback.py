@@ -291,6 +291,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder with tru.lef, tru.v and tru_CORNER.lib")
     parser.add_argument("--corners", required=True, nargs="+", help="slowest first")
+    parser.add_argument("--modes", required=True, nargs="+")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lefs", required=True, nargs="+")
     parser.add_argument("--def", dest="routed", required=True, help="the routed database as DEF")
@@ -302,6 +303,9 @@ def main():
     lef_path = need_file(os.path.join(options.views, "tru.lef"))
     netlist_path = need_file(os.path.join(options.views, "tru.v"))
     view_paths = [need_file(os.path.join(options.views, f"tru_{corner}.lib")) for corner in options.corners]
+    sdc_paths = {mode: need_file(os.path.join(options.views, f"tru_{mode}.sdc")) for mode in options.modes}
+    spef_path = need_file(os.path.join(options.views, "tru.spef"))
+    need_file(os.path.join(options.views, "tru.gds"))
     for path in [options.tech_lef, *options.cell_lefs, options.routed, options.limits, options.config]:
         need_file(path)
     with open(options.limits, "rb") as file:
@@ -568,6 +572,43 @@ def main():
         slowest = max(shared, key=lambda name: worst_output[(slower, name)])
         if not worst_output[(faster, slowest)] < worst_output[(slower, slowest)]:
             fail(f"Liberty {faster} has the clock-to-output of {slower} at {slowest}")
+
+    # Constraints of each mode: the clocks of the limits, and scan_en held at its value for the mode.
+    # The written SDC is in the time unit of the Liberty that its session read.
+    time_ns = next(iter(views.values()))["time_ns"]
+    functional = {}
+    for inserted in config.get("inserted", []):
+        functional.update(inserted.get("hold", {}))
+    for mode, path in sdc_paths.items():
+        with open(path) as file:
+            text = file.read()
+        periods = {name: float(period) * time_ns
+                   for name, period in re.findall(r"create_clock -name (\S+) -period ([\d.]+)", text)}
+        for rule in limits.get("timing", {}).get("clock", []):
+            if mode not in rule.get("modes", []):
+                continue
+            name = rule["name"]
+            if name not in periods:
+                fail(f"the {mode} SDC has no clock {name}")
+            elif abs(periods[name] - rule["period_ns"]) > 1e-6 * rule["period_ns"]:
+                fail(f"the {mode} SDC clocks {name} at {periods[name]:g} ns, the limits at {rule['period_ns']:g} ns")
+        for port, value in functional.items():
+            match = re.search(rf"set_case_analysis (\S+) \[get_ports \{{?{re.escape(port)}\}}?\]", text)
+            wanted = value if mode == "func" else 1 - value
+            if not match or match.group(1) != str(wanted):
+                fail(f"the {mode} SDC does not hold {port} at {wanted}")
+        note(f"{mode} SDC: " + ", ".join(f"{name} {period:g} ns" for name, period in sorted(periods.items())))
+
+    # Parasitics of the routed block
+    with open(spef_path) as file:
+        head = file.read(4096)
+        nets = head.count("*D_NET") + sum(line.startswith("*D_NET") for line in file)
+    if '*DESIGN "tru"' not in head:
+        fail("the SPEF is not of design tru")
+    elif nets == 0:
+        fail("the SPEF holds no net")
+    else:
+        note(f"SPEF: {nets} nets")
 
     with open(options.report, "w") as file:
         file.write("\n".join(lines) + "\n")
