@@ -6,7 +6,7 @@ These notes are for the chip team that places ``tru`` in the drive controller So
 macro with no memories. Hand-off views per kit are the GDS, the LEF, Liberty for
 each corner, the netlist, SPEF and the SDC of each mode, built by ``make views``.
 
-The figures in these notes come from the build of commit 06e66c0, made by
+The figures in these notes come from the build of commit b93b785, made by
 ``make views`` on a clean checkout. Each table names the report it was taken
 from. The reports are written beside the views, in ``build/KIT/views/reports``.
 
@@ -79,10 +79,11 @@ SG13G2  ``tru_fast_1p32V_m40C``     fast, 1.32 V, -40 C
 The last step of ``make views`` reads the views back in a fresh session with
 the kit's technology LEF and compares them with each other and with the routed
 database (verification document, Read-back of the hand-off views). In the build
-of commit 06e66c0 it passed on both kits. The 42 ports (227 bits) agree in name,
+of commit b93b785 it passed on both kits. The 42 ports (227 bits) agree in name,
 direction and width in the LEF, the netlist and all three Liberty views, the
-supply pins are exactly the grid's top straps, and the obstructions cover every
-layer the block uses and no other.
+supply pins are exactly the grid's top straps, the obstructions cover every
+layer the block uses and no other, and the SDC of each mode has that mode's
+clocks and ``scan_en`` value.
 
 The read-back also holds each Liberty view to the port budgets of the
 specification. A budget counts from the clock at the port registers, so the

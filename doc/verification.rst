@@ -510,15 +510,19 @@ checks that:
   a budget but no arc fails unless the sign-off configuration lists it as
   constant or unread,
 * the supply voltage rises and the worst clock-to-output falls from each
-  corner's view to the next faster one, so no view is a copy of another.
+  corner's view to the next faster one, so no view is a copy of another,
+* the SDC of each mode has the clock periods of the limits for that mode and
+  holds ``scan_en`` low in ``func`` and high in ``shift``, and the SPEF is of
+  ``tru`` and holds its nets.
 
 ``make readback-test-KIT`` runs it on copies of the views with one fault each,
 written on the fly by ``scripts/readback/bad_inputs.py``, and passes only when
-every copy fails with the message of its fault. The faults are a LEF pin
-renamed, one VDD strap taken from the LEF, the obstruction of the third metal
-layer taken out, an output turned into an input in the slow view, a bus one bit
-narrower in the netlist, the slow view's time unit multiplied by ten, the fast
-view replaced by a copy of the slow one, a view missing and a view cut in half.
-On the build of commit 06e66c0 all nine copies failed as intended on both kits,
-and the read-back of the views themselves passed on both. Hold at the ports is
-not judged.
+every copy fails with the message of its fault. The twelve faults are a LEF
+pin renamed, one VDD strap taken from the LEF, the obstruction of the third
+metal layer taken out, an output turned into an input in the slow view, a bus
+one bit narrower in the netlist, the slow view's time unit multiplied by ten,
+the fast view replaced by a copy of the slow one, the shift SDC clocked at the
+functional period, the shift SDC with ``scan_en`` held low, a SPEF of another
+design, a view missing and a view cut in half. On the build of commit b93b785
+all twelve copies failed as intended on both kits, and the read-back of the
+views themselves passed on both. Hold at the ports is not judged.

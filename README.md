@@ -117,7 +117,7 @@ under `build/`.
 | `scripts/ci.sh` | the test command: model tests, the bench with coverage and mutants on both levels, and each kit through global placement with equivalence, early sign-off and the floorplan and scan check |
 | `make gds-asap7`, `make gds-sg13g2` | synthesis to GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports, then the read-back of the views |
-| `make readback-asap7`, `make readback-sg13g2` | the read-back alone; `make readback-test-KIT` runs it on nine faulty copies of the views, each of which must fail |
+| `make readback-asap7`, `make readback-sg13g2` | the read-back alone; `make readback-test-KIT` runs it on twelve faulty copies of the views, each of which must fail |
 | `make signoff` | both kits to GDS, the sign-off command on each, then the own checks on the final netlists |
 | `make checks CHECK_STAGE=final` | scan shift, four-state reset, idle power and SLVT share |
 | `make pictures` | the layout pictures in `runs/`, from the final GDS |
