@@ -5,7 +5,7 @@ the tie cells of register pins) belongs to that unit. Any other cell takes the u
 most such named cells within two levels of it, through nets of at most 32 pins so that clock, reset
 and scan enable nets do not vote. Deeper logic, such as the inside of a multiplier, then takes the
 unit most common among its direct neighbours, pass by pass until nothing changes. A cell that is
-still left is drawn grey as "no unit". Cells on no net (fill, decap and tap cells) are not drawn.
+still left is drawn grey as "no unit". Spare cells and their ties are drawn as a unit of their own. Cells on no net (fill, decap and tap cells) are not drawn.
 """
 import argparse
 import collections
@@ -94,6 +94,8 @@ unit_of = {}
 for name in cells:
     if "." in name:
         unit_of[name] = name.split(".")[0]
+    elif name.startswith("spare_"):
+        unit_of[name] = "spare cells"
 
 # Units of the other cells, by a vote of the named cells within two levels
 neighbours = collections.defaultdict(set)
@@ -131,7 +133,7 @@ while True:
     spread.update(found)
 
 # Drawing, one layer per unit, in layout units of 1 nm
-units = sorted(set(unit_of.values()))
+units = sorted(set(unit_of.values()) - {"spare cells"}) + sorted(set(unit_of.values()) & {"spare cells"})
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("units")
