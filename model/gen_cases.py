@@ -204,11 +204,9 @@ def servo_p20(rng):
 THREE_ERRORS = (1 << 3) | (1 << 10) | (1 << 16)
 FOUR_ERRORS = THREE_ERRORS | (1 << 21)
 
-# Burst A of the third wedge starts at bit 0 with BURST_LENGTH 0 at the mark, and the length
-# is written during an erased stretch, so that the window compares of that stretch add zero.
-EDGE_BURST_LENGTH = 88
-ERASED_FROM = 8
-ERASED_TO = 32
+# The third wedge takes burst A at bit 0 and BURST_LENGTH 0 at its edge 2. The length written
+# after its mark must not give it a burst.
+LATE_BURST_LENGTH = 88
 WRITE_AFTER_MARK = 24
 
 
@@ -240,11 +238,10 @@ def servo_p30(rng):
     stimulus = trial
     sam_edge = [edge for edge, text in result.events if text.startswith("SAM")][2]
 
-    # Erased stretch and the burst length written inside it
+    # Burst length written while the wedge is served
     mark_edge = sam_edge - 1
     write_edge = (mark_edge + WRITE_AFTER_MARK) // 2 * 2
-    stimulus.adc[mark_edge + ERASED_FROM:mark_edge + ERASED_TO] = 0
-    writes.append((write_edge, ADDR_BURST_LENGTH, EDGE_BURST_LENGTH))
+    writes.append((write_edge, ADDR_BURST_LENGTH, LATE_BURST_LENGTH))
     rise = fall + WEDGE_GAP
     writes.append((fall + 30 + fall % 2, ADDR_BURST_AB, 32 | (96 << 16)))
     writes.append((fall + 54 + fall % 2, ADDR_BURST_LENGTH, 64))
@@ -445,17 +442,17 @@ CASES = {
 RESULTS = ("SYNC", "SAM", "TRACK", "BURST")
 
 
-def check_erased_burst(result, timed_writes):
-    """The third wedge of servo_p30: bit 0 carries a sample, the stretch around the write none."""
+def check_late_length(result, timed_writes):
+    """The third wedge of servo_p30: bit 0 carries a sample, the length is written while the wedge
+    is tracked after its mark, and no burst follows."""
     mark_edge = [edge for edge, text in result.events if text.startswith("SAM")][2] - 1
     write_edge = [edge for edge, address, data in timed_writes
-                  if address == ADDR_BURST_LENGTH and data == EDGE_BURST_LENGTH][0]
+                  if address == ADDR_BURST_LENGTH and data == LATE_BURST_LENGTH][0]
     bit0 = [value for edge, lane, value in result.det if edge == mark_edge and lane == 1]
     assert len(bit0) == 1 and abs(bit0[0]) > 64, bit0
-    erased = [value for edge, _, value in result.det if write_edge - 8 <= edge <= write_edge + 8]
-    assert len(erased) > 30 and not any(erased), erased
-    bursts = [text.split() for _, text in result.events if text.startswith("BURST")][8:]
-    assert [int(burst[2]) for burst in bursts] == [0, 1, 2, 3] and int(bursts[0][3], 16) > 0
+    fall = [edge for edge, text in result.events if text.startswith("TRACKING_FALL")][2]
+    assert mark_edge < write_edge < fall - 100, (mark_edge, write_edge, fall)
+    assert not [edge for edge, text in result.events if text.startswith("BURST") and edge > mark_edge]
 
 
 def check_case(name, lines, result, timed_writes=()):
@@ -497,10 +494,10 @@ def check_case(name, lines, result, timed_writes=()):
         assert events[kinds.index("TRACK")].endswith("5a3c1")
     if name == "servo_p30":
         # Three marks found (the third with three mismatches), the fourth with four missed
-        assert kinds.count("SAM") == 3 and kinds.count("TRACK") == 3 and kinds.count("BURST") == 12
+        assert kinds.count("SAM") == 3 and kinds.count("TRACK") == 3 and kinds.count("BURST") == 8
         assert events[kinds.index("TRACK")].endswith("5a3c1")
         assert kinds.count("TRACKING") == 4
-        check_erased_burst(result, timed_writes)
+        check_late_length(result, timed_writes)
     if name == "range_low_snr":
         assert kinds.count("TRACKING") == 6
         assert [write[1:] for write in timed_writes] == [(ADDR_ACQ, 37)]

@@ -14,7 +14,8 @@ import defaults  # noqa: E402
 import gen_cases  # noqa: E402
 import tru_model as tm  # noqa: E402
 from gen_cases import Stimulus  # noqa: E402
-from waveform import noise_sigma, pattern_2t, read_sector, sample, Track  # noqa: E402
+from waveform import (noise_sigma, pattern_2t, read_sector, sample, servo_wedge,  # noqa: E402
+                      Track)
 
 
 def read_gate(offset, seed, snr_db=None, preamble=400, data=200, step=None, fraction=None,
@@ -277,6 +278,78 @@ def test_gate_high_after_reset_waits():
         sequencer.reset(edge, 0, 0)
     assert sequencer_states(sequencer, 63, [(1, 0), (1, 0)]) == [tm.IDLE, tm.WAKE]
     assert sequencer.served == "read" and sequencer.wake_edge == 63
+
+
+# Settings taken once per gate
+
+def two_gates(kind, seed):
+    """Two gates of one kind, far apart; returns the stimulus lines and the first line of each."""
+    rng = np.random.default_rng(seed)
+    stimulus = Stimulus(rng, 0)
+    rises = []
+    rise = 21
+    for number in range(2):
+        if kind == "read":
+            track = read_sector(rng, 400, defaults.SYNC_PATTERN, 200)
+        else:
+            track = servo_wedge(320, defaults.SAM_PATTERN, 0x3A5C3 + number, (1.0, 0.6, 0.3, 0.8),
+                                (32, 96, 160, 224), 64)
+        placed = stimulus.place(track, 0.020, rise=rise, rise_bit=40, snr_db=25)
+        fall = placed.end - 8
+        stimulus.gate(kind, rise, fall)
+        rises.append(rise)
+        rise = fall + 61
+    stimulus.grow(rise)
+    return stimulus.lines(), rises
+
+
+def outputs_between(result, first, last):
+    """Timed samples and events at edges first to last - 1."""
+    return ([item for item in result.det if first <= item[0] < last],
+            [item for item in result.events if first <= item[0] < last])
+
+
+def check_taken_at_edge_2(kind, old_program, new_program, address, data, inside):
+    """A write performed at edge rise + 0 or + 1 applies to the gate rising at `rise`, one at
+    rise + 2 or later (W + 1 at edge 3 or later) only from the next gate."""
+    lines, rises = two_gates(kind, seed=31)
+    end = len(lines) + 1
+    old = tm.run_case(defaults.configured(old_program), lines)
+    new = tm.run_case(defaults.configured(new_program), lines)
+    for first, last in ((rises[0], rises[1]), (rises[1], end)):
+        assert outputs_between(old, first, last) != outputs_between(new, first, last)
+
+    for offset, applies in ((0, True), (1, True), (2, False), (3, False), (inside, False)):
+        write = (rises[0] + offset, address, data)
+        result = tm.run_case(defaults.configured(old_program), lines, (write,))
+        wanted = new if applies else old
+        assert outputs_between(result, rises[0], rises[1]) == \
+            outputs_between(wanted, rises[0], rises[1]), (kind, hex(address), offset)
+        assert outputs_between(result, rises[1], end) == outputs_between(new, rises[1], end), \
+            (kind, hex(address), offset)
+
+
+def test_skip_taken_at_edge_2():
+    # The inside write lands in window 1
+    check_taken_at_edge_2("read", defaults.program(skip=6), defaults.program(skip=19),
+                          tm.ADDR_ACQ, 19, inside=2 + 6 + 10)
+
+
+def test_burst_settings_taken_at_edge_2():
+    lines, rises = two_gates("servo", seed=31)
+    result = tm.run_case(defaults.configured(defaults.program()), lines)
+    marks = [edge for edge, text in result.events if text.startswith("SAM")]
+    assert len(marks) == 2
+
+    # The inside writes land about 40 bits after the mark, in burst A
+    inside = marks[0] + 20 - rises[0]
+    old = defaults.program()
+    check_taken_at_edge_2("servo", old, defaults.program(burst_length=40),
+                          tm.ADDR_BURST_LENGTH, 40, inside)
+    check_taken_at_edge_2("servo", old, defaults.program(burst_offsets=(33, 98, 160, 224)),
+                          tm.ADDR_BURST_AB, 33 | (98 << 16), inside)
+    check_taken_at_edge_2("servo", old, defaults.program(burst_offsets=(32, 96, 161, 226)),
+                          tm.ADDR_BURST_CD, 161 | (226 << 16), inside)
 
 
 # Defaults and generated cases

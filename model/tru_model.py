@@ -162,6 +162,15 @@ class Config:
         return writes
 
 
+class GateSettings:
+    """ACQ.skip and the burst settings as a gate takes them, once, at its edge 2."""
+
+    def __init__(self, config):
+        self.skip = config.skip
+        self.burst_offsets = config.burst_offsets
+        self.burst_length = config.burst_length
+
+
 # Sample window
 
 class SampleWindow:
@@ -500,7 +509,7 @@ class PreambleEstimator:
         self.done = 0
         self.last_phi = (0, 0)
 
-    def tick(self, acquire, adc_pair, result, config):
+    def tick(self, acquire, adc_pair, result, config, skip):
         if not acquire:
             phi = self.last_phi
             self.reset()
@@ -534,7 +543,7 @@ class PreambleEstimator:
             self.active = 1
             self.edges = 1
             return
-        index = self.edges - 1 - config.skip
+        index = self.edges - 1 - skip
         self.edges += 1
         if 0 <= index < 2 * WINDOW_PAIRS:
             m = index % WINDOW_PAIRS
@@ -635,7 +644,7 @@ class Servo:
         self.job = None
         self.pending = []
 
-    def tick(self, slice_regs, sam_lane, clear, config, result):
+    def tick(self, slice_regs, sam_lane, clear, settings, result):
         self.track_valid = 0
         valid, tag, angle, magnitude = result
         if valid and tag >= TAG_BURST:
@@ -650,7 +659,7 @@ class Servo:
             if not lane_valid:
                 continue
             if self.found:
-                self.take_bit(self.count, y, bit, config)
+                self.take_bit(self.count, y, bit, settings)
                 self.count = min(self.count + 1, BIT_COUNT_MAX)
             elif sam_lane == lane:
                 self.found = 1
@@ -659,17 +668,17 @@ class Servo:
         self.pending.sort()
         self.job = self.pending.pop(0) if self.pending else None
 
-    def take_bit(self, number, y, bit, config):
+    def take_bit(self, number, y, bit, settings):
         if number < TRACK_W:
             self.gray_bit ^= bit
             self.id_shift = (self.id_shift << 1) | self.gray_bit
             if number == TRACK_W - 1:
                 self.track_id = self.id_shift
                 self.track_valid = 1
-        if number == config.burst_offsets[0]:
+        if number == settings.burst_offsets[0]:
             self.hold = 1
-        for index, offset in enumerate(config.burst_offsets):
-            if offset <= number < offset + config.burst_length:
+        for index, offset in enumerate(settings.burst_offsets):
+            if offset <= number < offset + settings.burst_length:
                 sums = self.sums[index]
                 quarter = number % 4
                 if number == offset:
@@ -684,7 +693,7 @@ class Servo:
                     sums[1] += y
                 sums[0] = wrap(sums[0], 18)
                 sums[1] = wrap(sums[1], 18)
-                if number == offset + config.burst_length - 1:
+                if number == offset + settings.burst_length - 1:
                     self.pending.append((TAG_BURST + index, sums[0] >> 2, sums[1] >> 2))
 
 
@@ -813,6 +822,7 @@ class Tru:
         self.sync = MarkCorrelator()
         self.sam = MarkCorrelator()
         self.servo = Servo()
+        self.settings = GateSettings(self.config)
         self.servo_stream = [(0, 0, 0, 0, 0, 0)] * SERVO_DELAY
 
     def busy(self):
@@ -864,13 +874,19 @@ class Tru:
             if state == IDLE and sequencer.state == WAKE:
                 result.wakes.append((sequencer.wake_edge, sequencer.served))
 
+            # The gate's own skip and burst settings, from the configuration as it is at edge 2.
+            # A write performed at aclk edge W is seen here from edge W + 1.
+            if state == WAKE and sequencer.state == ACQUIRE:
+                self.settings = GateSettings(config)
+            settings = self.settings
+
             # Front-end branch
             clear = False
             if fe_clock:
                 self.window.tick((adc0, adc1))
                 self.interp.tick(loop_tracking, pos, freq, samples, config.coef)
                 self.loop.tick(timed, hold, load, load_pos, load_freq, abort, config)
-                self.estimator.tick(acquire, adc_pair, cordic_out, config)
+                self.estimator.tick(acquire, adc_pair, cordic_out, config, settings.skip)
                 self.cordic.tick(estimator_job, burst_job)
                 clear = bool(load and not abort)
                 if timed[2]:
@@ -890,7 +906,7 @@ class Tru:
                 self.sync.tick(slice_regs, clear, config.sync_pattern, config.sync_errors)
             if fe_clock and served == "servo":
                 sam_lane = self.sam.tick(slice_regs, clear, config.sam_pattern, config.sam_errors)
-                self.servo.tick(slice_regs, sam_lane, clear, config, cordic_out)
+                self.servo.tick(slice_regs, sam_lane, clear, settings, cordic_out)
 
             # Outputs at this edge
             det0, det1, valid0, valid1 = self.interp.det
@@ -908,7 +924,7 @@ class Tru:
                 events.append((edge, "TRACKING %d" % edge))
                 events.append((edge, "EST %04x %04x %06x %06x" % (
                     phi1, phi2, load_freq & 0xFFFFFF, load_pos & 0xFFFFFF)))
-                alternatives = wake_alternatives(stimulus, sequencer.wake_edge, config.skip)
+                alternatives = wake_alternatives(stimulus, sequencer.wake_edge, settings.skip)
                 for wake, alt1, alt2 in alternatives:
                     events.append((edge, "WAKE_ALT %d %04x %04x" % (wake, alt1, alt2)))
                 assert alternatives[1][1:] == (phi1, phi2), "estimate does not follow a wake of 2"
