@@ -10,8 +10,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 import defaults  # noqa: E402
-from tru_model import (ADDR_ACQ, ADDR_BURST_AB, ADDR_BURST_LENGTH, IDLE, WAKE,  # noqa: E402
-                       WINDOW_PAIRS, Config, MarkCorrelator, Sequencer, Tru)
+from tru_model import (ADDR_ACQ, ADDR_BURST_AB, ADDR_BURST_CD, ADDR_BURST_LENGTH,  # noqa: E402
+                       IDLE, WAKE, WINDOW_PAIRS, Config, MarkCorrelator, Sequencer, Tru)
 from waveform import (Track, noise_sigma, pattern_2t, pattern_bits, read_sector,  # noqa: E402
                       sample, servo_wedge)
 
@@ -424,6 +424,102 @@ def config_during_gate(rng):
     return stimulus, program, tuple(writes)
 
 
+# Writes around the edge 2 of a gate, where it takes ACQ.skip and the burst settings. Each point
+# is the gate edge W + 1 at which the write reaches the clk logic, or None for a write well
+# inside the gate. Writes at W + 1 = 1 and 2 apply to the gate, the others to the next one.
+CAPTURE_POINTS = (1, 2, 3, None)
+CAPTURE_SKIP = 2
+CAPTURE_WRITES = (
+    (ADDR_ACQ, (9, 20, 5, 12)),
+    (ADDR_BURST_AB, (33 | 98 << 16, 34 | 97 << 16, 31 | 95 << 16, 32 | 99 << 16)),
+    (ADDR_BURST_CD, (161 | 226 << 16, 162 | 225 << 16, 159 | 223 << 16, 160 | 227 << 16)),
+    (ADDR_BURST_LENGTH, (48, 56, 40, 60)),
+)
+INSIDE_WINDOW1 = 10
+INSIDE_AFTER_MARK = 30
+
+
+def rise_for(earliest, point):
+    """First line at or after `earliest` from which a gate puts W + 1 = point on an aclk edge."""
+    parity = 1 if point == 2 else 0
+    return earliest + (earliest + parity) % 2
+
+
+def outputs_between(result, first, last):
+    return ([item for item in result.det if first <= item[0] < last],
+            [text for edge, text in result.events if first <= edge < last])
+
+
+def check_capture(lines, program, timed_writes, points):
+    """The case is run again with every write moved 20 edges before its gate, and with every
+    write moved just after the gate's fall. In each gate the outputs must equal the run in which
+    the write applies as the rule says, and the gate's estimate or bursts must differ in the
+    other run, so that the old and the new value are told apart."""
+    result, _ = run_model(lines, program, timed_writes)
+    before = [(rise - 20 - rise % 2, address, data)
+              for (_, address, data), (rise, _, _) in zip(timed_writes, points)]
+    after = [(fall + 10 + fall % 2, address, data)
+             for (_, address, data), (_, fall, _) in zip(timed_writes, points)]
+    early, _ = run_model(lines, program, before)
+    late, _ = run_model(lines, program, after)
+    kind = {ADDR_ACQ: "EST"}
+    for (_, address, _), (rise, fall, applies) in zip(timed_writes, points):
+        span = (rise, fall + 30)
+        same, other = (early, late) if applies else (late, early)
+        assert outputs_between(result, *span) == outputs_between(same, *span), (address, rise)
+        shown = [text for text in outputs_between(result, *span)[1]
+                 if text.startswith(kind.get(address, "BURST"))]
+        hidden = [text for text in outputs_between(other, *span)[1]
+                  if text.startswith(kind.get(address, "BURST"))]
+        assert shown and hidden and shown != hidden, (address, rise, shown, hidden)
+
+
+def config_capture(rng):
+    stimulus = Stimulus(rng, 0)
+    writes = []
+    points = []
+    earliest = 20
+    skip = CAPTURE_SKIP
+    for address, values in CAPTURE_WRITES:
+        for point, value in zip(CAPTURE_POINTS, values):
+            rise = rise_for(earliest, point)
+            if address == ADDR_ACQ:
+                track = read_sector(rng, 400, defaults.SYNC_PATTERN, 200)
+                placed = stimulus.place(track, 0.020, rise=rise, rise_bit=40, snr_db=25)
+                fall = placed.end - 8
+                stimulus.gate("read", rise, fall)
+                gate_skip = value if point in (1, 2) else skip
+                inside = rise + 2 + gate_skip + INSIDE_WINDOW1
+                skip = value
+            else:
+                track = servo_wedge(320, defaults.SAM_PATTERN, int(rng.integers(0, 1 << 20)),
+                                    tuple(rng.uniform(0.3, 1.0, size=4)), (32, 96, 160, 224), 64,
+                                    tail_bits=40)
+                placed = stimulus.place(track, 0.020, rise=rise, rise_bit=40, snr_db=25)
+                fall = placed.line_of_bit(len(track) - 6)
+                stimulus.gate("servo", rise, fall)
+                mark = placed.line_of_bit(track.marks["track_id"])
+                inside = mark + INSIDE_AFTER_MARK
+            if point is None:
+                writes.append((inside + inside % 2, address, value))
+            else:
+                writes.append((rise + point - 1, address, value))
+            points.append((rise, fall, point in (1, 2)))
+            earliest = max(fall, placed.end) + WEDGE_GAP
+
+    # A last wedge shows the length written inside the one before
+    track = servo_wedge(320, defaults.SAM_PATTERN, 0x6B1D4, (0.7, 0.4, 1.0, 0.5),
+                        (32, 96, 160, 224), 64, tail_bits=40)
+    placed = stimulus.place(track, 0.020, rise=earliest, rise_bit=40, snr_db=25)
+    fall = placed.line_of_bit(len(track) - 6)
+    stimulus.gate("servo", earliest, fall)
+    stimulus.grow(fall + WEDGE_GAP)
+
+    program = defaults.program(skip=CAPTURE_SKIP)
+    check_capture(stimulus.lines(), program, writes, points)
+    return stimulus, program, tuple(writes)
+
+
 CASES = {
     "workload": (workload, 1),
     "servo_p05": (servo_p05, 2),
@@ -434,6 +530,7 @@ CASES = {
     "drain": (drain, 7),
     "both_gates": (both_gates, 8),
     "config_during_gate": (config_during_gate, 9),
+    "config_capture": (config_capture, 10),
 }
 
 
@@ -518,6 +615,10 @@ def check_case(name, lines, result, timed_writes=()):
         assert [code for _, code in result.status].count(0x10) >= 4
     if name == "config_during_gate":
         assert kinds.count("SYNC") == 1
+    if name == "config_capture":
+        assert kinds.count("TRACKING") == 17 and kinds.count("SYNC") == 4
+        assert kinds.count("SAM") == 13 and kinds.count("TRACK") == 13
+        assert kinds.count("BURST") == 52
 
 
 def write_case(name, lines, program, timed_writes, result, root=CASE_ROOT):
