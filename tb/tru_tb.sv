@@ -881,8 +881,9 @@ module tru_tb;
     return servo_rise <= read_rise;
   endfunction
 
-  // ACQ.skip as programmed and written before edge rel
-  function automatic int skip_before(input int rel);
+  // ACQ.skip as the clk logic sees it at edge rel: a write performed at aclk edge W reaches it at
+  // edge W + 1
+  function automatic int skip_at(input int rel);
     int skip;
     skip = int'(RESET_SKIP);
     foreach (program_writes[i]) begin
@@ -891,11 +892,32 @@ module tru_tb;
       end
     end
     foreach (timed_writes[i]) begin
-      if (timed_writes[i].address == ADDR_ACQ && timed_writes[i].edge_rel < rel) begin
+      if (timed_writes[i].address == ADDR_ACQ && timed_writes[i].edge_rel + 1 <= rel) begin
         skip = int'(timed_writes[i].data[7:0]);
       end
     end
     return skip;
+  endfunction
+
+  // ACQ.skip of the gate that loads at edge load. The gate takes it at its edge 2, so the skip s
+  // must be the one seen at load - 85 - s + 2. A gate that rose in a drain wakes late, so the
+  // earliest wake that fits is taken, and never one before the served gate was high.
+  function automatic int gate_skip(input int load);
+    bit servo;
+    int high_from;
+    servo = servo_served_at(load - 1);
+    high_from = load - 1;
+    while (high_from > 0 && stimulus[high_from - 1][servo ? 0 : 1]) begin
+      high_from--;
+    end
+    for (int skip = 255; skip >= 0; skip--) begin
+      if (load - LOAD_AFTER_GATE_EDGES - skip >= high_from
+          && skip_at(load - LOAD_AFTER_GATE_EDGES - skip + 2) == skip) begin
+        return skip;
+      end
+    end
+    fail($sformatf("no skip of case %s fits the load at edge %0d", case_name, load));
+    return 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1339,7 +1361,7 @@ module tru_tb;
       if (events_expected[i].kind == EV_TRACKING) begin
         load = events_expected[i].edge_rel;
         servo = servo_served_at(load - 1);
-        plan_add(load - LOAD_AFTER_GATE_EDGES - skip_before(load) + 1, servo, STATE_WAKE, "wake");
+        plan_add(load - LOAD_AFTER_GATE_EDGES - gate_skip(load) + 1, servo, STATE_WAKE, "wake");
         plan_add(load - ACQUIRE_BEFORE_LOAD_EDGES, servo, STATE_ACQUIRE, "acquire");
         plan_add(load - ACQUIRE_BEFORE_LOAD_EDGES - 1, servo, STATE_ACQUIRE, "acquire");
         plan_add(load - ESTIMATE_BEFORE_LOAD_EDGES, servo, STATE_ESTIMATE, "estimate");
@@ -1997,6 +2019,15 @@ module tru_tb;
     status_checks = 1'b0;
   endtask
 
+  // Writes while tracking, then writes around edge 2 of each gate, where the gate takes ACQ.skip
+  // and the burst settings
+  task automatic run_config();
+    run_plain("config_during_gate", 1'b1);
+    axi_write(ADDR_STICKY, 32'h0000_003F, 4'hF, 0);
+    read_expect(ADDR_STICKY, 32'h0000_003F, 32'h0);
+    run_plain("config_capture", 1'b1);
+  endtask
+
   task automatic run_workload();
     int gate_line;
     int skip;
@@ -2324,7 +2355,7 @@ module tru_tb;
       "workload": run_workload();
       "servo_p05", "servo_p20", "servo_p30", "range_low_snr", "phase_step", "drain",
       "both_gates": run_plain(test, 1'b0);
-      "config_during_gate": run_plain(test, 1'b1);
+      "config_during_gate": run_config();
       "resets": run_resets();
       "clears": run_clears();
       "idle": run_idle();
