@@ -430,12 +430,14 @@ def config_during_gate(rng):
 CAPTURE_POINTS = (1, 2, 3, None)
 CAPTURE_SKIP = 2
 CAPTURE_WRITES = (
-    (ADDR_ACQ, (9, 20, 5, 12)),
+    (ADDR_ACQ, (9, 20, 40, 12)),
     (ADDR_BURST_AB, (33 | 98 << 16, 34 | 97 << 16, 31 | 95 << 16, 32 | 99 << 16)),
     (ADDR_BURST_CD, (161 | 226 << 16, 162 | 225 << 16, 159 | 223 << 16, 160 | 227 << 16)),
     (ADDR_BURST_LENGTH, (48, 56, 40, 60)),
 )
-INSIDE_WINDOW1 = 10
+# The inside write of ACQ lands while the gate skips its 40 pairs, and that of a burst register
+# in burst A
+INSIDE_SKIP = 20
 INSIDE_AFTER_MARK = 30
 
 
@@ -479,7 +481,6 @@ def config_capture(rng):
     writes = []
     points = []
     earliest = 20
-    skip = CAPTURE_SKIP
     for address, values in CAPTURE_WRITES:
         for point, value in zip(CAPTURE_POINTS, values):
             rise = rise_for(earliest, point)
@@ -488,9 +489,7 @@ def config_capture(rng):
                 placed = stimulus.place(track, 0.020, rise=rise, rise_bit=40, snr_db=25)
                 fall = placed.end - 8
                 stimulus.gate("read", rise, fall)
-                gate_skip = value if point in (1, 2) else skip
-                inside = rise + 2 + gate_skip + INSIDE_WINDOW1
-                skip = value
+                inside = rise + INSIDE_SKIP
             else:
                 track = servo_wedge(320, defaults.SAM_PATTERN, int(rng.integers(0, 1 << 20)),
                                     tuple(rng.uniform(0.3, 1.0, size=4)), (32, 96, 160, 224), 64,
