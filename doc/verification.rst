@@ -40,8 +40,8 @@ Every run also checks the following from reset on:
 
 The runs that play one case from start to end (all but ``resets``, ``clears``
 and ``idle``) also read ``STATUS`` at edges that the specification fixes for
-each gate that loads the loop. With *L* the load edge and *s* the skip, the
-registers are read after these edges:
+each gate that loads the loop. With *L* the load edge and *s* the skip that the
+gate took at its edge 2, the registers are read after these edges:
 
 ==========  =====  ==================  ==========================================
 state       code   after edge          reason
@@ -120,7 +120,9 @@ Runs
        sticky bit kept through ``aresetn`` in idle (below).
      - DR-8, SR-2
    * - ``config_during_gate``
-     - ``LOOP`` and ``COEF`` written at set edges while tracking.
+     - ``LOOP`` and ``COEF`` written at set edges while tracking, then the
+       ``config_capture`` case: ``ACQ`` and the burst registers written around
+       edge 2 of each gate (below).
      -
    * - ``idle``
      - Both gates low and no bus traffic for 4,000 edges while the ADC keeps
@@ -178,16 +180,55 @@ sector cut after its mark sets ``sync_found``, a load clamped by a low
 ``track_valid`` before ``aresetn``. ``STICKY`` is read just before the reset
 and after it, and every bit set before must still be one.
 
-The third wedge of ``servo_p30`` also tests a wedge without bursts. It starts
-with ``BURST_OFFSET_A`` at 0 and ``BURST_LENGTH`` at 0, so that bit 0, which
-leaves on lane 1 of the cycle that completes the mark, must not enter burst A.
-Burst A is only seen at the ports if it completes, so ``BURST_LENGTH`` is
-written to 88 about 24 edges after the mark. The interface leaves a wedge
-undefined when a burst register changes during it, because each compare takes
-the value present then. The write therefore lands in a stretch of zero ADC
-samples, and every timed sample from eight edges before the write to eight
-after it is zero. Whichever compare takes the new length, burst A sums the same
-samples, and the model and the RTL agree on it.
+The third wedge of ``servo_p30`` also tests a wedge without bursts. It takes
+``BURST_OFFSET_A`` 0 and ``BURST_LENGTH`` 0 at its edge 2, and its mark is
+found on lane 0 with bit 0 on lane 1 of the same cycle. ``BURST_LENGTH`` is
+then written to 88 about 24 edges after the mark, while the wedge is tracked.
+The length is taken once per gate, so the wedge must give no burst at all, and
+the new length applies from the next wedge. A design that compared with the
+register directly would report burst A about 40 edges after the write.
+
+The ``config_during_gate`` run then plays ``config_capture``, which tests the
+rule that a gate takes ``ACQ.skip`` and the burst settings once, at its edge 2.
+A write performed at ``aclk`` edge W reaches the ``clk`` logic at W + 1, so it
+applies to the gate when W + 1 is edge 1 or 2 of that gate and from the next
+gate when it is edge 3 or later. Every register gets four writes, at W + 1 =
+1, 2 and 3 and one well inside a gate, each in its own gate. The gates rise on
+the edge parity that puts each write on an ``aclk`` edge. The inside write of
+``ACQ`` lands at edge 21, while the gate is still skipping its 40 pairs, and
+that of a burst register at edge 185, when the servo has counted 48 bits after
+the mark, in burst A. The skip is 2 at the start and the burst settings are the
+reset values, and the last wedge shows the length written in the wedge before
+it. The values differ by a few pairs or bits, and the generator checks that
+each gate's estimate or bursts would differ if its write applied the other way.
+
+=====  ======  ===================  ======  ======================  =======================
+gate   gate    register             W + 1   value written           value the gate uses
+=====  ======  ===================  ======  ======================  =======================
+1      read    ``ACQ``              1       9                       9
+2      read    ``ACQ``              2       20                      20
+3      read    ``ACQ``              3       40                      20
+4      read    ``ACQ``              21      12                      40
+5      servo   ``BURST_AB``         1       A 33, B 98              A 33, B 98
+6      servo   ``BURST_AB``         2       A 34, B 97              A 34, B 97
+7      servo   ``BURST_AB``         3       A 31, B 95              A 34, B 97
+8      servo   ``BURST_AB``         185     A 32, B 99              A 31, B 95
+9      servo   ``BURST_CD``         1       C 161, D 226            C 161, D 226
+10     servo   ``BURST_CD``         2       C 162, D 225            C 162, D 225
+11     servo   ``BURST_CD``         3       C 159, D 223            C 162, D 225
+12     servo   ``BURST_CD``         185     C 160, D 227            C 159, D 223
+13     servo   ``BURST_LENGTH``     1       48                      48
+14     servo   ``BURST_LENGTH``     2       56                      56
+15     servo   ``BURST_LENGTH``     3       40                      56
+16     servo   ``BURST_LENGTH``     185     60                      40
+17     servo   none                                                 skip 12, length 60
+=====  ======  ===================  ======  ======================  =======================
+
+Gates 5 to 17 take the skip of 12 written in gate 4, and gates 9 and 13 show
+the values written inside gates 8 and 12. Every timed sample, event, estimate
+and ``STATUS`` read of the case is compared with the model, as in the other
+runs, so a gate that takes a value the other way round fails at its first
+timed sample, load or burst that differs.
 
 The ``clears`` run clears each sticky bit against a hardware set. A clear takes
 effect at the ``clk`` edge after the write, and ``aclk`` edges are even, so a set
@@ -230,6 +271,44 @@ low                                              pulse at the other phase passes
 a gate that rises while the      ``both_gates``  ``STATUS`` 0x12 at the first read where the
 other is served not blocked                      servo gate is ignored
 ===============================  ==============  ============================================
+
+The checks of ``config_capture`` and of the third wedge of ``servo_p30`` were
+tried on the broken copies below, each made from the RTL that takes the
+settings at edge 2, in the runs ``config_during_gate``, ``servo_p30``,
+``servo_p20``, ``range_low_snr`` and ``drain``. Edges are those of the case.
+Every copy failed ``config_during_gate`` and passed the last three runs, and
+``servo_p30`` failed only where the table says. The RTL before the servo took
+its own copies of the burst settings fails both runs, ``config_during_gate`` as
+in the second row and ``servo_p30`` as in the first.
+
+=================================  ========================================================
+broken copy                        first failure
+=================================  ========================================================
+servo copy of ``BURST_LENGTH``     burst A of gate 15 (W + 1 = 3) at edge 5750, which must
+reloaded at every edge             not come then. ``servo_p30``: burst A at edge 1023, 39
+                                   edges after the length is written
+servo copies of offsets A and B    timed sample -158 for -177 at edge 2522, 23 edges after
+reloaded at every edge             the mark of gate 7 (W + 1 = 3)
+servo copies of offsets C and D    burst C of gate 11 (W + 1 = 3) at edge 4230, which must
+reloaded at every edge             not come then
+servo copies loaded at edge 3      as for offsets A and B
+servo copies loaded at edge 1      burst A of gate 5 (W + 1 = 1), magnitude 0x05a7 for
+                                   0x05a0. ``servo_p30``: timed sample at edge 976 of the
+                                   third wedge. A copy whose capture is tied low fails in
+                                   exactly the same way, so the servo's clock does not run
+                                   at edge 1 and the copies keep the previous values
+skip count of the estimator        ``STATUS`` 0x02 after edge 873 of gate 3 (W + 1 = 3),
+compared with the live skip        where the estimate state was due
+=================================  ========================================================
+
+Each of these copies fails first at W + 1 = 3, or at the first gate, so the
+writes well inside a gate were tried on their own as well. A copy of the
+generator, outside the repository, wrote a version of ``config_capture`` with
+the points at W + 1 = 1, 2 and inside only (skips 9, 40 and 12). The RTL passed
+it, and the four copies that read a register live failed at their inside write:
+``BURST_LENGTH`` with burst A of its third gate missing at its due edge,
+offsets A and B and offsets C and D with a burst that must not come then, and
+the skip count with ``STATUS`` 0x02 where the estimate state was due.
 
 Figures
 -------
@@ -281,8 +360,8 @@ equivalent:
      - ``range_low_snr``
      - the first gate with skip 37 leaves acquisition early
    * - Servo: ``~burst_empty`` stuck at 1 for bit 0 of burst A
-     - ``servo_p30``
-     - burst A of the third wedge
+     - none now
+     - burst A of the third wedge, before the length was taken per gate
    * - Top: ``fmt_sam_found`` left out of the drain condition
      - ``drain``
      - the read gate that rose in the drain wakes one edge early
@@ -295,6 +374,19 @@ reset and abort, and ``load_clamp`` is the load condition with the clamp test
 added. It is never high without ``load``, which is in the same OR, so no input
 can show the mutant. The sign-off command's own proof over the whole block once
 ran out of time on it and has since proved it equivalent.
+
+The ``~burst_empty`` mutant was caught while ``servo_p30`` changed the burst
+length during its third wedge. Now that a gate keeps the length it took at edge
+2, a gate with ``BURST_LENGTH`` 0 never reports burst A, and the accumulators
+are cleared at the next load, so bit 0 entering burst A can no longer reach an
+output. A broken copy with this change passed all twelve runs. The mutant
+check was not run again for this document.
+
+The sign-off command's lock, design, bench and coverage checks were run on the
+RTL that takes the settings at edge 2, with the cases above. All twelve runs
+passed, and they reach 98.8% of the RTL's lines (649 of 657) and 99.0% of its
+branches (312 of 315). The workload figures were unchanged (1.9607 timed
+samples a cycle, a handoff of 20 cycles and a wake of 2).
 
 With these cases the check caught 30 of 30 mutants in the general draw and 20
 of 20 in control logic, and the runs reach 98.8% of the RTL's lines and 99.0%
@@ -325,8 +417,10 @@ here. Bits of a register outside its defined fields are not checked.
 Model tests
 -----------
 
-``python3 -m pytest model`` runs the model's own tests. They passed, 15 of 15
-in 17 s, in the run made with the reset rule of the sequencer.
+``python3 -m pytest model`` runs the model's own tests. They passed, 17 of 17
+in 10 s, on the model that takes the skip and the burst settings at edge 2.
+Both new tests fail on a copy of the model that reads the registers at every
+edge, and on one that takes them at edge 3.
 
 ==========================================  =============================================
 test                                        what must hold
@@ -342,6 +436,11 @@ test_mark_found_at_the_error_limit          three mismatches found, four missed
 test_servo_without_bursts                   ``BURST_LENGTH`` 0 gives no burst job
 test_gray_decoding                          Gray to binary
 test_servo_track_id_and_bursts              track IDs, burst gains and phase steps
+test_skip_taken_at_edge_2                   an ``ACQ`` write reaching the ``clk`` logic
+                                            at edge 1 or 2 of a gate applies to it, one at
+                                            edge 3, 4 or in window 1 only to the next gate
+test_burst_settings_taken_at_edge_2         the same for each burst register, with the
+                                            inside write in burst A
 test_gate_high_after_reset_waits            a gate high at the last reset edge starts
                                             nothing until it falls and rises again, and
                                             one first high after it wakes as from idle
