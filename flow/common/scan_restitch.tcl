@@ -68,6 +68,21 @@ proc end_target {block port} {
   return $target
 }
 
+# A scan output port handed over from a shared net gets a buffer of its own, since a port must not
+# meet logic directly
+proc port_buffer {block bterm net} {
+  set name [string trimright [regsub -all {[][]} [$bterm getName] _] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRU_PORT_BUFFER)] "${name}_chain_buffer"]
+  set port_net [odb::dbNet_create $block "${name}_chain_end"]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $port_net }
+  }
+  $bterm connect $port_net
+  $buffer setLocation {*}[lrange [$bterm getFirstPinLocation] end-1 end]
+  $buffer setPlacementStatus PLACED
+}
+
 # Existing chains, traced from their scan inputs
 set chains {}
 set link_buffers {}
@@ -156,7 +171,12 @@ dict for {domain members} $by_domain {
       [$inst findITerm $data_pin] connect $previous
       set previous [[$inst findITerm $output_pin] getNet]
     }
-    [dict get $chain end] connect $previous
+    set end [dict get $chain end]
+    if {[$end getTypeName] eq "dbBTerm"} {
+      port_buffer $block $end $previous
+    } else {
+      $end connect $previous
+    }
     utl::info FLW 82 "chain [dict get $chain index] on $domain: [llength $flops] flops on [llength [lsort -unique [lmap inst $flops { [$inst findITerm CLK] getNet }]]] leaves"
   }
 }
@@ -182,3 +202,4 @@ while {$changed} {
   set candidates $kept
 }
 utl::info FLW 83 "$removed cells of old links removed"
+global_connect

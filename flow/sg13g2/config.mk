@@ -10,6 +10,7 @@ export PLATFORM = ihp-sg13g2
 export DONT_USE_CELLS += sg13g2_sdf* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export TRU_SCAN_TWINS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export TRU_PORT_BUFFER = sg13g2_buf_1
 export TRU_SCAN_PINS = SCD SCE Q
 export TRU_CLOCK_GATE = sg13g2_slgcp_*
 
