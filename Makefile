@@ -43,11 +43,11 @@ insertion_report = TRU_ODB=$(call final_odb,$(1)) TRU_LIBS="$(strip $(call view_
 	TRU_REPORT=$(call views_dir,$(1))/reports/clock_insertion_$(2).txt \
 	$(call layout_report,$(ROOT)/scripts/clock_insertion.tcl,$(call views_dir,$(1))/reports/clock_insertion_$(2).log)
 
-# Scan chains of the routed netlist, traced for length and polarity, beside the stitching's own log
+# Scan chains of the routed netlist, traced for length and polarity, beside the restitching's own log
 scan_report = TRU_KIT=$(1) TRU_NETLIST=$(call views_dir,$(1))/tru.v TRU_CONFIG=flow/$(1)/config.mk \
 	TRU_OUT=$(call views_dir,$(1))/reports/scan_chains.f \
 	openroad -no_init -exit scripts/scan_shift/trace_chains.tcl > $(call views_dir,$(1))/reports/scan_chains.txt 2>&1 && \
-	grep -h "FLW-002[12]" $(BUILD)/$(1)/flow/logs/$(PLATFORM_$(1))/tru/base/3_3_place_gp.log \
+	grep -h "FLW-008[23]" $(BUILD)/$(1)/flow/logs/$(PLATFORM_$(1))/tru/base/4_1_cts.log \
 	  > $(call views_dir,$(1))/reports/scan_stitch.txt
 
 # Read-back of the views: technology LEF first, then the cells' LEFs for the routed DEF

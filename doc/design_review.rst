@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. They worked concrete cases through
-it by hand and from the kits' Liberty tables, without synthesis or layout, and
-reported only faults they could show. The plan was fixed for every finding. The
+The plan was reviewed before design work, from the requirements and the plan
+alone. The review worked concrete cases through it by hand and from the kits'
+Liberty tables, without synthesis or layout, and reported only faults it could
+show. The plan was fixed for every finding. The
 last column names the test or run that covers each one, and the result where
 there is one. Runs of the testbench are named ``test=NAME``, model tests
 ``model/test_model.py::NAME``.
@@ -211,3 +211,105 @@ test or run that shows it.
        ``rst_n``, and one first high one edge after it) and
        ``model/test_model.py::test_gate_high_after_reset_waits``. Result: all
        pass. ``test=resets`` fails on the sequencer as it was before the fix.
+
+Third round: layout review
+--------------------------
+
+A review of the signed-off layouts of commit 1b6243f, their constraints and the
+documents found seven points. The first six are faults or gaps in what was
+built. The seventh is a feature that a block in production needs. The build of
+commit de71a0d carries every fix, and the release run rebuilt it from a clean
+checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - On SG13G2 the ADC port registers sat 500 to 1,000 um from their pins
+       and the detector registers as far, so the port timing rested on long
+       wires that the placer was free to lengthen, and the units did not
+       follow the plan's arrangement.
+     - medium
+     - Every port register is found by query and placed at the free site
+       nearest its pin before global placement, then released for
+       legalization (specification, Floorplan). Units are not fenced, and the
+       specification says where the placer departs from the plan.
+     - Run record "Port registers, hold buffers and spare cells", with
+       ``scripts/port_registers.tcl`` before and after and the pictures by
+       unit. Result: mean distance 23 um for the SG13G2 ADC registers (709
+       before) and 3 um on ASAP7, port slack and port-register skew within
+       their limits, sign-off passes on both kits.
+   * - LR-2
+     - The interface left the estimate undefined after an ``ACQ`` write
+       between wake and load, and a wedge's bursts undefined after a burst
+       register write during a servo gate. The model read the skip every
+       cycle while the RTL took it once, so they could disagree.
+     - medium
+     - A gate takes ``ACQ.skip`` and the burst settings once, at its edge 2,
+       and a later write applies from the next gate. The servo keeps copies of
+       the burst settings for this (56 flops). Specification, interface and
+       model state the same rule.
+     - ``test=config_during_gate`` with the case ``config_capture`` (writes
+       that reach the ``clk`` logic at edges 1, 2 and 3 and inside the gate,
+       for each register), ``test=servo_p30``, and the model tests
+       ``test_skip_taken_at_edge_2`` and ``test_burst_settings_taken_at_edge_2``.
+       Result: all pass, and the bench fails on broken RTL copies that reload
+       the copies every edge, take them at edge 1 or 3, or compare the skip
+       live (verification document).
+   * - LR-3
+     - ASAP7 carried 2,366 hold buffers. Half sat on shift links between flops
+       on different clock leaves, because the chains were stitched before the
+       tree, and a third on paths from ``aclk`` to ``clk``.
+     - medium
+     - The chains are stitched again in leaf order after the tree, and one
+       buffer at the ``aclk`` root delays every ``aclk`` launch by about
+       20 ps at FF.
+     - Run record "Port registers, hold buffers and spare cells", with
+       ``scripts/hold_buffers`` before and after and a build without the
+       ``aclk`` root buffer. Result: 689 hold buffers, setup +32.2 ps and hold
+       +11.0 ps, sign-off passes.
+   * - LR-4
+     - The ASAP7 DRC deck checks 36 of the die's 54 windows a draw, and nobody
+       knew which windows the draws had taken.
+     - low
+     - Further draws with ``--seed`` until every window has been checked,
+       with the windows of each draw read from the clips it leaves, since the
+       logs do not name them.
+     - Run record "DRC windows on ASAP7" and ``scripts/drc_windows/windows.py``.
+   * - LR-5
+     - The specification's drop limit counts from the chip's supply to the
+       cells, but the block was judged against the whole limit, leaving the
+       chip's grid no share.
+     - medium
+     - The block keeps a third of the limit (1.0% on ASAP7, 0.67% on SG13G2)
+       and the chip the rest. The specification and the integration notes
+       state the shares and the feed points they assume.
+     - The sign-off command's ``ir`` check. Result: 0.56% on ASAP7 and 0.035%
+       on SG13G2, each within the block's share.
+   * - LR-6
+     - One control mutant survived in the CORDIC holding register, whose load
+       condition no test from the pins reached.
+     - low
+     - None to the design. The verification document shows, with the edge
+       arithmetic, that no pin sequence brings an estimator job and a burst
+       job together (at least 36 edges apart in a gate, 53 across a drain).
+     - ``make check-cordic`` (random pin sequences with a watcher that fails
+       on a meeting or a closer approach). Result: passes, and fails on RTL
+       copies with an extra estimator job. The mutant draw of the release run
+       proved that mutant equivalent and caught 20 of 20 others.
+   * - LR-7
+     - The layout had no spare cells, so any change after tape-out would need
+       new masks for every layer.
+     - low
+     - A grid of spare clusters after global placement: 144 gates and 24 flops
+       on ASAP7, 312 gates and 48 flops on SG13G2, inputs tied, flops on the
+       front-end branch (specification, Spare cells).
+     - Run record "Port registers, hold buffers and spare cells". Result:
+       equivalence, LVS and DRC pass with the spares in place, and idle power
+       is 6.17% of read on both kits.

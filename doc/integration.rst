@@ -6,9 +6,10 @@ These notes are for the chip team that places ``tru`` in the drive controller So
 macro with no memories. Hand-off views per kit are the GDS, the LEF, Liberty for
 each corner, the netlist, SPEF and the SDC of each mode, built by ``make views``.
 
-The figures in these notes come from the build of commit b93b785, made by
-``make views`` on a clean checkout. Each table names the report it was taken
-from. The reports are written beside the views, in ``build/KIT/views/reports``.
+The figures in these notes come from the build of commit de71a0d and its
+sign-off run. The release build reproduced that layout exactly (README). Each
+table names the report it was taken from. The reports of ``make views`` are
+written beside the views, in ``build/KIT/views/reports``.
 
 Hand-off views
 --------------
@@ -79,7 +80,7 @@ SG13G2  ``tru_fast_1p32V_m40C``     fast, 1.32 V, -40 C
 The last step of ``make views`` reads the views back in a fresh session with
 the kit's technology LEF and compares them with each other and with the routed
 database (verification document, Read-back of the hand-off views). In the build
-of commit b93b785 it passed on both kits. The 42 ports (227 bits) agree in name,
+of commit de71a0d it passed on both kits. The 42 ports (227 bits) agree in name,
 direction and width in the LEF, the netlist and all three Liberty views, the
 supply pins are exactly the grid's top straps, the obstructions cover every
 layer the block uses and no other, and the SDC of each mode has that mode's
@@ -95,14 +96,14 @@ uncertainty from the budget. At the slow corner (``readback.txt``):
 =============================  ==========  ==========  ============  ============
 ports                          ASAP7       budget      SG13G2        budget
 =============================  ==========  ==========  ============  ============
-``adc_*`` setup                244 ps      537 ps      1.591 ns      3.250 ns
-``det_*`` clock-to-output      203 ps      490 ps      1.641 ns      2.970 ns
-``fmt_*`` inputs, setup        223 ps      395 ps      1.364 ns      2.400 ns
-``fmt_*`` clock-to-output      287 ps      395 ps      1.636 ns      2.400 ns
-``rst_n`` setup                221 ps      395 ps      1.348 ns      2.400 ns
-``s_axi_*`` setup              260 ps      913 ps      1.809 ns      5.540 ns
-``s_axi_*`` clock-to-output    209 ps      913 ps      1.419 ns      5.540 ns
-``aresetn`` setup              256 ps      913 ps      1.640 ns      5.540 ns
+``adc_*`` setup                259 ps      537 ps      1.335 ns      3.250 ns
+``det_*`` clock-to-output      232 ps      490 ps      1.499 ns      2.970 ns
+``fmt_*`` inputs, setup        258 ps      395 ps      1.341 ns      2.400 ns
+``fmt_*`` clock-to-output      243 ps      395 ps      1.485 ns      2.400 ns
+``rst_n`` setup                256 ps      395 ps      1.229 ns      2.400 ns
+``s_axi_*`` setup              268 ps      913 ps      1.677 ns      5.540 ns
+``s_axi_*`` clock-to-output    183 ps      913 ps      1.341 ns      5.540 ns
+``aresetn`` setup              261 ps      913 ps      1.514 ns      5.540 ns
 =============================  ==========  ==========  ============  ============
 
 The typical and fast views leave more margin on every line.
@@ -215,24 +216,26 @@ clock pins after an ideal edge at the block's pin, with the SPEF's wires and
 nominal delays (the 5% OCV of the constraints left out). The port budgets count
 from the clock at the port registers, so the chip's tree should treat each clock
 pin as a sink whose own delay is the mean below. The two trees differ inside the
-block, for example by 79 ps at the SG13G2 slow corner, and sign-off times the
-paths between the clocks with those trees, so the chip only has to keep the
-difference at the pins within the limit above. Figures are from
+block, and on ASAP7 on purpose: one buffer at the ``aclk`` root delays every
+``aclk`` register by about 20 ps at FF, so that the paths from ``aclk`` to
+``clk`` need fewer hold buffers. Sign-off times the paths between the clocks
+with those trees, so the chip only has to keep the difference at the pins
+within the limit above. Figures are from
 ``clock_insertion_CORNER.txt``.
 
 ======  ========  ====================================  ====================================
 kit     corner    ``clk`` earliest, mean, latest        ``aclk`` earliest, mean, latest
 ======  ========  ====================================  ====================================
-ASAP7   SS        135.1, 144.7, 154.6 ps                112.6, 126.1, 138.1 ps
-ASAP7   TT        98.7, 107.8, 116.2 ps                 84.9, 93.0, 100.8 ps
-ASAP7   FF        77.4, 87.2, 94.6 ps                   68.8, 74.3, 81.4 ps
-SG13G2  slow      1.172, 1.204, 1.262 ns                1.254, 1.283, 1.315 ns
-SG13G2  typical   0.751, 0.771, 0.802 ns                0.795, 0.814, 0.836 ns
-SG13G2  fast      0.512, 0.526, 0.545 ns                0.539, 0.552, 0.567 ns
+ASAP7   SS        129.3, 138.5, 148.3 ps                166.4, 178.8, 189.7 ps
+ASAP7   TT        96.4, 102.7, 110.9 ps                 121.0, 129.6, 137.7 ps
+ASAP7   FF        75.3, 82.9, 89.9 ps                   95.3, 102.0, 108.7 ps
+SG13G2  slow      1.143, 1.159, 1.189 ns                1.148, 1.186, 1.216 ns
+SG13G2  typical   0.723, 0.747, 0.764 ns                0.735, 0.759, 0.779 ns
+SG13G2  fast      0.485, 0.516, 0.525 ns                0.499, 0.514, 0.530 ns
 ======  ========  ====================================  ====================================
 
-Every ``clk`` register (2,366 of them, on the free and the gated branches) and
-every ``aclk`` register (1,404) is counted.
+Every ``clk`` register (2,422 flops of the design and 24 spare flops on ASAP7,
+48 on SG13G2) and every ``aclk`` register (1,404) is counted.
 
 Resets
 ------
@@ -262,10 +265,12 @@ ends. The specification (Drain and gate rules) gives the edges.
 Scan
 ----
 
-Scan is full scan with eight chains, stitched by location after placement. Five
-chains hold the ``clk`` flops, all branches together, and three hold the
-``aclk`` flops. No chain crosses from one clock to the other. Chain *i* runs
-from ``scan_in[i]`` to ``scan_out[i]``, and every scan pin is on the south edge.
+Scan is full scan with eight chains. Five chains hold the ``clk`` flops, all
+branches together, and three hold the ``aclk`` flops. No chain crosses from one
+clock to the other. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and
+every scan pin is on the south edge. The chains are stitched by location after
+placement and stitched again after the clock tree, in the order of the tree's
+leaf buffers, so that few shift links join flops on different leaves.
 
 In shift mode ``scan_en`` is held high, both clock pins carry the tester's shift
 clock in phase, and every clock gate is opened by ``scan_en`` on its test
@@ -273,34 +278,73 @@ enable. The shift SDC clocks the chains at 10 ns (100 MHz) on ASAP7 and 20 ns
 (50 MHz) on SG13G2, with ``scan_in``, ``scan_en`` and ``scan_out`` timed at half
 the period each way.
 
-The lengths are those that the stitching reported (``scan_stitch.txt``). The
-trace of the routed netlist found the same lengths, every scan flop in a chain,
-and no chain that inverts (``scan_chains.txt``). The ASAP7 scan flops shift out
-through an inverting output, and every chain holds an even number of them. The
-table holds for both kits:
+The lengths are those that the restitching reported (``scan_stitch.txt``). The
+trace of the routed netlist found the same lengths and every scan flop in a
+chain (``scan_chains.txt``). The ASAP7 scan flops shift out through an
+inverting output, so a chain with an odd number of them inverts, counting the
+inverters that repair put on the way. A chain that inverts delivers at
+``scan_out`` the complement of what entered at ``scan_in``:
 
-=====  ========  =======  ============
-chain  clock     flops    polarity
-=====  ========  =======  ============
-0      ``clk``   474      not inverted
-1      ``clk``   474      not inverted
-2      ``clk``   474      not inverted
-3      ``clk``   474      not inverted
-4      ``clk``   470      not inverted
-5      ``aclk``  468      not inverted
-6      ``aclk``  468      not inverted
-7      ``aclk``  468      not inverted
-=====  ========  =======  ============
+=====  ========  =======  ================  ================
+chain  clock     flops    ASAP7             SG13G2
+=====  ========  =======  ================  ================
+0      ``clk``   485      inverted          not inverted
+1      ``clk``   485      inverted          not inverted
+2      ``clk``   485      inverted          not inverted
+3      ``clk``   485      inverted          not inverted
+4      ``clk``   482      not inverted      not inverted
+5      ``aclk``  468      not inverted      not inverted
+6      ``aclk``  468      not inverted      not inverted
+7      ``aclk``  468      not inverted      not inverted
+=====  ========  =======  ================  ================
 
-A pattern therefore needs 474 shift cycles to load every chain.
+A pattern therefore needs 485 shift cycles to load every chain. The spare flops
+are not scan flops and are on no chain.
+
+Power
+-----
+
+The sign-off command takes sustained-read power from the ``test=workload`` run
+of the testbench on the final netlist with the routed parasitics, at the
+typical corner, which is the only corner at which it runs power. The workload is
+a sustained read at +2.0% frequency offset, counted over 1,500 to 12,500 ns of
+the run on ASAP7 and 9,000 to 76,000 ns on SG13G2. Idle power comes from our
+own check (``make checks``), with both gates low and a quiet bus, against read
+power from the same workload in the same tool. The two read figures differ a
+little, because the tools and windows differ. Figures from the build of commit
+de71a0d:
+
+======  =================  ================  ==============  ===================
+kit     read power (TT)    of it, leakage    idle power      idle against read
+======  =================  ================  ==============  ===================
+ASAP7   7.418 mW           39.9 uW           0.465 mW        6.17%, limit 18%
+SG13G2  32.91 mW           6.5 uW            2.066 mW        6.19%, limit 14%
+======  =================  ================  ==============  ===================
+
+Leakage at the slow corners was not run. On ASAP7 it is several times the
+typical figure.
 
 Power feed points
 -----------------
 
 The static IR drop is judged with feed points where the parent grid joins the
-block's grid, never over every strap. The limits are 3% per rail on ASAP7 and
-2% on SG13G2, for the block alone, so the parent's own drop comes on top of
-them.
+block's grid, never over every strap. The specification's limits, 3% per rail
+on ASAP7 and 2% on SG13G2, count from the chip's supply to the cells, so the
+chip's own drop and the block's add. The block keeps a third of each limit and
+leaves the rest to the chip:
+
+======  ======  =============  ============  ==========================  ===================
+kit     limit   block's share  chip's share  block's drop (VDD, VSS)     feed points
+======  ======  =============  ============  ==========================  ===================
+ASAP7   3%      1.0%           2.0%          0.56%, 0.49%                30 VDD and 32 VSS
+                                                                         strap ends
+SG13G2  2%      0.67%          1.33%         0.035%, 0.033%              196 VDD and 203 VSS
+                                                                         strap crossings
+======  ======  =============  ============  ==========================  ===================
+
+The drops are the sign-off command's ``ir`` check on the workload's power. The
+chip's grid must therefore hold its own drop to the block's feed points within
+2.0% on ASAP7 and 1.33% on SG13G2.
 
 On ASAP7 the block's grid ends on vertical M9 straps. The parent feeds each
 strap at both of its ends, on the north and south edges of the block.
@@ -310,8 +354,28 @@ On SG13G2 the block's grid ends on vertical TopMetal1 straps, 4 um wide at a
 chip's grid to cross the block with horizontal TopMetal2 straps, each net every
 100 um, VDD 50 um above the lower edge of the core and VSS 50 um above each VDD
 strap. The block is fed where these straps cross its own straps of the same
-net, about 200 points for each net, and the drop is judged from there. A chip
-grid with a wider TopMetal2 pitch gives the block a larger drop.
+net, and the drop is judged from there. A chip grid with a wider TopMetal2
+pitch gives the block a larger drop.
+
+Spare cells
+-----------
+
+The layout holds spare cells for a change in the metal layers alone, in clusters
+at the centres of an even grid over the core (specification, Spare cells). Their
+names start with ``spare_``, followed by the cluster's column and row, the cell
+kind and a copy number, and each gate input sits on its own tie cell
+(``spare_..._tie``). Spare flops take their clock from the front-end branch.
+
+======  ===========================  ======================================  ==============
+kit     clusters                     each cluster                            in all
+======  ===========================  ======================================  ==============
+ASAP7   4 x 3, 21 x 19 um apart      2 INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2,    144 gates,
+                                     OR2x2, XOR2x1, AOI22x1, OAI21x1,         24 flops
+                                     BUFx2, 2 DFFHQNx1
+SG13G2  6 x 4, 178 um apart          2 inv_1, 2 nand2_1, 2 nor2_1, and2_1,    312 gates,
+                                     or2_1, xor2_1, a22oi_1, o21ai_1,         48 flops
+                                     mux2_1, buf_1, 2 dfrbpq_1
+======  ===========================  ======================================  ==============
 
 What was not checked
 --------------------
@@ -321,12 +385,14 @@ What was not checked
   notes that density was not checked. Density rules hold over windows of the
   finished die, so the chip must fill over the block and check density with the
   block in place.
-* Design rules on ASAP7 in full. The kit's deck ran on 36 of the die's 54
-  windows in each sign-off draw, and three draws passed. The chip's run over the
-  merged GDS covers the rest.
+* Design rules on ASAP7 over the whole die in one run. The kit's deck runs on
+  36 of the die's 54 windows in each sign-off draw. Several draws together
+  covered every window (run record "DRC windows on ASAP7"), but no single run
+  saw the die whole, so the chip's run over the merged GDS is the first.
 * Antennas on nets that cross the block's edge. The SG13G2 LEF carries the
   pins' gate and diffusion areas for the chip's router, and the ASAP7 kit has
   no antenna rules. Neither was checked with a chip around the block.
+* Leakage and power at the slow and fast corners.
 * Hold at the ports against the Liberty views. The read-back judges setup and
   clock-to-output only. Hold inside the block is signed off at the fast corner.
 * The spread of the wires between corners, and crosstalk. Each view uses the one

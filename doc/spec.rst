@@ -485,24 +485,24 @@ combinational logic. ASAP7 maps the arithmetic onto full adders and majority
 cells, and the selects and compares onto wide AND-OR cells such as AO222 and
 AO332, so its mean logic gate has 4.0 inputs. SG13G2 has no adder cell, and its
 widest complex gates take four inputs, so the same functions come out of gates
-with 2.8 inputs on average. The interpolator's multipliers take 2,363 cells on
-ASAP7 and 3,899 on SG13G2, and the tap sums with rounding and saturation 562 and
-1,247. ASAP7 therefore needs 0.74 times the cells of SG13G2 for this design,
-where the estimate had assumed 1.5 times. The cells by kind (run record "Cells
-by kind", from the build of commit 1f6e18a):
+with 2.8 inputs on average. The interpolator's multipliers take 2,384 cells on
+ASAP7 and 3,884 on SG13G2, and the tap sums with rounding and saturation 583 and
+1,249. ASAP7 therefore needs 0.74 times the cells of SG13G2 for this design,
+where the estimate had assumed 1.5 times. The cells by kind, from the build
+of commit de71a0d (``runs/cell_kinds.txt``):
 
 =================  ===============  ===============  ===============  ===============
 kind               ASAP7 synth.     ASAP7 placed     SG13G2 synth.    SG13G2 placed
 =================  ===============  ===============  ===============  ===============
-adder, majority    1,757            1,760            0                0
-complex gate       6,729            6,726            9,487            9,487
-simple gate        3,008            2,996            10,169           10,169
-inverter           4,632            4,977            2,553            4,783
-buffer, delay      0                1,612            1,053            2,147
+adder, majority    1,757            1,757            0                0
+complex gate       6,729            6,729            9,487            9,493
+simple gate        3,008            2,997            10,169           10,157
+inverter           4,632            4,973            2,553            4,757
+buffer             0                1,609            1,053            1,984
 flop               3,826            3,826            3,826            3,826
 clock gate         46               46               46               46
 tie, mux           14               22               16               556
-total              20,012           21,965           27,150           31,014
+total              20,012           21,959           27,150           30,819
 =================  ===============  ===============  ===============  ===============
 
 Placed counts are from the final netlist without fill, tap and decap cells and

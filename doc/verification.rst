@@ -379,29 +379,23 @@ The ``~burst_empty`` mutant was caught while ``servo_p30`` changed the burst
 length during its third wedge. Now that a gate keeps the length it took at edge
 2, a gate with ``BURST_LENGTH`` 0 never reports burst A, and the accumulators
 are cleared at the next load, so bit 0 entering burst A can no longer reach an
-output. A broken copy with this change passed all twelve runs. The mutant
-check was not run again for this document.
+output. A broken copy with this change passed all twelve runs.
 
-The sign-off command's lock, design, bench and coverage checks were run on the
-RTL that takes the settings at edge 2, with the cases above. All twelve runs
-passed, and they reach 98.8% of the RTL's lines (649 of 657) and 99.0% of its
+The sign-off run of the build of commit de71a0d, which carries the settings
+taken at edge 2 and the cases above, caught 30 of 30 mutants in the general
+draw and 20 of 20 in control logic on both kits, with three more proved
+equivalent: ``load_clamp`` left out of the drain condition, a stuck bit of the
+timing loop's decision step that no sample value reaches, and the inverted
+``est_job_valid`` in the load condition of the CORDIC holding register's index.
+Its coverage run reached 98.8% of the RTL's lines (649 of 657) and 99.0% of its
 branches (312 of 315). The workload figures were unchanged (1.9607 timed
 samples a cycle, a handoff of 20 cycles and a wake of 2).
 
-With these cases the check caught 30 of 30 mutants in the general draw and 20
-of 20 in control logic, and the runs reach 98.8% of the RTL's lines and 99.0%
-of its branches.
-
-The run made with the reset and gate checks above, on the RTL whose sequencer
-blocks both gates in reset, gave the same coverage and 30 of 30 in the general
-draw, but 19 of 20 in control logic. The survivor inverts ``est_job_valid`` in
-the condition that loads the CORDIC holding register's index and operands. The
-earlier runs proved it equivalent, and this time the proof did not finish
-within its limit. A mutant run of commit e9951b8 (``--only
-lock,design,mutants``) gave the same result, 30 of 30 and 19 of 20 with this
+Earlier runs did not always finish the proof for the holding register mutant.
+The run of commit e9951b8 caught 19 of 20 in control logic and left it as a
 survivor. It only changes what the holding register keeps while it is empty,
 and the next section shows that the register is never loaded from the pins,
-so the survivor stays listed as one that no test can kill.
+so no test can kill it when the proof does not finish.
 
 CORDIC holding register
 -----------------------

@@ -4,32 +4,32 @@ tru_asap7,bench_idle_end_ns,5040.94
 tru_asap7,bench_idle_start_ns,1276.94
 tru_asap7,bench_timed_per_cycle,1.9607
 tru_asap7,bench_wake_cycles,2
-tru_asap7,cell_area_um2,3417.77
+tru_asap7,cell_area_um2,3362.06
 tru_asap7,core_area_um2,4658.4
 tru_asap7,die_area_um2,5261.77
 tru_asap7,excepted_endpoints,0
 tru_asap7,exceptions,2
-tru_asap7,hold_slack_ns,0.009387
+tru_asap7,hold_slack_ns,0.011031
 tru_asap7,period_ns,0.941
-tru_asap7,power_mw,7.3653
-tru_asap7,setup_slack_ns,0.040336
-tru_asap7,synth_cells,19722
-tru_asap7,timed_endpoints,15390
-tru_asap7,wire_length_um,96795.5
+tru_asap7,power_mw,7.41793
+tru_asap7,setup_slack_ns,0.032202
+tru_asap7,synth_cells,20012
+tru_asap7,timed_endpoints,15614
+tru_asap7,wire_length_um,106628
 tru_sg13g2,bench_handoff_cycles,20
 tru_sg13g2,bench_idle_end_ns,30588.5
 tru_sg13g2,bench_idle_start_ns,7748.47
 tru_sg13g2,bench_timed_per_cycle,1.9607
 tru_sg13g2,bench_wake_cycles,2
-tru_sg13g2,cell_area_um2,506702
+tru_sg13g2,cell_area_um2,515157
 tru_sg13g2,core_area_um2,759987
 tru_sg13g2,die_area_um2,798835
 tru_sg13g2,excepted_endpoints,0
 tru_sg13g2,exceptions,2
-tru_sg13g2,hold_slack_ns,0.04999
+tru_sg13g2,hold_slack_ns,0.050043
 tru_sg13g2,period_ns,5.71
-tru_sg13g2,power_mw,32.2006
-tru_sg13g2,setup_slack_ns,0.208458
-tru_sg13g2,synth_cells,27022
-tru_sg13g2,timed_endpoints,15390
-tru_sg13g2,wire_length_um,1.32197e+06
+tru_sg13g2,power_mw,32.912
+tru_sg13g2,setup_slack_ns,0.38698
+tru_sg13g2,synth_cells,27150
+tru_sg13g2,timed_endpoints,15614
+tru_sg13g2,wire_length_um,1.42706e+06

@@ -60,7 +60,7 @@ export TRU_SPARE_TIE_PIN = L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRU_ROOT)/flow/common/post_cts.tcl
-# One buffer at the aclk root, where the tree comes out shallower than clk's
+# One buffer at the aclk root takes the place of hold buffers on the paths from aclk to clk
 export TRU_ACLK_DELAY = BUFx4_ASAP7_75t_L 1
 
 # Repair

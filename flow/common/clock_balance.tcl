@@ -1,6 +1,8 @@
-# The aclk tree has a third of clk's sinks and comes out about one buffer shallower, so paths from aclk
-# to clk saw a late capture on top of the 38 ps crossing uncertainty and took hundreds of hold buffers.
-# Buffers at the aclk root, next to its pin, bring the two insertions together.
+# Paths from aclk to clk carry 38 ps of hold uncertainty on ASAP7, and the two trees reach their
+# registers within a few ps of each other, so hundreds of those paths needed hold buffers. Buffers at
+# the aclk root, next to its pin, launch every aclk path later: one BUFx4 adds about 20 ps at FF and
+# 37 ps at SS, which hold repair would otherwise add path by path. The paths from aclk to clk have the
+# setup slack to give.
 
 set block [ord::get_db_block]
 lassign $::env(TRU_ACLK_DELAY) cell count
