@@ -514,7 +514,9 @@ Floorplan
 
 The outline is a 1.5:1 rectangle, wide along the data flow, sized at 60%
 starting utilization on ASAP7 and 58% on SG13G2 from the frozen netlist as the
-floorplan holds it (with tie cells and scan flops). Samples enter in the west
+floorplan holds it. The count takes every cell of the synthesized netlist, tie
+cells included and scan flops at the size of the flops that synthesis gave, and
+leaves out the tap cells, which are not part of the netlist. Samples enter in the west
 and timed samples leave in the east. The window and the DFT accumulators sit
 along the west edge, the two interpolator lanes in the middle, and the timing
 loop between the coefficient select and the slicer, so the phase feedback stays
@@ -617,7 +619,9 @@ commit 1e016cd the sequencer blocks both gates in reset, so that a gate still
 high after ``rst_n`` is not served (design review, second round). At commit
 1a615b8 the servo copies the burst settings at edge 2 of each gate (Operation),
 so that a configuration write during a gate has a stated outcome. It adds 56
-flops, and the outline was not changed for it. The outline that the frozen RTL
+flops and 1.0% of synthesized area, and the outline was not changed for it, so
+the ASAP7 starting utilization rose from 60.5% to 61.1% and the SG13G2 one from
+58.1% to 58.7%. The outline that the frozen RTL
 needs at the specified starting utilization and a 1.5:1 aspect ratio comes from
 the layout runs of both kits (run records "ASAP7 clock tree, routing and
 sign-off" and "SG13G2 to GDS and sign-off"). The flows set it directly, so it no

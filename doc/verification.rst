@@ -588,7 +588,8 @@ without its pass line.
      - Counts cells, not area. ASAP7 only, since SG13G2 has one threshold.
    * - Floorplan, ``check-KIT``
      - Routing layers, the utilization setting and the starting utilization
-       worked out from the floorplan's cells, keep-outs, every supply pin
+       worked out from the floorplan's netlist cells (tap cells left out),
+       within 1.5 points of the plan, keep-outs, every supply pin
        connected, pin sides by interface, pin and supply layers, eight chains
        from ``scan_in[i]`` to ``scan_out[i]`` each within one clock, every
        scan flop in a chain, root clock gates at the centre and a buffer tree

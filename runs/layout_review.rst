@@ -138,6 +138,20 @@ sat on a net with logic. Such a port now gets a buffer of its own. Both faults
 are gone in the build of commit de71a0d, where equivalence, gate-level
 simulation and the workload pass on both kits.
 
+Floorplan check
+---------------
+
+The CI run of commit 6f3b0cc failed our own floorplan check on ASAP7: starting
+utilization 61.5% against the planned 60% with 1.5 points allowed. The 56 flops
+that the servo now keeps for the burst settings add 1.0% to the synthesized
+area, and the outline is frozen. The check had counted the 724 tap cells as
+well, which the flow adds after synthesis and which the specification's
+sizing rule (60% of the core in synthesized cells) does not count. They are
+0.45% of the core. The check now leaves them out, as the specification
+defines, and reads 61.1% on ASAP7 and 58.7% on SG13G2 for the present RTL, and
+60.5% and 58.1% for the build of commit e9951b8. With tap cells counted the
+ASAP7 figure is 61.5%, at the edge of the allowance.
+
 Not run
 -------
 

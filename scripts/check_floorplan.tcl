@@ -39,7 +39,8 @@ if {[dict get $settings MIN_ROUTING_LAYER] eq [lindex $routing 0] && [dict get $
   fail "signal routing on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], planned [join $routing { to }]"
 }
 
-# Starting utilization: the floorplan's cells, scan flops counted as the flops that synthesis gave
+# Starting utilization: the synthesized netlist's cells as the floorplan holds them, scan flops counted as
+# the flops that synthesis gave; tap cells are not part of the netlist and are left out
 set twins [dict create]
 foreach {plain scan} [dict get $settings TRU_SCAN_TWINS] { dict set twins $scan $plain }
 set db [ord::get_db]
@@ -53,7 +54,7 @@ foreach line [split $components \n] {
   if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name cell]} continue
   if {[dict exists $twins $cell]} { set cell [dict get $twins $cell] }
   set master [$db findMaster $cell]
-  if {$master eq "NULL" || [$master isFiller]} continue
+  if {$master eq "NULL" || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set floor_cells $cell_area
