@@ -196,7 +196,9 @@ port-report:
 	$(foreach kit,$(KITS),$(call port_registers,$(kit),$(call results,$(kit))/6_final.odb,$(BUILD)/$(kit)/final/tru.spef,$(call view_libs_$(kit),$(firstword $(VIEW_CORNERS_$(kit)))),$(REPORTS)/port_registers_$(kit).txt) && ) true
 
 # Full sign-off of both builds, one at a time, then the project's own checks on the final netlists
+# A release passes SIGNOFF_FLAGS=--release, which applies the release bars
+SIGNOFF_FLAGS ?=
 signoff: gds-asap7 gds-sg13g2
-	signoff run signoff/tru_asap7.toml
-	signoff run signoff/tru_sg13g2.toml
+	signoff run signoff/tru_asap7.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tru_sg13g2.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
