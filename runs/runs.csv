@@ -54,3 +54,9 @@ drc_seeds_asap7,2026-12-20,0b99693,asap7,drc,,,,,0,23291,3417.8,"sign-off DRC al
 margin_sg13g2,2026-12-20,5c4f5b2,sg13g2,signoff,0.208,0.0,0.050,0,0,31174,506702,"setup repair margin 0.2 ns: SIGNOFF PASS, setup +0.208 ns against +0.014 ns, cell area +1.1%, idle 6.30% of read"
 release3_asap7,2026-12-20,1b6243f,asap7,signoff,0.040,0.0,0.009,0,0,23291,3417.8,"make signoff from a clean checkout: SIGNOFF PASS with the record check, drop 0.52%, idle 5.94% of read, SLVT 4.37%, scan and reset checks pass"
 release3_sg13g2,2026-12-20,1b6243f,sg13g2,signoff,0.208,0.0,0.050,0,0,31174,506702,"make signoff from a clean checkout: SIGNOFF PASS with the extra DRC rules and the record check, drop 0.05%, idle 6.30% of read, scan and reset checks pass"
+review_ports_asap7,2026-12-20,de71a0d,asap7,signoff,0.032,0.0,0.011,0,0,21959,3362.1,"port registers at their pins, chains restitched in leaf order, one buffer at the aclk root, spare cells: all checks pass but record, 689 hold buffers against 2,364, idle 6.17% of read"
+review_ports_sg13g2,2026-12-20,de71a0d,sg13g2,signoff,0.387,0.0,0.050,0,0,30819,515157,"port registers at their pins (ADC mean 23 um against 709), chains restitched, spare cells: all checks pass but record, 117 hold buffers, idle 6.19% of read"
+trial_no_aclk_buffer,2026-12-20,de71a0d,asap7,slack,0.0385,0.0,0.011,,,,,"the same layout without the aclk root buffer, slack and power checks only: 1,050 hold buffers against 689, setup 6 ps better"
+restitch_fault_sg13g2,2026-12-20,1f6e18a,sg13g2,signoff,,,,,,,,"first restitch moved a buffer that also fed logic: workload failed on the final netlist (STATUS drain for idle); fixed by walking back only through cells that feed the port alone"
+restitch_port_sg13g2,2026-12-20,4a923fb,sg13g2,signoff,,,,,,,,"scan_out[7] handed over on a shared net: electrical port_buffers failed; a handed-over port now gets its own buffer"
+spares_on_clk_root,2026-12-20,1f6e18a,sg13g2,checks,,,,,,,,"spare flops on the clk root: idle 9.43% of read against 6.30%; moved to the front-end branch: 6.17%"

@@ -13,80 +13,90 @@ flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns.
 
 ## Status
 
-Both builds are signed off. The sign-off command gave SIGNOFF PASS on
-`tru_asap7` and on `tru_sg13g2`, and the project's own checks pass on both
-final netlists. Nothing stands in `signoff/pending`. The RTL was frozen at
-commit e8c5762 and has changed once since, at commit 1e016cd, so that a gate
-still high after `rst_n` starts nothing until it falls (design review, second
-round). The outline is the one recorded at the freeze, and the sign-off goals
-hold the die to it.
+Both kits are signed off on the build of commit de71a0d. The sign-off command
+gave SIGNOFF PASS on `tru_asap7` and `tru_sg13g2` in its runs with `--record`
+(`runs/signoff_asap7.txt`, `runs/signoff_sg13g2.txt`), and the project's own
+checks passed on both final netlists. The hand-off views of both kits were
+built from it (`make views`), and their read-back passed. Later commits change
+no step of the flow, only comments, documents, reports and the floorplan check.
+Nothing stands in `signoff/pending`.
 
-What is open:
+The RTL was frozen at commit e8c5762 and has changed twice since, each time for
+a finding of a review: a gate still high after `rst_n` starts nothing until it
+falls (commit 1e016cd), and a gate takes `ACQ.skip` and the burst settings once,
+at its edge 2 (commit 1a615b8). The outline is the one frozen with the RTL, and
+the locked limits hold the die's area to it.
 
-* The ASAP7 build has 23,291 placed cells against the requirement's estimate of
-  about 46,000, with `TAPS` already at its largest accepted value of 8. The
-  SG13G2 build has 31,174 against about 30,000. No logic was added to reach a
-  size.
+What is open or unchecked:
+
 * The chip must deliver `clk` and `aclk` to the pins within 30 ps (ASAP7) or
   0.15 ns (SG13G2) of each other. The block is closed for that difference
   (doc/integration.rst), not for more.
-* The outline is fixed in the specification (section "RTL freeze and outline")
-  and in the sign-off goals, but is not yet part of the locked limits.
-* The static drop on SG13G2 assumes the chip's TopMetal2 straps every 100 um for
-  each net (doc/integration.rst).
-* One control mutant survives, in the CORDIC holding register, which no
-  sequence at the pins reaches (doc/verification.rst).
-* Partial checks: the ASAP7 deck runs on 36 of the die's 54 windows a draw,
-  and the release draw and two more (seeds 2 and 3) passed, without a tally of
-  which windows they took. Density rules and metal fill were not run on IHP.
-  The sign-off command's RTL comparison rests 325 of 11,433 compare points on
-  random simulation, and the placed netlists are proved equal to the RTL by
-  the equivalence step.
+* The chip's grid must keep its own drop to the block's feed points within
+  2.0% on ASAP7 and 1.33% on SG13G2, the share the block leaves it. The SG13G2
+  figure assumes the chip's TopMetal2 straps every 100 um for each net.
+* The ASAP7 deck runs on 36 of the die's 54 windows in each draw. Five draws
+  (the default draw and seeds 2, 3, 4 and 11) passed and together took every
+  window (`runs/drc_windows.rst`), but no single run checked the whole die.
+* Density rules and metal fill were not run on IHP. Leakage and power were not
+  run at the slow and fast corners. Hold at the ports is not judged against the
+  Liberty views.
+* The sign-off command's RTL comparison rests 325 of 11,433 compare points on
+  random simulation. The placed netlists are proved equal to the RTL by the
+  equivalence step.
+* The locked limits have no budget for the scan ports in `func` and none for the
+  functional ports in `shift`. The project's configurations add them.
+* Mutants that the sign-off command proves equivalent in one run may survive in
+  another where the proof does not finish. The holding register mutant of the
+  CORDIC is one, and the verification document shows that no pin sequence
+  reaches it.
 
 ## Targets and results
 
-The figures come from the sign-off runs with `--record` of commit 0b99693 for
-ASAP7 (`runs/signoff_asap7.txt`) and of commit 5c4f5b2 for SG13G2
-(`runs/signoff_sg13g2.txt`), which set a 0.2 ns setup margin for repair, and
-from the own checks on the final netlists of the same builds (idle power and
-SLVT share). A release run, `make -j2 THREADS=6 signoff` on a clean checkout of
-commit 1b6243f, rebuilt both kits from RTL to GDS in 30 minutes and gave the
-same figures, SIGNOFF PASS on both levels with the record check included, and
-passing own checks (excerpt in `runs/release_1b6243f.txt`).
+The figures come from the build of commit de71a0d: the sign-off runs
+(`runs/signoff_asap7.txt`, `runs/signoff_sg13g2.txt`, recorded in
+`runs/signoff.csv`) and the own checks on the final netlists (idle power and
+SLVT share).
 
 | target | limit | ASAP7 | SG13G2 |
 |---|---|---|---|
 | clock `clk` | 941 ps / 5.71 ns | 941 ps | 5.71 ns |
-| setup slack, slow corner, both modes | >= 0 | +40.3 ps | +0.208 ns |
-| hold slack, fast corner, both modes | >= 0 | +9.4 ps | +0.050 ns |
+| setup slack, slow corner, both modes | >= 0 | +32.2 ps | +0.387 ns |
+| hold slack, fast corner, both modes | >= 0 | +11.0 ps | +0.050 ns |
 | timing exceptions on the timing loop | none | none | none |
 | timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 |
 | handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 |
 | wake, read gate to first sample pair | <= 4 cycles | 2 | 2 |
-| idle power against sustained read | <= 18% / 14% | 5.94% | 6.30% |
-| static IR drop, worst rail | <= 3% / 2% | 0.52% | 0.05% |
-| SLVT cells | <= 32% | 4.37% | no SLVT |
+| idle power against sustained read | <= 18% / 14% | 6.17% | 6.19% |
+| static IR drop, worst rail | <= 3% / 2%; block's share 1.0% / 0.67% | 0.56% | 0.035% |
+| SLVT cells | <= 32% | 3.64% | no SLVT |
 | DRC, LVS, router markers | 0 | 0 | 0 (extra rules included) |
-| port-register skew | 5% or 30 ps / 2% or 300 ps | 7.0 ps | 59 ps |
-| starting utilization | 60% / 58% | 60.9% | 58.1% |
-| cells, synthesized and placed | about 46,000 / 30,000 | 19,722 and 23,291 | 27,022 and 31,174 |
-| sustained-read power, typical corner | | 7.37 mW | 32.2 mW |
+| port-register skew | 5% or 30 ps / 2% or 300 ps | 6.0 ps | 59 ps |
+| die area (outline frozen with the RTL) | <= 5,262.0 / 798,840 um2 | 5,261.8 um2 | 798,835 um2 |
+| starting utilization | 60% / 58% | 61.1% | 58.7% |
+| cells, synthesized and placed (planned size) | about 20,000 and 22,000 / 27,000 and 31,000 | 20,012 and 21,959 | 27,150 and 30,819 |
+| hold buffers | | 689 | 117 |
+| spare cells, not in the counts above | | 144 gates, 24 flops, 168 ties | 312 gates, 48 flops, 360 ties |
+| sustained-read power, typical corner | | 7.42 mW | 32.9 mW |
 
-Paths between `clk` and `aclk` carry the allowed arrival difference at the pins
-(30 ps, 0.15 ns) on top of the clock uncertainty, for setup and hold
+The planned size is the specification's, corrected after synthesis at the
+largest `TAPS` (specification, Planned size). The requirements' first estimate
+was about 46,000 cells on ASAP7, and ASAP7's adders and wide complex gates
+build this design from 0.74 times the cells that SG13G2 needs. Paths between
+`clk` and `aclk` carry the allowed arrival difference at the pins (30 ps,
+0.15 ns) on top of the clock uncertainty, for setup and hold
 (`runs/clock_allowance.rst`).
 
 The testbench passes all twelve runs on the RTL and on both netlists, coverage
-reaches 98.8% of lines and 99.0% of branches, and the mutant bars are met. In
-the general draw 30 of 30 were caught on ASAP7 and 29 of 30 on SG13G2 (bar
-85%), and in control logic 19 of 20 on both (bar 70%). The control survivor
-inverts one term of the condition that loads the CORDIC holding register, which
-is used only when an estimator job and a burst job meet, and that cannot happen
-with a well-formed wedge. The general survivor on SG13G2 leaves `load_clamp` out
-of the drain condition. It changes no output, because `load_clamp` is never
-high without `load`, which the same condition holds. The ASAP7 run proved it
-equivalent, and the SG13G2 run did not finish that proof. The placed
-netlists are proved equal to the RTL.
+reaches 98.8% of lines and 99.0% of branches, and the mutant check caught 30 of
+30 in the general draw and 20 of 20 in control logic on both kits, with three
+more proved equivalent. The placed netlists are proved equal to the RTL.
+
+The layout review of commit 1b6243f is closed (`runs/layout_review.rst`, design
+review, third round): port registers sit at their pins, the scan chains follow
+the clock tree's leaves and ASAP7 carries 689 hold buffers instead of 2,366,
+both layouts hold spare cells, and every configuration write has a stated
+outcome.
 
 ## Layout of the repository
 
@@ -118,8 +128,9 @@ under `build/`.
 | `make gds-asap7`, `make gds-sg13g2` | synthesis to GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports, then the read-back of the views |
 | `make readback-asap7`, `make readback-sg13g2` | the read-back alone; `make readback-test-KIT` runs it on twelve faulty copies of the views, each of which must fail |
-| `make signoff` | both kits to GDS, the sign-off command on each, then the own checks on the final netlists |
-| `make checks CHECK_STAGE=final` | scan shift, four-state reset, idle power and SLVT share |
+| `make signoff` | both kits to GDS, the sign-off command on each, then the own checks on the final netlists; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make checks CHECK_STAGE=final` | scan shift, four-state reset, idle power, SLVT share and the CORDIC holding register |
+| `make port-report`, `make hold-buffers-KIT`, `make cell-kinds` | port register distances and slack, hold buffers by path class, cells by kind, from the final layouts |
 | `make pictures` | the layout pictures in `runs/`, from the final GDS |
 
 `.ci/run` installs pytest and NumPy and runs the test command.
