@@ -10,14 +10,13 @@ there is one. Runs of the testbench are named ``test=NAME``, model tests
 ``model/test_model.py::NAME``.
 
 The results come from these runs. The twelve testbench runs in the design files
-passed on the RTL and on both final netlists in the release run of commit
-1b6243f. Its mutant check caught 30 of 30 mutants in the general draw on ASAP7
-and 29 of 30 on SG13G2, where the proof that ``load_clamp`` in the drain
-condition changes no output did not finish. It caught 19 of 20 in control logic
-on both. That survivor is in the CORDIC holding register, which no sequence at
-the pins reaches, as the verification document explains. The fifteen model
-tests passed at the same commit. The four-state reset check
-passed on the RTL and the placed netlists of both kits (the verification
+passed on the RTL and on both final netlists in the sign-off runs of the build
+of commit de71a0d. Their mutant check caught 30 of 30 mutants in the general
+draw and 20 of 20 in control logic on both kits, and proved three more
+equivalent, among them the one in the CORDIC holding register, which no
+sequence at the pins reaches, as the verification document explains. The
+seventeen model tests passed at the same commit. The four-state reset check
+passed on the RTL and the final netlists of both kits (the verification
 document gives the runs).
 
 .. list-table::

@@ -620,9 +620,8 @@ check-scan-asap7 check-scan-sg13g2``, made for this document at commit 2362e3e
 on the placed netlists then in the build folder (24 s). Run B is the idle
 power run on the placed netlists that came with the checks (commit ec79dac),
 which was not repeated because it takes minutes. The floorplan check was not
-run for this document. Run C is the release run on the final routed netlists
-(``make signoff`` on a clean checkout of commit 1b6243f, excerpt in
-``runs/release_1b6243f.txt``), which counts for the hand-off.
+run for this document. Run C is ``make checks CHECK_STAGE=final`` on the final
+routed netlists of the build of commit de71a0d, which counts for the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -661,10 +660,11 @@ run for this document. Run C is the release run on the final routed netlists
      - 14%
      - B
    * - Final netlists, both kits
-     - reset 4 of 4 pass, every chain shifts on both kits, SLVT 4.37% of the
-       routed ASAP7 cells, idle 5.94% of read on ASAP7 (0.4448 against
-       7.4818 mW) and 6.30% on SG13G2 (2.0607 against 32.6895 mW) with
-       extracted parasitics
+     - reset 4 of 4 pass, every chain shifts on both kits (3,826 scan flops
+       in chains of 468 to 485), SLVT 3.64% of the routed ASAP7 cells, idle
+       6.17% of read on ASAP7 (0.4646 against 7.5263 mW) and 6.19% on SG13G2
+       (2.0658 against 33.4002 mW) with extracted parasitics, and the CORDIC
+       holding register check passes
      - as above
      - C
 
@@ -704,6 +704,6 @@ metal layer taken out, an output turned into an input in the slow view, a bus
 one bit narrower in the netlist, the slow view's time unit multiplied by ten,
 the fast view replaced by a copy of the slow one, the shift SDC clocked at the
 functional period, the shift SDC with ``scan_en`` held low, a SPEF of another
-design, a view missing and a view cut in half. On the build of commit b93b785
+design, a view missing and a view cut in half. On the build of commit de71a0d
 all twelve copies failed as intended on both kits, and the read-back of the
 views themselves passed on both. Hold at the ports is not judged.
