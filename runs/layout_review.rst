@@ -77,8 +77,8 @@ Two changes follow from these paths. ``flow/common/scan_restitch.tcl`` stitches
 the chains again after the tree, before repair: each domain's flops are grouped
 by the net on their clock pin, the groups are visited in bands across the core,
 and the chains are cut again at equal lengths between their own scan ports.
-Each ``clk`` chain now crosses 16 to 20 leaves, and each ``aclk`` chain 48 to
-56. ``flow/common/clock_balance.tcl`` puts one BUFx4 at the ``aclk`` root,
+Each ``clk`` chain now crosses 14 to 18 leaves, and each ``aclk`` chain 55 to
+59. ``flow/common/clock_balance.tcl`` puts one BUFx4 at the ``aclk`` root,
 which delays every ``aclk`` launch by about 20 ps at FF and 37 ps at SS. We
 also built the new layout without that buffer to see what it buys
 (``make gds-asap7 hold-buffers-asap7`` with ``TRU_ACLK_DELAY`` removed, and the

@@ -13,13 +13,14 @@ flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns.
 
 ## Status
 
-Both kits are signed off on the build of commit de71a0d. The sign-off command
-gave SIGNOFF PASS on `tru_asap7` and `tru_sg13g2` in its runs with `--record`
-(`runs/signoff_asap7.txt`, `runs/signoff_sg13g2.txt`), and the project's own
-checks passed on both final netlists. The hand-off views of both kits were
-built from it (`make views`), and their read-back passed. Later commits change
-no step of the flow, only comments, documents, reports and the floorplan check.
-Nothing stands in `signoff/pending`.
+Release 1.0 is signed off on both kits. It is commit 75e9194. On a clean
+checkout of that commit, `make -j2 THREADS=6 signoff SIGNOFF_FLAGS=--release`
+rebuilt both layouts from the RTL in 17 minutes and gave SIGNOFF PASS on
+`tru_asap7` and `tru_sg13g2` with the release bars and nothing open, the lock
+and record checks included, and the project's own checks passed on both final
+netlists. `make views` then built the hand-off views of both kits from the same
+build, and their read-back passed. The release record is
+`runs/release_1.0.rst`. Nothing stands in `signoff/pending`.
 
 The RTL was frozen at commit e8c5762 and has changed twice since, each time for
 a finding of a review: a gate still high after `rst_n` starts nothing until it
@@ -36,13 +37,15 @@ What is open or unchecked:
   2.0% on ASAP7 and 1.33% on SG13G2, the share the block leaves it. The SG13G2
   figure assumes the chip's TopMetal2 straps every 100 um for each net.
 * The ASAP7 deck runs on 36 of the die's 54 windows in each draw. Five draws
-  (the default draw and seeds 2, 3, 4 and 11) passed and together took every
-  window (`runs/drc_windows.rst`), but no single run checked the whole die.
+  (the default draw and seeds 2, 3, 4 and 11) passed on the layout that the
+  release reproduced and together took every window (`runs/drc_windows.rst`),
+  but no single run checked the whole die.
 * Density rules and metal fill were not run on IHP. Leakage and power were not
   run at the slow and fast corners. Hold at the ports is not judged against the
   Liberty views.
-* The sign-off command's RTL comparison rests 325 of 11,433 compare points on
-  random simulation. The placed netlists are proved equal to the RTL by the
+* The sign-off command's RTL comparison rests 319 (ASAP7) and 315 (SG13G2) of
+  11,601 compare points, the interpolator's timed samples, on 64 random runs of
+  20,000 cycles. The placed netlists are proved equal to the RTL by the
   equivalence step.
 * The locked limits have no budget for the scan ports in `func` and none for the
   functional ports in `shift`. The project's configurations add them.
@@ -53,10 +56,11 @@ What is open or unchecked:
 
 ## Targets and results
 
-The figures come from the build of commit de71a0d: the sign-off runs
-(`runs/signoff_asap7.txt`, `runs/signoff_sg13g2.txt`, recorded in
-`runs/signoff.csv`) and the own checks on the final netlists (idle power and
-SLVT share).
+The figures come from the release build of commit 75e9194: its sign-off runs
+and own checks (`runs/release_1.0.rst`). The record check held them to the
+figures recorded in `runs/signoff.csv` from the build of commit de71a0d
+(`runs/signoff_asap7.txt`, `runs/signoff_sg13g2.txt`), whose layouts the release
+reproduced exactly.
 
 | target | limit | ASAP7 | SG13G2 |
 |---|---|---|---|
