@@ -147,6 +147,25 @@ $(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
 
 views: $(foreach kit,$(KITS),views-$(kit))
 
+# Revision 1.1: a metal-only change on the routed release database. eco/*.patch apply, in name order, to a copy
+# of the sources in $(ECO_SRC); the revision's sign-off levels read the RTL, bench, model and cases from there.
+ECO := eco1
+ECO_SRC := $(BUILD)/$(ECO)/src
+ECO_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call rtl_files,$(1)))
+
+.PHONY: eco-src $(foreach kit,$(KITS),function-$(kit)-$(ECO))
+
+eco-src:
+	$(STAGE) $(BUILD)/$(ECO)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) -- \
+	  'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/ && \
+	   for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done'
+
+$(foreach kit,$(KITS),function-$(kit)-$(ECO)): function-%-$(ECO): eco-src
+	signoff run signoff/tru_$*_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$*_$(ECO)
+
+
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LAYERS_asap7 := 30 40 50 60 70 80 90

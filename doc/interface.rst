@@ -85,7 +85,8 @@ address  name              access  fields (reset value)
 0x044    ``STICKY``        W1C     [0] sync_found, [1] sam_found, [2] track_valid,
                                    [3] burst_done, [4] freq_clamp, [5] gate_conflict (0)
 0x048    ``EST_PHASE``     RO      [15:0] phi1, [31:16] phi2 of the last estimate (0)
-0x04C    ``EST_FREQ``      RO      [23:0] frequency of the last estimate, clamped (0)
+0x04C    ``EST_FREQ``      RO      [23:0] frequency of the last estimate, clamped (0);
+                                   from revision 1.1, [24] clamped (0), [25] reads 1
 0x050    ``EST_POS``       RO      [23:0] start position of the last estimate (0)
 0x054    ``LOOP_FREQ``     RO      [23:0] frequency register, live (0)
 0x058    ``TRACK_ID``      RO      [19:0] last track ID (0)
@@ -139,6 +140,41 @@ cycle. Edges below are ``aclk`` edges.
   rises at A+1. ``rvalid`` falls at its handshake edge C, and ``arready`` is
   next high from C+1. Registers on ``clk`` are read as they were after the
   ``clk`` edge before A+1.
+
+Revision 1.1: the estimate's clamp flag
+---------------------------------------
+
+``STICKY.freq_clamp`` is set both by a clamped estimate and by a loop update
+that runs into a bound, so firmware can't tell from it whether to retry
+acquisition. Revision 1.1 adds two read-only bits to ``EST_FREQ``.
+
+=====  ===========  ==============================================================
+bit    name         value
+=====  ===========  ==============================================================
+24     ``clamped``  1 when the estimate last written to ``EST_FREQ[23:0]`` was
+                    clamped to ``FREQ_MIN`` or ``FREQ_MAX``, else 0. Reset to 0
+                    by ``rst_n``.
+25     revision     1 on revision 1.1. It reads 0 on release 1.0.
+=====  ===========  ==============================================================
+
+An estimate counts as clamped under the same rule as the estimate's clamp in
+``STICKY.freq_clamp``: the computed frequency lies above ``FREQ_MAX``, or below
+``FREQ_MIN``. With crossed bounds (``FREQ_MIN`` above ``FREQ_MAX``) an estimate
+below ``FREQ_MIN`` is set to ``FREQ_MAX``, and it is not counted as clamped if it
+already equals ``FREQ_MAX``.
+
+``clamped`` is written at the same ``clk`` edge as ``EST_FREQ[23:0]``, one edge
+before the load, and keeps its value until the next estimate. It is written
+also when the load is then dropped, which ``STICKY.freq_clamp`` is not. It is
+reset with the other estimate registers, at edges S+5 to L+12 of a ``rst_n``
+pulse (Reset behaviour). ``aresetn`` does not touch it.
+
+A read of ``EST_FREQ`` returns both bits as ``clk`` held them before edge A+1,
+like the rest of the register, so bit 24 always belongs to the estimate in
+bits 23:0 of the same read. Both bits enter the read data only through the
+accepted read at edge A. An address that the master drives after edge A,
+while ``rvalid`` waits for ``rready``, never changes the data of the pending
+read. A read of any other address returns 0 in bits 24 and 25 as before.
 
 Sticky bits
 -----------

@@ -1,0 +1,77 @@
+{
+  "top": "tru",
+  "files": [
+    "build/eco1/src/rtl/tru_pkg.sv",
+    "build/eco1/src/rtl/*.sv",
+    "build/eco1/src/rtl/asap7/tru_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tru_tb",
+    "files": [
+      "build/eco1/src/tb/tru_axi_checker.sv",
+      "build/eco1/src/tb/tru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco1/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=servo_p05",
+      "+test=servo_p20",
+      "+test=servo_p30",
+      "+test=range_low_snr",
+      "+test=phase_step",
+      "+test=drain",
+      "+test=both_gates",
+      "+test=resets",
+      "+test=clears",
+      "+test=config_during_gate",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/src/model/tru_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/asap7/config.mk",
+    "sdc": [
+      "constraints/asap7/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,77 @@
+{
+  "top": "tru",
+  "files": [
+    "build/eco1/src/rtl/tru_pkg.sv",
+    "build/eco1/src/rtl/*.sv",
+    "build/eco1/src/rtl/sg13g2/tru_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 5.71,
+      "target_ns": 5.71
+    },
+    {
+      "port": "aclk",
+      "period_ns": 11.42,
+      "target_ns": 11.42
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tru_tb",
+    "files": [
+      "build/eco1/src/tb/tru_axi_checker.sv",
+      "build/eco1/src/tb/tru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco1/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=servo_p05",
+      "+test=servo_p20",
+      "+test=servo_p30",
+      "+test=range_low_snr",
+      "+test=phase_step",
+      "+test=drain",
+      "+test=both_gates",
+      "+test=resets",
+      "+test=clears",
+      "+test=config_during_gate",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/src/model/tru_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sg13g2/config.mk",
+    "sdc": [
+      "constraints/sg13g2/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
