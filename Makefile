@@ -155,12 +155,47 @@ ECO_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -path '*/__pyc
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call rtl_files,$(1)))
 
-.PHONY: eco-src $(foreach kit,$(KITS),function-$(kit)-$(ECO))
+.PHONY: eco-src $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit))
 
 eco-src:
 	$(STAGE) $(BUILD)/$(ECO)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) -- \
 	  'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/ && \
 	   for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done'
+
+# The patch points come from the release netlist. The change runs on a copy of the routed release
+# database in the flow variant $(ECO), whose final report and GDS merge then run as for the release.
+eco_results = $(BUILD)/$(1)/flow/results/$(PLATFORM_$(1))/tru/$(ECO)
+eco_build = $(BUILD)/$(1)_$(ECO)
+
+define eco_rules
+
+synth-$(1)-$(ECO): eco-src
+	@mkdir -p $(call eco_build,$(1))
+	$(STAGE) $(call eco_build,$(1))/synth.stamp $(call eco_rtl_files,$(1)) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc -- \
+	  '$(call synthesize,$(1),$(call eco_build,$(1))/synth,constraints/$(1)/func.sdc,$(call eco_rtl_files,$(1)))'
+
+eco-$(1): gds-$(1)
+	$(STAGE) $(call eco_build,$(1))/eco.stamp $(call final_odb,$(1)) $(BUILD)/$(1)/final/tru.v \
+	  eco/common.tcl eco/$(1).tcl eco/patch_points.py $(call flow_files,$(1)) tools/tools.mk -- \
+	  'rm -rf $(call eco_results,$(1)) $(call eco_build,$(1))/final && \
+	   mkdir -p $(call eco_results,$(1)) $(call eco_build,$(1))/final && \
+	   cp $(call results,$(1))/6_final.odb $(call eco_results,$(1))/6_0_release.odb && \
+	   cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_0_release.sdc && \
+	   python3 eco/patch_points.py --netlist $(BUILD)/$(1)/final/tru.v --liberty $(subst ',,$(EQ_LIBS_$(1))) \
+	     --tcl $(call eco_build,$(1))/patch_points.tcl --report $(call eco_build,$(1))/patch_points.txt && \
+	   TRU_PATCH_POINTS=$(call eco_build,$(1))/patch_points.tcl \
+	     $(call flow,$(1),FLOW_VARIANT=$(ECO) RUN_SCRIPT=$(ROOT)/eco/$(1).tcl RUN_LOG_NAME_STEM=6_0_eco run) && \
+	   test -f $(call eco_results,$(1))/6_1_fill.odb && \
+	   cp $(call eco_results,$(1))/6_0_release.sdc $(call eco_results,$(1))/6_1_fill.sdc && \
+	   cp $(call eco_results,$(1))/6_0_release.sdc $(call eco_results,$(1))/6_final.sdc && \
+	   $(call flow,$(1),FLOW_VARIANT=$(ECO) do-6_report do-gds) && \
+	   $(call layout_out,$(call eco_results,$(1))/6_final.odb,$(call eco_build,$(1))/final/tru.def,$(call eco_build,$(1))/final/tru.v) && \
+	   cp $(call eco_results,$(1))/6_final.gds $(call eco_build,$(1))/final/tru.gds && \
+	   cp $(call eco_results,$(1))/6_final.spef $(call eco_build,$(1))/final/tru.spef'
+
+endef
+
+$(foreach kit,$(KITS),$(eval $(call eco_rules,$(kit))))
 
 $(foreach kit,$(KITS),function-$(kit)-$(ECO)): function-%-$(ECO): eco-src
 	signoff run signoff/tru_$*_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$*_$(ECO)
