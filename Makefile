@@ -4,6 +4,7 @@ ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 THREADS ?= 4
 KITS := asap7 sg13g2
+ECO := eco1
 STAGE := scripts/stage.sh
 
 include tools/tools.mk
@@ -34,20 +35,26 @@ VIEW_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_libs_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
 VIEW_RCX_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEW_MODES := func shift
-views_dir = $(BUILD)/$(1)/views
 final_odb = $(call results,$(1))/6_final.odb
+eco_results = $(BUILD)/$(1)/flow/results/$(PLATFORM_$(1))/tru/$(ECO)
+eco_build = $(BUILD)/$(1)_$(ECO)
+
+# A sign-off level is a kit's release (asap7) or its revision (asap7_eco1); views and reports are per level
+level_kit = $(firstword $(subst _, ,$(1)))
+level_odb = $(if $(findstring _,$(1)),$(call eco_results,$(call level_kit,$(1))),$(call results,$(1)))/6_final.odb
+views_dir = $(BUILD)/$(1)/views
 
 # Clock insertion delay at one corner, from the routed database and its extraction: $(call insertion_report,KIT,CORNER)
-insertion_report = TRU_ODB=$(call final_odb,$(1)) TRU_LIBS="$(strip $(call view_libs_$(1),$(2)))" \
+insertion_report = TRU_ODB=$(call level_odb,$(1)) TRU_LIBS="$(strip $(call view_libs_$(call level_kit,$(1)),$(2)))" \
 	TRU_SPEF=$(call views_dir,$(1))/tru.spef TRU_SDC=$(call views_dir,$(1))/reports/model.sdc TRU_CORNER=$(2) \
 	TRU_REPORT=$(call views_dir,$(1))/reports/clock_insertion_$(2).txt \
 	$(call layout_report,$(ROOT)/scripts/clock_insertion.tcl,$(call views_dir,$(1))/reports/clock_insertion_$(2).log)
 
 # Scan chains of the routed netlist, traced for length and polarity, beside the restitching's own log
-scan_report = TRU_KIT=$(1) TRU_NETLIST=$(call views_dir,$(1))/tru.v TRU_CONFIG=flow/$(1)/config.mk \
+scan_report = TRU_KIT=$(call level_kit,$(1)) TRU_NETLIST=$(call views_dir,$(1))/tru.v TRU_CONFIG=flow/$(call level_kit,$(1))/config.mk \
 	TRU_OUT=$(call views_dir,$(1))/reports/scan_chains.f \
 	openroad -no_init -exit scripts/scan_shift/trace_chains.tcl > $(call views_dir,$(1))/reports/scan_chains.txt 2>&1 && \
-	grep -h "FLW-008[23]" $(BUILD)/$(1)/flow/logs/$(PLATFORM_$(1))/tru/base/4_1_cts.log \
+	grep -h "FLW-008[23]" $(BUILD)/$(call level_kit,$(1))/flow/logs/$(PLATFORM_$(call level_kit,$(1)))/tru/base/4_1_cts.log \
 	  > $(call views_dir,$(1))/reports/scan_stitch.txt
 
 # Read-back of the views: technology LEF first, then the cells' LEFs for the routed DEF
@@ -56,13 +63,13 @@ VIEW_LEFS_asap7 := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 VIEW_LEFS_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-readback_options = --views $(2) --corners $(VIEW_CORNERS_$(1)) --modes $(VIEW_MODES) \
-	--tech-lef $(firstword $(VIEW_LEFS_$(1))) --cell-lefs $(wordlist 2,$(words $(VIEW_LEFS_$(1))),$(VIEW_LEFS_$(1))) \
+readback_options = --views $(2) --corners $(VIEW_CORNERS_$(call level_kit,$(1))) --modes $(VIEW_MODES) \
+	--tech-lef $(firstword $(VIEW_LEFS_$(call level_kit,$(1)))) --cell-lefs $(wordlist 2,$(words $(VIEW_LEFS_$(call level_kit,$(1)))),$(VIEW_LEFS_$(call level_kit,$(1)))) \
 	--def $(BUILD)/$(1)/final/tru.def --limits signoff/tru_$(1).limits.toml --config signoff/tru_$(1).toml
 readback = openroad -python -exit scripts/readback/readback.py $(call readback_options,$(1),$(call views_dir,$(1))) \
 	--report $(call views_dir,$(1))/reports/readback.txt
 
-.PHONY: all ci signoff views pictures cell-kinds port-report test-model $(foreach kit,$(KITS),hold-buffers-$(kit)) $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) views-$(kit) readback-$(kit) readback-test-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
+.PHONY: all ci signoff views pictures cell-kinds port-report test-model $(foreach kit,$(KITS),hold-buffers-$(kit)) $(foreach kit,$(KITS),function-$(kit)) $(foreach kit,$(KITS),synth-$(kit) place-$(kit) gds-$(kit) readback-$(kit) readback-test-$(kit) equiv-$(kit) early-$(kit) check-$(kit))
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
@@ -101,32 +108,6 @@ gds-$(1): place-$(1)
 	   cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/tru.gds && \
 	   cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final/tru.spef'
 
-# The Liberty views are timed from a copy of the constraints without set_driving_cell, which would add
-# the port driver's delay to every arc of the block. Each corner and each mode has a session of its own.
-# Reports for the integration notes go to views/reports: clock insertion at each corner and the scan chains.
-views-$(1): gds-$(1)
-	$(STAGE) $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final/tru.def $(BUILD)/$(1)/final/tru.gds \
-	  scripts/write_views.tcl scripts/clock_insertion.tcl scripts/scan_shift/trace_chains.tcl \
-	  $(foreach mode,$(VIEW_MODES),constraints/$(1)/$(mode).sdc) tools/tools.mk -- \
-	  'rm -rf $(call views_dir,$(1)) && mkdir -p $(call views_dir,$(1))/reports && \
-	   grep -v set_driving_cell constraints/$(1)/func.sdc > $(call views_dir,$(1))/reports/model.sdc && \
-	   $(call views,$(call final_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(1)/func.sdc,$(call view_libs_$(1),$(firstword $(VIEW_CORNERS_$(1)))),$(VIEW_RCX_$(1))) && \
-	   $(foreach corner,$(VIEW_CORNERS_$(1)),\
-	     $(call view_lib,$(call final_odb,$(1)),$(call views_dir,$(1)),$(call views_dir,$(1))/reports/model.sdc,$(call view_libs_$(1),$(corner)),$(corner)) && \
-	     $(call insertion_report,$(1),$(corner)) && ) \
-	   $(foreach mode,$(VIEW_MODES),\
-	     $(call view_sdc,$(call final_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(1)/$(mode).sdc,$(call view_libs_$(1),$(firstword $(VIEW_CORNERS_$(1)))),$(mode)) && ) \
-	   $(call scan_report,$(1)) && \
-	   cp $(BUILD)/$(1)/final/tru.gds $(call views_dir,$(1))/tru.gds'
-	$(call readback,$(1))
-
-# Read-back of the views alone, and the same on copies with one fault each, every one of which must fail
-readback-$(1):
-	$(call readback,$(1))
-
-readback-test-$(1):
-	python3 scripts/readback/bad_inputs.py --work $(BUILD)/$(1)/readback_test $(call readback_options,$(1),$(call views_dir,$(1)))
-
 equiv-$(1): place-$(1)
 	$(STAGE) $(BUILD)/$(1)/equiv.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \
 	  '$(call equivalence,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/place/place.v,$(addprefix $(ROOT)/,$(call rtl_files,$(1))))'
@@ -145,11 +126,48 @@ endef
 
 $(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
 
-views: $(foreach kit,$(KITS),views-$(kit))
+
+# Hand-off views of each sign-off level
+define level_rules
+
+# The Liberty views are timed from a copy of the constraints without set_driving_cell, which would add
+# the port driver's delay to every arc of the block. Each corner and each mode has a session of its own.
+# Reports for the integration notes go to views/reports: clock insertion at each corner and the scan chains.
+views-$(1): $(if $(findstring _,$(1)),eco-$(call level_kit,$(1)),gds-$(1))
+	$(STAGE) $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final/tru.def $(BUILD)/$(1)/final/tru.gds \
+	  scripts/write_views.tcl scripts/clock_insertion.tcl scripts/scan_shift/trace_chains.tcl \
+	  $(foreach mode,$(VIEW_MODES),constraints/$(call level_kit,$(1))/$(mode).sdc) tools/tools.mk -- \
+	  'rm -rf $(call views_dir,$(1)) && mkdir -p $(call views_dir,$(1))/reports && \
+	   grep -v set_driving_cell constraints/$(call level_kit,$(1))/func.sdc > $(call views_dir,$(1))/reports/model.sdc && \
+	   $(call views,$(call level_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(call level_kit,$(1))/func.sdc,$(call view_libs_$(call level_kit,$(1)),$(firstword $(VIEW_CORNERS_$(call level_kit,$(1))))),$(VIEW_RCX_$(call level_kit,$(1)))) && \
+	   $(foreach corner,$(VIEW_CORNERS_$(call level_kit,$(1))),\
+	     $(call view_lib,$(call level_odb,$(1)),$(call views_dir,$(1)),$(call views_dir,$(1))/reports/model.sdc,$(call view_libs_$(call level_kit,$(1)),$(corner)),$(corner)) && \
+	     $(call insertion_report,$(1),$(corner)) && ) \
+	   $(foreach mode,$(VIEW_MODES),\
+	     $(call view_sdc,$(call level_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(call level_kit,$(1))/$(mode).sdc,$(call view_libs_$(call level_kit,$(1)),$(firstword $(VIEW_CORNERS_$(call level_kit,$(1))))),$(mode)) && ) \
+	   $(call scan_report,$(1)) && \
+	   cp $(BUILD)/$(1)/final/tru.gds $(call views_dir,$(1))/tru.gds'
+	$(call readback,$(1))
+
+# Read-back of the views alone, and the same on copies with one fault each, every one of which must fail
+readback-$(1):
+	$(call readback,$(1))
+
+readback-test-$(1):
+	python3 scripts/readback/bad_inputs.py --work $(BUILD)/$(1)/readback_test $(call readback_options,$(1),$(call views_dir,$(1)))
+
+endef
+
+LEVELS := $(KITS) $(addsuffix _$(ECO),$(KITS))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Revision 1.1's views beside release 1.0's: which of them the chip must take again
+views: $(foreach level,$(LEVELS),views-$(level))
+	$(foreach kit,$(KITS),python3 eco/compare_views.py --kit $(kit) --release $(call views_dir,$(kit)) \
+	  --revision $(call views_dir,$(kit)_$(ECO)) --report $(call views_dir,$(kit)_$(ECO))/reports/compare.txt && ) true
 
 # Revision 1.1: a metal-only change on the routed release database. eco/*.patch apply, in name order, to a copy
 # of the sources in $(ECO_SRC); the revision's sign-off levels read the RTL, bench, model and cases from there.
-ECO := eco1
 ECO_SRC := $(BUILD)/$(ECO)/src
 ECO_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -164,8 +182,6 @@ eco-src:
 
 # The patch points come from the release netlist. The change runs on a copy of the routed release
 # database in the flow variant $(ECO), whose final report and GDS merge then run as for the release.
-eco_results = $(BUILD)/$(1)/flow/results/$(PLATFORM_$(1))/tru/$(ECO)
-eco_build = $(BUILD)/$(1)_$(ECO)
 
 define eco_rules
 
@@ -249,10 +265,13 @@ port-report:
 	@mkdir -p $(REPORTS)
 	$(foreach kit,$(KITS),$(call port_registers,$(kit),$(call results,$(kit))/6_final.odb,$(BUILD)/$(kit)/final/tru.spef,$(call view_libs_$(kit),$(firstword $(VIEW_CORNERS_$(kit)))),$(REPORTS)/port_registers_$(kit).txt) && ) true
 
-# Full sign-off of both builds, one at a time, then the project's own checks on the final netlists
-# A release passes SIGNOFF_FLAGS=--release, which applies the release bars
+# Full sign-off of release 1.0 and revision 1.1 on both kits, one level at a time, then the project's own
+# checks on the final netlists of each. A release passes SIGNOFF_FLAGS=--release, which applies the release bars.
 SIGNOFF_FLAGS ?=
-signoff: gds-asap7 gds-sg13g2
+signoff: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2-eco1
 	signoff run signoff/tru_asap7.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tru_sg13g2.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tru_asap7_eco1.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tru_sg13g2_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
+	$(MAKE) checks CHECK_STAGE=eco1

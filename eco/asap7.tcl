@@ -35,4 +35,5 @@ eco_gate OAI21x1_ASAP7_75t_L $read24 {A1 eco_flag_late_n A2 eco_read_n B eco_rea
 eco_connect $read24 D eco_read24_next
 
 eco_route
+eco_report $::env(REPORTS_DIR)/eco_changes.txt
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -110,3 +110,38 @@ proc eco_expect {polarities} {
     }
   }
 }
+
+# Record of the change: the spares used with their places and pins, the changed nets, and the spares
+# left in each cluster
+proc eco_report {path} {
+  set out [open $path w]
+  puts $out "Spare cells used"
+  foreach name $::eco_used {
+    set inst [$::eco_block findInst $name]
+    lassign [eco_center $inst] x y
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![string match spare_* [$net getName]] && [$iterm getSigType] eq "SIGNAL"} {
+        lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+      }
+    }
+    puts $out [format "  %-26s %-22s %8s %8s  %s" $name [[$inst getMaster] getName] [eco_um $x] [eco_um $y] [join $pins " "]]
+  }
+  puts $out "Nets changed and routed again ([llength $::eco_touched])"
+  foreach name [lsort $::eco_touched] { puts $out "  $name" }
+  puts $out "Free spare cells per cluster"
+  set free {}
+  foreach inst [$::eco_block getInsts] {
+    if {![regexp {^spare_(\d+)_(\d+)_} [$inst getName] -> column row] || [string match *_tie [$inst getName]]} continue
+    if {![info exists count($column,$row)]} { set count($column,$row) {0 0} }
+    lassign $count($column,$row) total left
+    set count($column,$row) [list [incr total] [expr {$left + [eco_is_free $inst]}]]
+  }
+  foreach key [lsort [array names count]] {
+    lassign [split $key ,] column row
+    lassign $count($key) total left
+    puts $out "  cluster $column $row: $left of $total"
+  }
+  close $out
+}

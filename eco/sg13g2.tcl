@@ -30,4 +30,5 @@ eco_gate sg13g2_nand2_1 $read24 {A eco_read24_n B eco_read24_term_n Y eco_read24
 eco_connect $read24 D eco_read24_next
 
 eco_route
+eco_report $::env(REPORTS_DIR)/eco_changes.txt
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

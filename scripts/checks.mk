@@ -1,12 +1,14 @@
 # The project's own checks beside the sign-off command: scan shift, four-state reset, idle power,
 # SLVT share and the CORDIC holding register. Simulator command lines come from tools/checks.mk.
-# CHECK_STAGE=final runs them on the routed netlists. A check fails when its netlist is missing, so
-# build the stage first.
+# CHECK_STAGE=final runs them on the routed netlists, CHECK_STAGE=eco1 on those of revision 1.1 with its
+# patched RTL. A check fails when its netlist is missing, so build the stage first.
 
 BUILD ?= $(abspath build)
 KITS ?= asap7 sg13g2
 CHECK_STAGE ?= place
-CHECKS := $(BUILD)/checks
+release_stage = $(filter place final,$(CHECK_STAGE))
+CHECKS := $(BUILD)/checks$(if $(release_stage),,_$(CHECK_STAGE))
+CHECK_RTL := $(if $(release_stage),rtl,$(BUILD)/$(CHECK_STAGE)/src/rtl)
 
 include tools/checks.mk
 
@@ -15,9 +17,10 @@ IDLE_LIMIT_PCT_asap7 := 18
 IDLE_LIMIT_PCT_sg13g2 := 14
 SLVT_LIMIT_PCT := 32
 
-stage_netlist = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/final/tru.v,$(BUILD)/$(1)/place/place.v)
-stage_def = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/final/tru.def,$(BUILD)/$(1)/place/place.def)
-stage_spef = $(if $(filter final,$(CHECK_STAGE)),$(wildcard $(BUILD)/$(1)/final/tru.spef))
+stage_level = $(1)$(if $(release_stage),,_$(CHECK_STAGE))
+stage_netlist = $(if $(filter place,$(CHECK_STAGE)),$(BUILD)/$(1)/place/place.v,$(BUILD)/$(call stage_level,$(1))/final/tru.v)
+stage_def = $(if $(filter place,$(CHECK_STAGE)),$(BUILD)/$(1)/place/place.def,$(BUILD)/$(call stage_level,$(1))/final/tru.def)
+stage_spef = $(if $(filter place,$(CHECK_STAGE)),,$(wildcard $(BUILD)/$(call stage_level,$(1))/final/tru.spef))
 
 .PHONY: checks check-reset check-slvt check-cordic $(foreach kit,$(KITS),check-scan-$(kit) check-power-$(kit))
 
@@ -40,12 +43,12 @@ $(foreach kit,$(KITS),$(eval $(call check_rules,$(kit))))
 
 check-reset:
 	TRU_KITS='$(KITS)' $(foreach kit,$(KITS),TRU_NETLIST_$(kit)=$(call stage_netlist,$(kit))) \
-	TRU_OUT=$(CHECKS)/reset TRU_SIM='$(check_sim)' tclsh scripts/reset_check/run.tcl
+	TRU_RTL=$(CHECK_RTL) TRU_OUT=$(CHECKS)/reset TRU_SIM='$(check_sim)' tclsh scripts/reset_check/run.tcl
 
 check-slvt:
-	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) $(BUILD)/asap7/synth/tru.v $(BUILD)/asap7/place/place.v \
-	  $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/asap7/final/tru.v)
+	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) $(BUILD)/$(call stage_level,asap7)/synth/tru.v \
+	  $(if $(release_stage),$(BUILD)/asap7/place/place.v) $(if $(filter place,$(CHECK_STAGE)),,$(call stage_netlist,asap7))
 
 # RTL only, so CHECK_STAGE does not apply
 check-cordic:
-	TRU_OUT=$(CHECKS)/cordic TRU_SIM='$(check_sim)' tclsh scripts/cordic_hold/run.tcl
+	TRU_RTL=$(CHECK_RTL) TRU_OUT=$(CHECKS)/cordic TRU_SIM='$(check_sim)' tclsh scripts/cordic_hold/run.tcl

@@ -29,3 +29,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The nets that the change rewires (runs/eco1.rst); the router must leave every other net as it was
+[[goal]]
+figure = "nets_rerouted"
+max = 29

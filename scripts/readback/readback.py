@@ -287,6 +287,22 @@ def covers(rects, area):
     return True
 
 
+def load_config(path):
+    """A sign-off configuration with the files it includes, whose tables and lists add up."""
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    includes = config.pop("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        for key, value in load_config(need_file(include)).items():
+            if isinstance(value, list):
+                config[key] = config.get(key, []) + value
+            elif isinstance(value, dict):
+                config[key] = {**value, **config.get(key, {})}
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder with tru.lef, tru.v and tru_CORNER.lib")
@@ -310,8 +326,7 @@ def main():
         need_file(path)
     with open(options.limits, "rb") as file:
         limits = tomllib.load(file)
-    with open(options.config, "rb") as file:
-        config = tomllib.load(file)
+    config = load_config(options.config)
 
     # Abstract, read with the kit's technology LEF
     db = odb.dbDatabase.create()
