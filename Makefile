@@ -173,7 +173,7 @@ ECO_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -path '*/__pyc
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call rtl_files,$(1)))
 
-.PHONY: eco-src $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit))
+.PHONY: eco-src $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit) eco-slack-$(kit))
 
 eco-src:
 	$(STAGE) $(BUILD)/$(ECO)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) -- \
@@ -209,6 +209,17 @@ eco-$(1): gds-$(1)
 	   cp $(call eco_results,$(1))/6_final.gds $(call eco_build,$(1))/final/tru.gds && \
 	   cp $(call eco_results,$(1))/6_final.spef $(call eco_build,$(1))/final/tru.spef'
 
+
+# Slack at the changed endpoints before and after, at the slow and the fast corner
+eco-slack-$(1): eco-$(1)
+	rm -f $(call eco_build,$(1))/endpoint_slack.txt
+	$(foreach variant,base $(ECO),$(foreach corner,$(firstword $(VIEW_CORNERS_$(1))) $(lastword $(VIEW_CORNERS_$(1))),\
+	  TRU_LIBS="$(strip $(call view_libs_$(1),$(corner)))" TRU_ODB=$(dir $(call results,$(1)))$(variant)/6_final.odb \
+	  TRU_SPEF=$(dir $(call results,$(1)))$(variant)/6_final.spef TRU_SDC=constraints/$(1)/func.sdc TRU_CORNER=$(corner) \
+	  TRU_REPORT=$(call eco_build,$(1))/slack_$(variant)_$(corner).txt \
+	  $(call layout_report,eco/endpoint_slack.tcl,$(call eco_build,$(1))/slack_$(variant)_$(corner).log) && \
+	  sed 's/^/$(variant) /' $(call eco_build,$(1))/slack_$(variant)_$(corner).txt >> $(call eco_build,$(1))/endpoint_slack.txt && )) true
+	cat $(call eco_build,$(1))/endpoint_slack.txt
 endef
 
 $(foreach kit,$(KITS),$(eval $(call eco_rules,$(kit))))
