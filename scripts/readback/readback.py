@@ -29,6 +29,32 @@ def need_file(path):
     return path
 
 
+def load_config(path, seen=()):
+    """A sign-off configuration with its included files, relative to the project's root, added up."""
+    if path in seen:
+        raise SystemExit(f"READBACK FAIL: {path} includes itself")
+    with open(need_file(path), "rb") as file:
+        own = tomllib.load(file)
+    includes = own.pop("include", [])
+    merged = {}
+    for included in [includes] if isinstance(includes, str) else includes:
+        merge(merged, load_config(included, (*seen, path)), included)
+    merge(merged, own, path)
+    return merged
+
+
+def merge(into, extra, source):
+    for key, value in extra.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge(into[key], value, source)
+        elif isinstance(into[key], list) and isinstance(value, list):
+            into[key] = into[key] + value
+        else:
+            raise SystemExit(f"READBACK FAIL: {source} sets {key} again")
+
+
 def split_bit(name):
     match = re.fullmatch(r"(.+)\[(\d+)\]", name)
     if match:
@@ -310,8 +336,8 @@ def main():
         need_file(path)
     with open(options.limits, "rb") as file:
         limits = tomllib.load(file)
-    with open(options.config, "rb") as file:
-        config = tomllib.load(file)
+    # Configuration with the files it includes
+    config = load_config(options.config)
 
     # Abstract, read with the kit's technology LEF
     db = odb.dbDatabase.create()
