@@ -84,6 +84,63 @@ def cut_view(views, corners):
         file.write(text[: len(text) // 2])
 
 
+def group_span(text, start):
+    """End of the brace group that opens at or after start."""
+    depth = 0
+    for position in range(text.index("{", start), len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position + 1
+    raise SystemExit("bad input not made: unbalanced group")
+
+
+def edit_arcs(path, pin, timing_type, change):
+    """Applies change to every table value of one pin's arcs of a timing type."""
+    with open(path) as file:
+        text = file.read()
+    start = text.find(f'pin("{pin}") {{')
+    if start < 0:
+        raise SystemExit(f"bad input not made: no pin {pin} in {path}")
+    end = group_span(text, start)
+    body = text[start:end]
+    made = 0
+    position = 0
+    while (found := body.find("timing() {", position)) >= 0:
+        stop = group_span(body, found)
+        arc = body[found:stop]
+        if f"timing_type : {timing_type};" in arc:
+            arc = re.sub(r'values\(([^)]*)\)', lambda match: "values(" + re.sub(
+                r"-?\d+(?:\.\d+)?(?:e-?\d+)?", lambda number: f"{change(float(number.group(0))):g}",
+                match.group(1)) + ")", arc)
+            body = body[:found] + arc + body[stop:]
+            made += 1
+        position = found + len(arc)
+    if made == 0:
+        raise SystemExit(f"bad input not made: {pin} has no {timing_type} arc in {path}")
+    os.remove(path)
+    with open(path, "w") as file:
+        file.write(text[:start] + body + text[end:])
+
+
+def time_unit_ns(path):
+    with open(path) as file:
+        unit = re.search(r'time_unit : "1(\w+)"', file.read()).group(1)
+    return {"ps": 1e-3, "ns": 1.0}[unit]
+
+
+def raised_hold(views, corners):
+    fast = f"{views}/tru_{corners[-1]}.lib"
+    step = 0.2 / time_unit_ns(fast)
+    edit_arcs(fast, "adc_sample0[3]", "hold_rising", lambda value: value + step)
+
+
+def cut_clock_to_output(views, corners):
+    edit_arcs(f"{views}/tru_{corners[-1]}.lib", "det_valid0", "rising_edge", lambda value: value / 4)
+
+
 FAULTS = [
     (rename_pin, "has port det_valid1, which the LEF lacks"),
     (drop_strap, "LEF pin VDD has"),
@@ -97,6 +154,8 @@ FAULTS = [
     (spef_of_another_design, "the SPEF is not of design tru"),
     (missing_view, "is missing"),
     (cut_view, "ends inside a group"),
+    (raised_hold, "FAIL {fast} func: hold at adc_* inputs on clk"),
+    (cut_clock_to_output, "FAIL {fast} func: hold at det_* outputs on clk"),
 ]
 
 
@@ -110,6 +169,7 @@ def main():
 
     passed = failed = 0
     for fault, expected in FAULTS:
+        expected = expected.format(fast=options.corners[-1])
         views = os.path.join(options.work, fault.__name__)
         shutil.rmtree(views, ignore_errors=True)
         os.makedirs(views)

@@ -277,6 +277,85 @@ def clock_tree(view, clock, kind):
     return pick(values) * view["time_ns"]
 
 
+def interpolate(points, x):
+    """Linear in x over sorted (x, y) points, held at the first point below it and extended past the last."""
+    if len(points) == 1 or x <= points[0][0]:
+        return points[0][1]
+    upper = next((i for i, (point, _) in enumerate(points) if point >= x), len(points) - 1)
+    (x0, y0), (x1, y1) = points[upper - 1], points[upper]
+    return y0 + (x - x0) / (x1 - x0) * (y1 - y0)
+
+
+def lookup(variables, axes, rows, point):
+    """A table's value at {variable: value}, linear between its index points."""
+    if not variables:
+        return rows[0][0]
+    if len(variables) == 1:
+        values = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+        return interpolate(list(zip(axes[0], values)), point[variables[0]])
+    column = [interpolate(list(zip(axes[1], row)), point[variables[1]]) for row in rows]
+    return interpolate(list(zip(axes[0], column)), point[variables[0]])
+
+
+def transitions(axis, limit):
+    """Index points of a transition axis up to a pin's limit, and the limit itself."""
+    points = [x for x in axis if x <= limit]
+    return points + [limit] if limit < axis[-1] and limit not in points else points
+
+
+def by_clock_transition(group, view, limits, pick, fixed=None):
+    """{clock pin transition or None: value} of a table, picked over its other transition axis within that pin's
+    limit. limits maps each transition variable to the pin's max_transition, the clock's first; fixed gives a
+    variable read at one value, such as the load."""
+    variables, axes, rows = table(group, view["templates"])
+    clock_variable = next(iter(limits))
+    grid = {}
+    for variable, axis in zip(variables, axes):
+        if fixed and variable == fixed[0]:
+            grid[variable] = [fixed[1]]
+        else:
+            grid[variable] = transitions(axis, limits.get(variable, axis[-1]))
+    result = {}
+    for transition in grid.get(clock_variable, [None]):
+        others = [variable for variable in variables if variable != clock_variable]
+        values = []
+        for other in (grid[others[0]] if others else [None]):
+            point = {clock_variable: transition}
+            if others:
+                point[others[0]] = other
+            values.append(lookup(variables, axes, rows, point))
+        result[transition] = pick(values)
+    return result
+
+
+def tree_path(view, clock, kind, edge):
+    """Tree path of one clock edge: its (transition, value) points, or None for a scalar, and its extreme in ns."""
+    pin = view["pins"][clock][0]
+    for timing in pin.children("timing"):
+        if timing.attrs.get("timing_type") != kind:
+            continue
+        for group in timing.groups:
+            if group.kind == f"cell_{edge}":
+                variables, axes, rows = table(group, view["templates"])
+                values = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+                pick = max if kind == "max_clock_tree_path" else min
+                points = sorted(zip(axes[0], values)) if variables else None
+                return points, pick(values) * view["time_ns"]
+    raise ValueError(f"{clock} has no {kind} for a {edge} edge")
+
+
+def pin_limit(view, name):
+    limit = view["pins"][name][0].attrs.get("max_transition")
+    return float(limit) if limit else math.inf
+
+
+def tree_at(path, transition, time_ns):
+    points, extreme = path
+    if points is None or transition is None:
+        return extreme
+    return interpolate(points, transition) * time_ns
+
+
 def netlist_ports(path):
     with open(path) as file:
         text = file.read()
@@ -586,6 +665,96 @@ def main():
                 note(text)
             else:
                 fail(text)
+
+    # Hold at the ports in the fastest view, in every mode with a budget for the port. As for setup, a budget counts
+    # from the clock at the port registers: an input is launched by the earliest tree path and an output captured
+    # by the latest. Both the view's arcs and its tree paths vary with the clock pin's transition, so each is read
+    # at the same transition and the worst over all transitions is kept.
+    fast = list(views)[-1]
+    view = views[fast]
+    time_ns = view["time_ns"]
+    held = set()
+    for inserted in config.get("inserted", []):
+        held.update(inserted.get("hold", {}))
+    all_rules = config.get("timing", {}).get("port", [])
+    hold_checks = {"hold_rising": "rise", "hold_falling": "fall"}
+    launch_edges = {"rising_edge": "rise", "falling_edge": "fall"}
+    for mode in options.modes:
+        rules = [rule for rule in all_rules if mode in rule.get("modes", ["func"])]
+        mode_clocks = {rule["name"]: rule for rule in config.get("timing", {}).get("clock", [])
+                       if mode in rule.get("modes", ["func"])}
+        worst = {}
+        unjudged = set()
+        for name, (pin, direction) in sorted(view["pins"].items()):
+            key = {"input": "input_ns", "output": "output_ns"}.get(direction)
+            rule = next((rule for rule in rules if fnmatch.fnmatchcase(name, rule["name"]) and key in rule), None)
+            if rule is None or name in mode_clocks:
+                continue
+            kinds = hold_checks if direction == "input" else launch_edges
+            arcs = [timing for timing in pin.children("timing") if timing.attrs.get("timing_type") in kinds]
+            if not arcs:
+                base = split_bit(name)[0]
+                if {name, base} & (excused | held):
+                    unjudged.add(base)
+                else:
+                    fail(f"Liberty {fast} has no {'hold' if direction == 'input' else 'clock-to-output'} arc at {name}")
+                continue
+            if direction == "output":
+                # A port keeps its load in every mode
+                load_rule = rule if "load_ff" in rule else next(
+                    (other for other in rules + all_rules if fnmatch.fnmatchcase(name, other["name"]) and "load_ff" in other),
+                    None)
+                if load_rule is None:
+                    fail(f"no load is given for {name}")
+                    continue
+            for timing in arcs:
+                clock = timing.attrs.get("related_pin", "")
+                if clock not in mode_clocks:
+                    fail(f"Liberty {fast} times the hold of {name} from {clock}, which has no {mode} clock in the limits")
+                    continue
+                edge = kinds[timing.attrs["timing_type"]]
+                uncertainty = mode_clocks[clock]["uncertainty_ns"][0]
+                if direction == "input":
+                    earliest = tree_path(view, clock, "min_clock_tree_path", edge)
+                    for group in timing.groups:
+                        if group.kind not in ("rise_constraint", "fall_constraint"):
+                            continue
+                        for transition, value in by_clock_transition(group, view, {
+                                "related_pin_transition": pin_limit(view, clock),
+                                "constrained_pin_transition": pin_limit(view, name)}, max).items():
+                            figure = value * time_ns - tree_at(earliest, transition, time_ns)
+                            slack = rule[key][0] - uncertainty - figure
+                            label = (rule["name"], direction, clock)
+                            if label not in worst or slack < worst[label][0]:
+                                worst[label] = (slack, figure, name, transition)
+                else:
+                    latest = tree_path(view, clock, "max_clock_tree_path", edge)
+                    load = load_rule["load_ff"] / view["cap_ff"]
+                    for group in timing.groups:
+                        if group.kind not in ("cell_rise", "cell_fall"):
+                            continue
+                        for transition, value in by_clock_transition(
+                                group, view, {"input_net_transition": pin_limit(view, clock)}, min,
+                                ("total_output_net_capacitance", load)).items():
+                            figure = value * time_ns - tree_at(latest, transition, time_ns)
+                            slack = figure + rule[key][0] - uncertainty
+                            label = (rule["name"], direction, clock)
+                            if label not in worst or slack < worst[label][0]:
+                                worst[label] = (slack, figure, name, transition)
+        for (pattern, direction, clock), (slack, figure, name, transition) in sorted(worst.items()):
+            if direction == "input":
+                kind = f"hold at {pattern} inputs on {clock}, hold time from the registers' clock"
+            else:
+                kind = f"hold at {pattern} outputs on {clock}, minimum clock-to-output from the registers' clock"
+            text = f"{fast} {mode}: {kind} {figure:.3f} ns at {name}, slack {slack:.3f} ns"
+            if transition is not None:
+                text += f" with a clock transition of {transition * time_ns:.3f} ns"
+            if slack >= 0:
+                note(text)
+            else:
+                fail(text + ", NEGATIVE")
+        if unjudged:
+            note(f"{fast} {mode}: no hold arc at {', '.join(sorted(unjudged))}, held constant or allowed unused")
 
     # Each corner in its own view: supply rises and clock-to-output falls from slow to fast
     corners = list(views)
