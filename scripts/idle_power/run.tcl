@@ -1,6 +1,7 @@
 # Idle against sustained-read power of a netlist; make check-power-KIT sets the TRU_* variables
 
 source [file dirname [info script]]/../checks/common.tcl
+source [file dirname [info script]]/../checks/saif.tcl
 
 need_env {TRU_KIT TRU_NETLIST TRU_DEF TRU_OUT TRU_LIMIT_PCT TRU_SIM TRU_ACTIVITY}
 set kit $::env(TRU_KIT)
@@ -48,14 +49,7 @@ foreach test {workload idle} {
   set values [list files $out/files.f top power_bench args $out/$test.args log $out/${test}_activity.log \
     saif $out/$test.saif scope $scope from [expr {round($start * 1000)}] to [expr {round($end * 1000)}]]
   run [fill $::env(TRU_ACTIVITY) $values]
-
-  # The run ends at the window's end by a time limit, so its exit code says nothing; the SAIF's
-  # duration must match the window instead
-  set head [string range [read_text $out/$test.saif] 0 1000]
-  set units {fs 1e-15 ps 1e-12 ns 1e-9 us 1e-6}
-  if {![regexp {\(TIMESCALE\s+(\d+)\s*(\w+)\s*\)} $head -> multiple unit] || ![dict exists $units $unit]
-      || ![regexp {\(DURATION\s+(\d+)\s*\)} $head -> duration]
-      || abs($duration * $multiple * [dict get $units $unit] - ($end - $start) * 1e-9) > 1e-3 * ($end - $start) * 1e-9} {
+  if {![saif_spans $out/$test.saif $start $end]} {
     puts "IDLE POWER FAIL: no activity over the $test window (see $out/${test}_activity.log)"
     exit 1
   }
