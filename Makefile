@@ -147,6 +147,27 @@ $(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
 
 views: $(foreach kit,$(KITS),views-$(kit))
 
+# Sustained-read power at each corner of the views, from the workload's activity over the sign-off power window.
+# POWER_NETLIST_KIT, POWER_SPEF_KIT and POWER_DEF_KIT name another layout of the kit, and POWER_SOURCES the
+# sources that its bench runs with; the table goes to power_corners beside the netlist.
+POWER_SOURCES ?= $(ROOT)
+
+define power_rules
+POWER_NETLIST_$(1) ?= $(BUILD)/$(1)/final/tru.v
+POWER_SPEF_$(1) ?= $(BUILD)/$(1)/final/tru.spef
+POWER_DEF_$(1) ?= $(BUILD)/$(1)/final/tru.def
+
+power-corners-$(1):
+	TRU_KIT=$(1) TRU_NETLIST=$$(POWER_NETLIST_$(1)) TRU_SPEF=$$(POWER_SPEF_$(1)) TRU_DEF=$$(POWER_DEF_$(1)) \
+	TRU_SOURCES=$$(POWER_SOURCES) TRU_CONFIG=signoff/tru_$(1).common.toml TRU_OUT=$$(dir $$(POWER_NETLIST_$(1)))power_corners \
+	TRU_CORNERS='$(VIEW_CORNERS_$(1))' $(foreach corner,$(VIEW_CORNERS_$(1)),TRU_LIBS_$(corner)='$(strip $(call view_libs_$(1),$(corner)))') \
+	TRU_SIM='$$(check_sim)' TRU_ACTIVITY='$$(check_activity)' tclsh scripts/power_corners/run.tcl
+endef
+$(foreach kit,$(KITS),$(eval $(call power_rules,$(kit))))
+
+.PHONY: power-corners $(foreach kit,$(KITS),power-corners-$(kit))
+power-corners: $(foreach kit,$(KITS),power-corners-$(kit))
+
 # Revision 1.1: a metal-only change on the routed release database. eco/*.patch apply, in name order, to a copy
 # of the sources in $(ECO_SRC); the revision's sign-off levels read the RTL, bench, model and cases from there.
 ECO := eco1
