@@ -700,10 +700,10 @@ def main():
                     fail(f"Liberty {fast} has no {'hold' if direction == 'input' else 'clock-to-output'} arc at {name}")
                 continue
             if direction == "output":
-                # A port keeps its load in every mode
-                load_rule = rule if "load_ff" in rule else next(
-                    (other for other in rules + all_rules if fnmatch.fnmatchcase(name, other["name"]) and "load_ff" in other),
-                    None)
+                # A port group keeps its load in every mode, so a budget without one takes its group's first
+                same_group = [other for other in all_rules if other["name"] == rule["name"]]
+                load_rule = next((other for other in [rule, *same_group, *rules, *all_rules]
+                                  if fnmatch.fnmatchcase(name, other["name"]) and "load_ff" in other), None)
                 if load_rule is None:
                     fail(f"no load is given for {name}")
                     continue
