@@ -7,8 +7,10 @@ macro with no memories. Hand-off views per kit are the GDS, the LEF, Liberty for
 each corner, the netlist, SPEF and the SDC of each mode, built by ``make views``.
 
 The figures in these notes come from the build of commit de71a0d and its
-sign-off run. The release build reproduced that layout exactly (README). Each
-table names the report it was taken from. The reports of ``make views`` are
+sign-off run. The release build reproduced that layout exactly (README). Hold at
+the ports and power at each corner come from later builds of the same layout,
+whose RTL, flow and constraints are those of the release, and their sections
+name the commit. Each table names the report it was taken from. The reports of ``make views`` are
 written beside the views, in ``build/KIT/views/reports``.
 
 Hand-off views
@@ -80,7 +82,8 @@ SG13G2  ``tru_fast_1p32V_m40C``     fast, 1.32 V, -40 C
 The last step of ``make views`` reads the views back in a fresh session with
 the kit's technology LEF and compares them with each other and with the routed
 database (verification document, Read-back of the hand-off views). In the build
-of commit de71a0d it passed on both kits. The 42 ports (227 bits) agree in name,
+of commit de71a0d it passed on both kits. The hold check of the ports, added
+later, fails on ASAP7 by 1.2 ps (see below). The 42 ports (227 bits) agree in name,
 direction and width in the LEF, the netlist and all three Liberty views, the
 supply pins are exactly the grid's top straps, the obstructions cover every
 layer the block uses and no other, and the SDC of each mode has that mode's
@@ -107,6 +110,43 @@ ports                          ASAP7       budget      SG13G2        budget
 =============================  ==========  ==========  ============  ============
 
 The typical and fast views leave more margin on every line.
+
+Hold at the ports is read from the fast view and held to the minimum delay of
+each budget, in every mode that budgets the port. An input's hold constraint is
+counted from the earliest clock tree path, because the chip launches the input
+from the clock at the port registers, and an output's minimum clock-to-output at
+the specification's load is counted from the latest. The hold uncertainty is
+subtracted. Both the arcs and the tree paths change with the transition at the
+clock pin, so the read-back reads them at the same transition, up to the
+``max_transition`` that the view gives the clock pin, and keeps the worst. Every
+minimum delay is zero, and the view holds the functional arcs, so the shift
+mode gives the same slack as the functional mode. The worst slack of each group
+in the build of commit 3ea8cc4 (``readback.txt``):
+
+=============================  ===============  =================
+ports                          ASAP7 (FF)       SG13G2 (fast)
+=============================  ===============  =================
+``adc_*`` hold                 10 ps            0.047 ns
+``det_*`` clock-to-output      25 ps            0.147 ns
+``fmt_*`` inputs, hold         0.3 ps           0.048 ns
+``fmt_*`` clock-to-output      46 ps            0.170 ns
+``rst_n`` hold                 -1.2 ps, fails   0.048 ns
+``s_axi_*`` inputs, hold       6 ps             0.062 ns
+``s_axi_*`` clock-to-output    32 ps            0.169 ns
+``aresetn`` hold               16 ps            0.069 ns
+``scan_*`` inputs, hold        7 ps             0.054 ns
+``scan_*`` clock-to-output     36 ps            0.332 ns
+=============================  ===============  =================
+
+On ASAP7, ``rst_n`` and ``fmt_*`` reach their worst at the largest clock
+transition that the view allows, 310 ps at ``clk``. With a sharp clock edge
+``rst_n`` has 16.5 ps of slack and ``fmt_read_gate`` 18 ps. The slack of
+``rst_n`` falls below zero above a transition of about 280 ps, and at 310 ps it
+is -1.2 ps, so ``make views`` and ``make readback-asap7`` fail on that line. The
+limits give the clock pins no transition bound, so the read-back takes the
+view's. The ports that have no hold arc in the view are the ones held constant
+(``scan_en``) or allowed to stay constant or unread (``s_axi_bresp``,
+``s_axi_rresp`` and the two low address bits).
 
 Pins and routing over the block
 -------------------------------
@@ -304,25 +344,49 @@ are not scan flops and are on no chain.
 Power
 -----
 
-The sign-off command takes sustained-read power from the ``test=workload`` run
-of the testbench on the final netlist with the routed parasitics, at the
-typical corner, which is the only corner at which it runs power. The workload is
-a sustained read at +2.0% frequency offset, counted over 1,500 to 12,500 ns of
-the run on ASAP7 and 9,000 to 76,000 ns on SG13G2. Idle power comes from our
-own check (``make checks``), with both gates low and a quiet bus, against read
-power from the same workload in the same tool. The two read figures differ a
-little, because the tools and windows differ. Figures from the build of commit
-de71a0d:
+Read power comes from the ``test=workload`` run of the testbench on the final
+netlist, a sustained read at +2.0% frequency offset, over the window of the
+sign-off power table: 1,500 to 12,500 ns of the run on ASAP7 and 9,000 to
+76,000 ns on SG13G2. ``make power-corners`` runs the workload on the netlist,
+checks that the bench passes and that tracking covers the window, and then
+annotates the activity of every net over the window on the routed layout with
+its SPEF, once at each corner of the Liberty views. The clock keeps its
+specified period at every corner, and the one SPEF of each kit stands for all
+three. Figures from the build of commit 324fd61
+(``build/KIT/final/power_corners/power_corners.txt``):
 
-======  =================  ================  ==============  ===================
-kit     read power (TT)    of it, leakage    idle power      idle against read
-======  =================  ================  ==============  ===================
-ASAP7   7.418 mW           39.9 uW           0.465 mW        6.17%, limit 18%
-SG13G2  32.91 mW           6.5 uW            2.066 mW        6.19%, limit 14%
-======  =================  ================  ==============  ===================
+======  ===================  ==========  ===========  ==========  ==========
+kit     corner               internal    switching    leakage     total
+======  ===================  ==========  ===========  ==========  ==========
+ASAP7   SS, 100 C            4.173 mW    2.008 mW     344.6 uW    6.525 mW
+ASAP7   TT, 25 C             4.867 mW    2.617 mW     39.5 uW     7.524 mW
+ASAP7   FF, 0 C              6.301 mW    3.434 mW     22.5 uW     9.758 mW
+SG13G2  slow, 125 C          19.104 mW   8.022 mW     28.2 uW     27.154 mW
+SG13G2  typical, 25 C        23.078 mW   10.305 mW    6.5 uW      33.390 mW
+SG13G2  fast, -40 C          27.756 mW   13.039 mW    14.4 uW     40.809 mW
+======  ===================  ==========  ===========  ==========  ==========
 
-Leakage at the slow corners was not run. On ASAP7 it is several times the
-typical figure.
+The fast corner dissipates the most on both kits, because its supply is the
+highest, so it is the figure for the drive's thermal budget: 9.76 mW for each
+ASAP7 block, 19.5 mW for the two of a dual-actuator drive. The hottest corner in
+temperature is the slow one (100 C on ASAP7, 125 C on SG13G2). It has the most
+leakage, 5.3% of read power on ASAP7, but the lowest supply and so the lowest
+total. Note that both fast corners are cold, so fast silicon at a high
+temperature is not covered.
+
+The sign-off command reports read power at the typical corner only, with its
+own power analysis over the same windows: 7.418 mW on ASAP7 and 32.91 mW on
+SG13G2, both 1.4% below the typical lines above.
+
+Idle power comes from our own check (``make checks``), with both gates low and a
+quiet bus, against read power at the typical corner over the whole tracking
+window of the same workload. In the build of commit de71a0d it was 0.465 mW on
+ASAP7, 6.17% of read power against a limit of 18%, and 2.066 mW on SG13G2,
+6.19% against 14%.
+
+``make power-corners`` takes another layout of a kit through
+``POWER_NETLIST_KIT``, ``POWER_SPEF_KIT`` and ``POWER_DEF_KIT``, and writes its
+table beside that netlist.
 
 Power feed points
 -----------------
@@ -392,9 +456,11 @@ What was not checked
 * Antennas on nets that cross the block's edge. The SG13G2 LEF carries the
   pins' gate and diffusion areas for the chip's router, and the ASAP7 kit has
   no antenna rules. Neither was checked with a chip around the block.
-* Leakage and power at the slow and fast corners.
-* Hold at the ports against the Liberty views. The read-back judges setup and
-  clock-to-output only. Hold inside the block is signed off at the fast corner.
+* Hold at the ports in the shift mode's own paths. The Liberty views are timed
+  in the functional mode, and the read-back holds their arcs to the shift
+  budgets as well.
+* Power from a simulation with delays. The activity has no glitches, and the
+  clock keeps its specified period at every corner.
 * The spread of the wires between corners, and crosstalk. Each view uses the one
   SPEF of its kit.
 * Layout versus schematic from the LEF. The abstract has no cells, so the chip's
