@@ -148,8 +148,8 @@ $(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
 views: $(foreach kit,$(KITS),views-$(kit))
 
 # Sustained-read power at each corner of the views, from the workload's activity over the sign-off power window.
-# POWER_NETLIST_KIT, POWER_SPEF_KIT and POWER_DEF_KIT name another layout of the kit, and POWER_SOURCES the
-# sources that its bench runs with; the table goes to power_corners beside the netlist.
+# POWER_NETLIST_KIT, POWER_SPEF_KIT and POWER_DEF_KIT name another layout of the kit, such as a revision's, and
+# POWER_SOURCES the sources that its bench runs with. The table goes to power_corners beside the netlist.
 POWER_SOURCES ?= $(ROOT)
 
 define power_rules
