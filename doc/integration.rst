@@ -112,10 +112,11 @@ ports                          ASAP7       budget      SG13G2        budget
 The typical and fast views leave more margin on every line.
 
 Hold at the ports is read from the fast view and held to the minimum delay of
-each budget, in every mode that budgets the port. An input's hold constraint is
-counted from the earliest clock tree path, because the chip launches the input
-from the clock at the port registers, and an output's minimum clock-to-output at
-the specification's load is counted from the latest. The hold uncertainty is
+each budget, in every mode that budgets the port. A budget counts from the clock
+at the port registers, and the view bounds that clock by its earliest and latest
+tree paths. So an input's hold constraint is counted from the earliest path and
+an output's minimum clock-to-output at the specification's load from the
+latest, which is the pessimistic side for hold. The hold uncertainty is
 subtracted. Both the arcs and the tree paths change with the transition at the
 clock pin, so the read-back reads them at the same transition, up to the
 ``max_transition`` that the view gives the clock pin, and keeps the worst. Every
@@ -144,7 +145,9 @@ transition that the view allows, 310 ps at ``clk``. With a sharp clock edge
 ``rst_n`` falls below zero above a transition of about 280 ps, and at 310 ps it
 is -1.2 ps, so ``make views`` and ``make readback-asap7`` fail on that line. The
 limits give the clock pins no transition bound, so the read-back takes the
-view's. The ports that have no hold arc in the view are the ones held constant
+view's. Sign-off times the same paths in the flat netlist from a port register
+at the mean arrival, and they pass there at the fast corner, so the miss comes
+from the spread of the tree, which grows to 30 ps at that transition. The ports that have no hold arc in the view are the ones held constant
 (``scan_en``) or allowed to stay constant or unread (``s_axi_bresp``,
 ``s_axi_rresp`` and the two low address bits).
 
@@ -367,8 +370,9 @@ SG13G2  fast, -40 C          27.756 mW   13.039 mW    14.4 uW     40.809 mW
 ======  ===================  ==========  ===========  ==========  ==========
 
 The fast corner dissipates the most on both kits, because its supply is the
-highest, so it is the figure for the drive's thermal budget: 9.76 mW for each
-ASAP7 block, 19.5 mW for the two of a dual-actuator drive. The hottest corner in
+highest, so it is the figure for a thermal budget: 9.76 mW for each ASAP7 block
+in the drive, 19.5 mW for the two of a dual-actuator drive, and 40.8 mW on
+SG13G2. The hottest corner in
 temperature is the slow one (100 C on ASAP7, 125 C on SG13G2). It has the most
 leakage, 5.3% of read power on ASAP7, but the lowest supply and so the lowest
 total. Note that both fast corners are cold, so fast silicon at a high
