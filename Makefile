@@ -58,12 +58,15 @@ scan_report = TRU_KIT=$(call level_kit,$(1)) TRU_NETLIST=$(call views_dir,$(1))/
 	  > $(call views_dir,$(1))/reports/scan_stitch.txt
 
 # Read-back of the views: technology LEF first, then the cells' LEFs for the routed DEF
+# Largest transition of clk and aclk at the pins, the sign-off's bound on clock pins (integration notes, Clocks)
+CLOCK_TRANSITION_asap7 := 0.060
+CLOCK_TRANSITION_sg13g2 := 0.150
 VIEW_LEFS_asap7 := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 VIEW_LEFS_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-readback_options = --views $(2) --corners $(VIEW_CORNERS_$(call level_kit,$(1))) --modes $(VIEW_MODES) \
+readback_options = --views $(2) --clock-transition $(CLOCK_TRANSITION_$(call level_kit,$(1))) --corners $(VIEW_CORNERS_$(call level_kit,$(1))) --modes $(VIEW_MODES) \
 	--tech-lef $(firstword $(VIEW_LEFS_$(call level_kit,$(1)))) --cell-lefs $(wordlist 2,$(words $(VIEW_LEFS_$(call level_kit,$(1)))),$(VIEW_LEFS_$(call level_kit,$(1)))) \
 	--def $(BUILD)/$(1)/final/tru.def --limits signoff/tru_$(1).limits.toml --config signoff/tru_$(1).toml
 readback = openroad -python -exit scripts/readback/readback.py $(call readback_options,$(1),$(call views_dir,$(1))) \
@@ -165,6 +168,27 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 views: $(foreach level,$(LEVELS),views-$(level))
 	$(foreach kit,$(KITS),python3 eco/compare_views.py --kit $(kit) --release $(call views_dir,$(kit)) \
 	  --revision $(call views_dir,$(kit)_$(ECO)) --report $(call views_dir,$(kit)_$(ECO))/reports/compare.txt && ) true
+
+# Sustained-read power at each corner of the views, from the workload's activity over the sign-off power window.
+# POWER_NETLIST_KIT, POWER_SPEF_KIT and POWER_DEF_KIT name another layout of the kit, such as a revision's, and
+# POWER_SOURCES the sources that its bench runs with. The table goes to power_corners beside the netlist.
+POWER_SOURCES ?= $(ROOT)
+
+define power_rules
+POWER_NETLIST_$(1) ?= $(BUILD)/$(1)/final/tru.v
+POWER_SPEF_$(1) ?= $(BUILD)/$(1)/final/tru.spef
+POWER_DEF_$(1) ?= $(BUILD)/$(1)/final/tru.def
+
+power-corners-$(1):
+	TRU_KIT=$(1) TRU_NETLIST=$$(POWER_NETLIST_$(1)) TRU_SPEF=$$(POWER_SPEF_$(1)) TRU_DEF=$$(POWER_DEF_$(1)) \
+	TRU_SOURCES=$$(POWER_SOURCES) TRU_CONFIG=signoff/tru_$(1).common.toml TRU_OUT=$$(dir $$(POWER_NETLIST_$(1)))power_corners \
+	TRU_CORNERS='$(VIEW_CORNERS_$(1))' $(foreach corner,$(VIEW_CORNERS_$(1)),TRU_LIBS_$(corner)='$(strip $(call view_libs_$(1),$(corner)))') \
+	TRU_SIM='$$(check_sim)' TRU_ACTIVITY='$$(check_activity)' tclsh scripts/power_corners/run.tcl
+endef
+$(foreach kit,$(KITS),$(eval $(call power_rules,$(kit))))
+
+.PHONY: power-corners $(foreach kit,$(KITS),power-corners-$(kit))
+power-corners: $(foreach kit,$(KITS),power-corners-$(kit))
 
 # Revision 1.1: a metal-only change on the routed release database. eco/*.patch apply, in name order, to a copy
 # of the sources in $(ECO_SRC); the revision's sign-off levels read the RTL, bench, model and cases from there.
