@@ -634,3 +634,83 @@ kit         core (um)           die (um)               die (um2)     starting us
 ASAP7       83.8 x 55.6         87.844 x 59.899        5,261.8       61.0%
 SG13G2      1069.4 x 710.6      1089.630 x 733.125     798,835       58.2%
 ==========  ==================  =====================  ============  ===============
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the estimate's clamp flag ``EST_FREQ[24]`` and the revision
+bit ``EST_FREQ[25]`` (interface, "Revision 1.1: the estimate's clamp flag").
+Release 1.0 ships too, so the change is made in the metal layers of each kit's
+routed release database. The RTL, bench, model and cases of release 1.0 stay as
+they are, so that ``make`` still rebuilds release 1.0 byte for byte in DEF. The
+change to the sources is a set of patches in ``eco/`` that ``make eco-src``
+applies to a copy in ``build/eco1/src``. In RTL terms the estimator gains one
+register, ``load_clamped``, written with ``load_freq`` from the same clamp
+condition that feeds ``load_clamp``, and the read mux returns
+``{6'd0, 1'b1, load_clamped, load_freq}`` for ``EST_FREQ``.
+
+The layout change is a script for each kit (``eco/asap7.tcl``,
+``eco/sg13g2.tcl``) that runs on a copy of the routed release database. The
+nets it joins are found in the release netlist by ``eco/patch_points.py``: the
+inputs of the ``load`` and ``load_clamp`` registers and of read-data bits 24
+and 25 by register name, and the decode of 0x04C and the accepted read
+(``arvalid_port & arready_seen``) by simulating every net over all values of
+the twelve read-side port registers. Both already exist as nets on both kits,
+so the read term needs no decoder of its own. The flag's next state is
+
+.. code-block:: text
+
+   flag' = load_clamp_next | (flag & ~load_next & ~clk_reset)
+
+where ``load_next`` and ``load_clamp_next`` are the data inputs of the
+``load`` and ``load_clamp`` registers. ``load_clamp_next`` is one exactly when
+``EST_FREQ`` is written with a clamped estimate, and ``load_next`` when it is
+written at all, so the flag follows the register and is cleared by ``rst_n``
+with it. The read-data inputs become ``d24 | (flag & read_term)`` and
+``d25 | read_term``, where ``read_term`` is the decode ANDed with the accepted
+read. Each gate is the nearest free spare of its kind to the register it
+serves: the write side comes from the cluster beside the estimate registers
+and the read side from the cluster beside the read-data registers.
+
+The plan named four hazards, settled as follows.
+
+* The ASAP7 spare flop (DFFHQNx1) has only an inverted output. The flag is
+  kept true at D and read from QN through a NOR2 on the write side and the
+  OAI21 that merges it into bit 24.
+* The SG13G2 spare flop's reset is tied low and the spare ties are all
+  tie-low. A spare inverter on its own tie releases the reset, and the flag
+  has the synchronous clear above, as the RTL register does.
+* On ASAP7 the flag is launched on the front-end branch and captured on the
+  ``aclk`` branch, whose leaf there is about 30 ps later, and the crossing's
+  hold uncertainty is 38 ps. A spare BUFx2 and a spare OR2 with its other
+  input on its tie delay the flag at the read-data end.
+* On SG13G2 the flag's input follows the clamp compare, which had 0.40 ns of
+  slack in the release. Its OR2 adds one gate and about 60 um of wire.
+
+After the change these spares are left:
+
+======  ====================================  =======================================
+kit     cluster used (column, row)            spares left there
+======  ====================================  =======================================
+ASAP7   (1, 2), beside the estimator          10 of 14: 2 INVx1, 2 NAND2x1, NOR2x1,
+                                              XOR2x1, AOI22x1, OAI21x1, BUFx2, DFFHQNx1
+ASAP7   (3, 2), beside the read-data          7 of 14: 2 NOR2x1, AND2x2, XOR2x1,
+        registers                             AOI22x1, 2 DFFHQNx1
+SG13G2  (2, 3), beside the estimator          10 of 15: inv_1, 2 nand2_1, nor2_1,
+                                              xor2_1, a22oi_1, o21ai_1, mux2_1, buf_1,
+                                              dfrbpq_1
+SG13G2  (5, 3), beside the read-data          10 of 15: inv_1, 2 nor2_1, xor2_1,
+        registers                             a22oi_1, o21ai_1, mux2_1, buf_1,
+                                              2 dfrbpq_1
+======  ====================================  =======================================
+
+Every other cluster is untouched (10 on ASAP7, 22 on SG13G2).
+
+The spare flop is no scan flop, so revision 1.1 departs from full scan by one
+register (integration notes, Scan). Spare flops of any new layout must be scan
+flops. The levels ``tru_asap7_eco1`` and ``tru_sg13g2_eco1`` sign off the
+change with the release limits, the patched sources, the resynthesized patched
+RTL as the reference netlist, and a frozen table that keeps ports, pins,
+outline, base layers and clock tree and holds the grid layers. Their goals
+allow no added, removed, moved or resized cell and no rerouted net beyond those
+that the change rewires.
