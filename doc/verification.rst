@@ -690,6 +690,11 @@ checks that:
   from the registers' clock as the integration notes explain), and a port with
   a budget but no arc fails unless the sign-off configuration lists it as
   constant or unread,
+* the fast view meets the minimum of each port budget for hold (the hold
+  constraint at the inputs, the minimum clock-to-output at the outputs, each
+  counted from the registers' clock), read at every clock transition up to
+  the one that the chip must deliver at the clock pins (60 ps on ASAP7,
+  0.15 ns on SG13G2),
 * the supply voltage rises and the worst clock-to-output falls from each
   corner's view to the next faster one, so no view is a copy of another,
 * the SDC of each mode has the clock periods of the limits for that mode and
@@ -698,12 +703,14 @@ checks that:
 
 ``make readback-test-KIT`` runs it on copies of the views with one fault each,
 written on the fly by ``scripts/readback/bad_inputs.py``, and passes only when
-every copy fails with the message of its fault. The twelve faults are a LEF
+every copy fails with the message of its fault. The fourteen faults are a LEF
 pin renamed, one VDD strap taken from the LEF, the obstruction of the third
 metal layer taken out, an output turned into an input in the slow view, a bus
 one bit narrower in the netlist, the slow view's time unit multiplied by ten,
 the fast view replaced by a copy of the slow one, the shift SDC clocked at the
 functional period, the shift SDC with ``scan_en`` held low, a SPEF of another
-design, a view missing and a view cut in half. On the build of commit de71a0d
-all twelve copies failed as intended on both kits, and the read-back of the
-views themselves passed on both. Hold at the ports is not judged.
+design, a view missing, a view cut in half, 0.2 ns added to the hold arcs of
+one ADC input in the fast view, and the fast view's clock-to-output of one
+detector output cut to a quarter. On the build of commit 3fef028 all fourteen
+copies failed as intended on both kits, and the read-back of the views of both
+revisions passed on both.
