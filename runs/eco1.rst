@@ -206,6 +206,12 @@ The project's own checks of the change were seen to fail on bad inputs:
 * ``eco/compare_views.py`` failed on a copy of the revision's views with the
   LEF's size changed, and on one with a Liberty view missing.
 
-Not run: a flat timing of either revision inside a chip, and the ASAP7 DRC
-windows that the default draw leaves out (the change lies in the clusters at
-grid points (1, 2) and (3, 2)).
+The ASAP7 deck checks 36 of the die's 54 windows a draw, and the default draw
+of the sign-off run left out window 7.4 (column 7, row 4), which holds the
+read-side cluster. A second draw, ``signoff run signoff/tru_asap7_eco1.toml
+--only drc --seed 4``, passed and took it. From ``scripts/drc_windows/windows.py``
+on the two draws' clips, they took 48 windows together, among them every
+window that the changed wires cross (2.3, 3.4, 4.4, 5.4, 6.4, 7.4 and 7.5).
+The SG13G2 deck checks the whole die, with the extra rules.
+
+Not run: a flat timing of either revision inside a chip.
