@@ -211,7 +211,8 @@ of the sign-off run left out window 7.4 (column 7, row 4), which holds the
 read-side cluster. A second draw, ``signoff run signoff/tru_asap7_eco1.toml
 --only drc --seed 4``, passed and took it. From ``scripts/drc_windows/windows.py``
 on the two draws' clips, they took 48 windows together, among them every
-window that the changed wires cross (2.3, 3.4, 4.4, 5.4, 6.4, 7.4 and 7.5).
+window inside the bounding boxes of the changed nets' wires (columns 2 to 8,
+rows 3 to 5).
 The SG13G2 deck checks the whole die, with the extra rules.
 
 Not run: a flat timing of either revision inside a chip.
