@@ -155,7 +155,7 @@ ECO_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -path '*/__pyc
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call rtl_files,$(1)))
 
-.PHONY: eco-src $(foreach kit,$(KITS),function-$(kit)-$(ECO))
+.PHONY: eco-src eco-release-revision $(foreach kit,$(KITS),function-$(kit)-$(ECO))
 
 eco-src:
 	$(STAGE) $(BUILD)/$(ECO)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) -- \
@@ -164,6 +164,22 @@ eco-src:
 
 $(foreach kit,$(KITS),function-$(kit)-$(ECO)): function-%-$(ECO): eco-src
 	signoff run signoff/tru_$*_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$*_$(ECO)
+
+# The revision's bench on the release RTL: its revision test must pass expecting release 1.0, where
+# EST_FREQ[25:24] read zero even after a clamped estimate. ECO_REVISION=1.1 makes the same run
+# expect the revision's bits, and it must then fail.
+ECO_REVISION ?= 1.0
+ECO_RELEASE_RUN := $(BUILD)/$(ECO)/release_revision
+
+eco-release-revision: eco-src
+	rm -rf $(ECO_RELEASE_RUN) && mkdir -p $(ECO_RELEASE_RUN)
+	tclsh scripts/checks/cell_models.tcl asap7 $(ECO_RELEASE_RUN)/models > $(ECO_RELEASE_RUN)/models.log 2>&1
+	{ cat $(ECO_RELEASE_RUN)/models/cells.f; printf '%s\n' $(call rtl_files,asap7) \
+	    $(ECO_SRC)/tb/tru_axi_checker.sv $(ECO_SRC)/tb/tru_tb.sv; } > $(ECO_RELEASE_RUN)/files.f
+	$(call simulate,$(ECO_RELEASE_RUN)/files.f,1) +test=revision +revision=$(ECO_REVISION) \
+	  +case_dir=$(ECO_SRC)/tests/cases +period_ns=0.941 > $(ECO_RELEASE_RUN)/run.log 2>&1; \
+	  status=$$?; grep -E "^(revision|BENCH)" $(ECO_RELEASE_RUN)/run.log; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(ECO_RELEASE_RUN)/run.log
 
 
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up

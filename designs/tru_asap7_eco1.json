@@ -43,17 +43,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=servo_p05",
-      "+test=servo_p20",
-      "+test=servo_p30",
-      "+test=range_low_snr",
-      "+test=phase_step",
-      "+test=drain",
-      "+test=both_gates",
-      "+test=resets",
-      "+test=clears",
-      "+test=config_during_gate",
-      "+test=idle"
+      "+test=servo_p05 +case_dir=build/eco1/src/tests/cases",
+      "+test=servo_p20 +case_dir=build/eco1/src/tests/cases",
+      "+test=servo_p30 +case_dir=build/eco1/src/tests/cases",
+      "+test=range_low_snr,clamp_flag +case_dir=build/eco1/src/tests/cases",
+      "+test=phase_step +case_dir=build/eco1/src/tests/cases",
+      "+test=drain +case_dir=build/eco1/src/tests/cases",
+      "+test=both_gates +case_dir=build/eco1/src/tests/cases",
+      "+test=resets +case_dir=build/eco1/src/tests/cases",
+      "+test=clears +case_dir=build/eco1/src/tests/cases",
+      "+test=config_during_gate +case_dir=build/eco1/src/tests/cases",
+      "+test=idle,revision,flag_resets +case_dir=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
