@@ -66,11 +66,13 @@ readback = openroad -python -exit scripts/readback/readback.py $(call readback_o
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
-# CI: model tests, the bench with coverage and mutants on both levels, both kits through global
-# placement, then equivalence, early sign-off and the floorplan check
+# CI: model tests, the bench with coverage and mutants on both levels and on revision 1.1's levels,
+# the revision's bench on the release RTL, both kits through global placement, then equivalence,
+# early sign-off and the floorplan check
 ci: ci-function $(foreach kit,$(KITS),ci-$(kit))
 
-ci-function: test-model $(foreach kit,$(KITS),function-$(kit))
+ci-function: test-model $(foreach kit,$(KITS),function-$(kit)) eco-release-revision $(foreach kit,$(KITS),function-$(kit)-eco1)
+	python3 -m pytest -q $(BUILD)/eco1/src/model
 
 $(foreach kit,$(KITS),ci-$(kit)): ci-%: equiv-% early-% check-%
 

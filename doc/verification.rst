@@ -707,3 +707,82 @@ functional period, the shift SDC with ``scan_en`` held low, a SPEF of another
 design, a view missing and a view cut in half. On the build of commit de71a0d
 all twelve copies failed as intended on both kits, and the read-back of the
 views themselves passed on both. Hold at the ports is not judged.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the clamp flag and the revision bit to ``EST_FREQ`` (see the
+interface document). Its tests are written from that document, as the patch
+``eco/tests.patch``, which ``make eco-src`` applies after ``eco/rtl.patch`` to the
+copy in ``build/eco1/src``. The release testbench, model and cases stay as
+they are.
+
+The reference model keeps the estimate registers as the revision reads them,
+so every ``EST`` line of the cases now gives the whole ``EST_FREQ`` word, and a
+``DROPPED`` line gives an estimate whose load was dropped. The bench reads the
+estimate registers after each such line as it does after each load, and every
+``EST_FREQ`` read compares bits 25:0. The new case ``clamp_flag`` has seven
+read gates with bounds written around each gate's own estimate, which the
+generator takes from a first run of the model: one above and equal for
+``FREQ_MIN``, one below and equal for ``FREQ_MAX``, crossed bounds below and
+equal to the estimate, and last a clamped estimate whose gate is sampled low
+one edge before the load. With crossed bounds ``LOOP_FREQ`` must read
+``FREQ_MAX``. Several tests can share a run (``+test=idle,revision,flag_resets``),
+since the sign-off command allows twelve runs. The runs of the revision's
+levels read its cases with ``+case_dir=build/eco1/src/tests/cases``. The
+``workload`` run keeps its plain name, which the power settings use, and
+reads the release copy of its case, whose one ``EST`` line gives the same
+estimate, unclamped.
+
+The checks below were each seen to fail on a copy of the patched RTL with one
+fault. The copies were kept outside the repository and run in the simulator
+with all twelve runs of the revision's bench. Every run passed on the patched
+RTL itself, in the simulator and in the sign-off command's bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check (run)
+     - What it covers
+     - Fault it was seen to catch
+   * - ``EST_FREQ`` after reset (every run) and after each ``rst_n`` of
+       ``resets``
+     - bit 25 reads one, bit 24 zero, from the first read
+     - bit 25 zero (all twelve runs)
+   * - Estimates of the cases (``servo_p05``, ``servo_p30``,
+       ``range_low_snr,clamp_flag``)
+     - the flag of every estimate: clamped at ``FREQ_MIN`` and at
+       ``FREQ_MAX``, not clamped at a bound, crossed bounds both ways, and
+       an estimate with no clamp after a clamped one
+     - flag never set (also caught by ``revision``)
+   * - Dropped loads (``clamp_flag``, ``drain``)
+     - the estimate registers after a load dropped because the gate was
+       sampled low one edge before it, with the flag set in ``clamp_flag``
+       after an unclamped estimate
+     - flag written only when the load is not dropped
+   * - Held reads (``clamp_flag``)
+     - with the flag set, reads of ``ID``, ``EST_PHASE`` and ``EST_POS`` held
+       with ``rready`` low for eight ``aclk`` edges while the master drives
+       0x04C, first with ``arvalid`` low and then high. The held data must
+       not change, and the early read of ``EST_FREQ`` is taken at the next
+       ready pulse with the flag (review finding ECO-1)
+     - flag and revision bit merged from the address port register without
+       the accepted read (``ID`` changed to 0x57525531 two slots on)
+   * - ``flag_resets``
+     - the flag read in idle, with the front-end branch stopped, ``aresetn``
+       alone while a read of ``EST_FREQ`` waits for ``rready``, once while
+       tracking and once in idle, and ``rst_n`` alone likewise in idle. The
+       held read must keep its data through ``rst_n``, the pending read is
+       dropped by ``aresetn``, and a read held from inside each reset must be
+       taken at the first ready pulse, with the flag kept after ``aresetn``
+       and cleared after ``rst_n``
+     - flag reset by ``aresetn`` (seen only while tracking, since the flag's
+       branch clock is stopped in idle), flag not reset by ``rst_n`` alone
+   * - ``revision``
+     - ``EST_FREQ`` after reset and after a clamped estimate, and bits 25:24
+       of seven other registers and an unlisted address with the flag set.
+       ``+revision=1.0`` expects release 1.0, where both bits read zero
+     - run by ``make eco-release-revision`` on the release RTL, it passes,
+       and with ``ECO_REVISION=1.1`` it fails at the first ``EST_FREQ`` read
+       (review finding ECO-4)

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # The test command: the model and bench checks, and each kit through placement, side by side.
-# Each make runs serially, because the flow's stage targets must run in order.
+# The flow's stage targets must run in order, so each kit's make runs serially. The function checks
+# of the release and of revision 1.1 are independent sign-off runs, and go two at a time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-make THREADS=4 ci-function > build/ci/function.log 2>&1 &
+make -j2 THREADS=4 ci-function > build/ci/function.log 2>&1 &
 function_job=$!
 make THREADS=4 ci-asap7 > build/ci/asap7.log 2>&1 &
 asap7_job=$!
@@ -24,7 +25,7 @@ for part in function:$function_job asap7:$asap7_job sg13g2:$sg13g2_job; do
     echo "FAIL $name"
     tail -40 "build/ci/$name.log"
   fi
-  grep -E "^(PASS|FAIL|SIGNOFF|FLOORPLAN)|passed|failed" "build/ci/$name.log" | tail -30
+  grep -E "^(PASS|FAIL|SIGNOFF|FLOORPLAN)|passed|failed" "build/ci/$name.log" | tail -60
 done
 
 echo "$passed passed, $failed failed"
