@@ -786,3 +786,30 @@ RTL itself, in the simulator and in the sign-off command's bench check.
      - run by ``make eco-release-revision`` on the release RTL, it passes,
        and with ``ECO_REVISION=1.1`` it fails at the first ``EST_FREQ`` read
        (review finding ECO-4)
+
+``make function-asap7-eco1`` and ``make function-sg13g2-eco1`` (lock, design,
+bench, coverage and mutants on the patched copy, ``THREADS=4``, one after the
+other) both passed on the patch of this section:
+
+==========================  ==========================  ==========================
+check                       ``tru_asap7_eco1``          ``tru_sg13g2_eco1``
+==========================  ==========================  ==========================
+bench                       12 runs pass, 324 s         12 runs pass, 332 s
+coverage, lines             98.8% (651 of 659)          98.8% (651 of 659)
+coverage, branches          99.0% (312 of 315)          99.0% (312 of 315)
+mutants, all                29 of 30 (bar 85%)          29 of 30 (bar 85%)
+mutants, control            20 of 20 (bar 70%)          20 of 20 (bar 70%)
+whole run                   394 s                       397 s
+==========================  ==========================  ==========================
+
+The one survivor on both kits holds ``~burst_empty`` at one in the
+first-bit term of burst A (``tru_servo.sv``, ``g_burst[0].in1``). It only
+matters for a wedge that took ``BURST_LENGTH`` 0 and ``BURST_OFFSET_A`` 0 and
+has a bit on lane 1 in the cycle of its mark, which is the third wedge of
+``servo_p30``. Burst A then takes that bit into its accumulator, but a length
+of 0 never ends the burst, and the accumulators clear at the next load, so
+we found no input that carries it to a pin. On the release levels the sign-off
+command set the same mutant aside in a CI run of the release levels (30 of 30
+caught), but on the revision's copy its analysis did not reach that verdict.
+No mutant was drawn in the new logic, which the faulty copies above cover
+instead.
