@@ -76,11 +76,13 @@ readback = openroad -python -exit scripts/readback/readback.py $(call readback_o
 
 all: $(foreach kit,$(KITS),gds-$(kit))
 
-# CI: model tests, the bench with coverage and mutants on both levels, both kits through global
-# placement, then equivalence, early sign-off and the floorplan check
+# CI: model tests, the bench with coverage and mutants on both levels and on revision 1.1's levels,
+# the revision's bench on the release RTL, both kits through global placement, then equivalence,
+# early sign-off and the floorplan check
 ci: ci-function $(foreach kit,$(KITS),ci-$(kit))
 
-ci-function: test-model $(foreach kit,$(KITS),function-$(kit))
+ci-function: test-model $(foreach kit,$(KITS),function-$(kit)) eco-release-revision $(foreach kit,$(KITS),function-$(kit)-eco1)
+	python3 -m pytest -q $(BUILD)/eco1/src/model
 
 $(foreach kit,$(KITS),ci-$(kit)): ci-%: equiv-% early-% check-%
 
@@ -197,7 +199,7 @@ ECO_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -path '*/__pyc
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call rtl_files,$(1)))
 
-.PHONY: eco-src $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit) eco-slack-$(kit))
+.PHONY: eco-src eco-release-revision $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit) eco-slack-$(kit))
 
 eco-src:
 	$(STAGE) $(BUILD)/$(ECO)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) -- \
@@ -250,6 +252,22 @@ $(foreach kit,$(KITS),$(eval $(call eco_rules,$(kit))))
 
 $(foreach kit,$(KITS),function-$(kit)-$(ECO)): function-%-$(ECO): eco-src
 	signoff run signoff/tru_$*_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$*_$(ECO)
+
+# The revision's bench on the release RTL: its revision test must pass expecting release 1.0, where
+# EST_FREQ[25:24] read zero even after a clamped estimate. ECO_REVISION=1.1 makes the same run
+# expect the revision's bits, and it must then fail.
+ECO_REVISION ?= 1.0
+ECO_RELEASE_RUN := $(BUILD)/$(ECO)/release_revision
+
+eco-release-revision: eco-src
+	rm -rf $(ECO_RELEASE_RUN) && mkdir -p $(ECO_RELEASE_RUN)
+	tclsh scripts/checks/cell_models.tcl asap7 $(ECO_RELEASE_RUN)/models > $(ECO_RELEASE_RUN)/models.log 2>&1
+	{ cat $(ECO_RELEASE_RUN)/models/cells.f; printf '%s\n' $(call rtl_files,asap7) \
+	    $(ECO_SRC)/tb/tru_axi_checker.sv $(ECO_SRC)/tb/tru_tb.sv; } > $(ECO_RELEASE_RUN)/files.f
+	$(call simulate,$(ECO_RELEASE_RUN)/files.f,1) +test=revision +revision=$(ECO_REVISION) \
+	  +case_dir=$(ECO_SRC)/tests/cases +period_ns=0.941 > $(ECO_RELEASE_RUN)/run.log 2>&1; \
+	  status=$$?; grep -E "^(revision|BENCH)" $(ECO_RELEASE_RUN)/run.log; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(ECO_RELEASE_RUN)/run.log
 
 
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up
