@@ -312,3 +312,77 @@ checkout.
      - Run record "Port registers, hold buffers and spare cells". Result:
        equivalence, LVS and DRC pass with the spares in place, and idle power
        is 6.17% of read on both kits.
+
+Fourth round: revision 1.1
+--------------------------
+
+The plan of revision 1.1 (specification, Revision 1.1) was reviewed once, by
+reading, before the change was built. It found four points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - With the flag at one, a read of ``EST_PHASE`` is accepted at ``aclk``
+       edge A and ``rready`` stays low past A+3, while the master already
+       drives 0x04C. The address port register follows the pins at every
+       edge, so a read term of flag and decode alone would set read-data
+       bit 24 of the waiting beat.
+     - medium
+     - The read term also takes the accepted read, the condition that loads
+       the read-data register. Both kits found that net in the release
+       netlist and use it.
+     - Bench run ``range_low_snr,clamp_flag``: reads of ``ID``,
+       ``EST_PHASE`` and ``EST_POS`` held with ``rready`` low for eight
+       edges while 0x04C is driven, with ``arvalid`` low and then high. It
+       fails on an RTL copy whose term lacks the accepted read. The
+       sign-off command's ``gatesim`` runs it on both revision netlists, and
+       its ``equiv`` proves each revision netlist equal to the resynthesized
+       patched RTL.
+   * - ECO-2
+     - The lock check wants each configuration to include the locked limits
+       of its own name, and only the release levels had them.
+     - medium
+     - ``tru_asap7_eco1.limits.toml`` and ``tru_sg13g2_eco1.limits.toml`` are
+       locked copies of the release limits, and the revision configurations
+       include them.
+     - ``signoff run --only lock`` on all four levels, and the lock check of
+       every full run.
+   * - ECO-3
+     - No spare flop is a scan flop, so the flag's input cone cannot be
+       observed, and in capture it feeds an unknown value into the scan flop
+       of read-data bit 24, against the requirement of full scan.
+     - low
+     - None is possible in metal. The integration notes state the deviation,
+       the patterns it constrains and the faults it leaves untested. Spare
+       flops of any new layout are to be scan flops.
+     - ``make checks CHECK_STAGE=eco1``: the scan shift check traces and
+       shifts every chain of both revision netlists, which are unchanged.
+       Integration notes, Revision 1.1.
+   * - ECO-4
+     - The ID stays the same and release 1.0 ships too, so on a 1.0 part a
+       clamped estimate reads ``EST_FREQ[24]`` as zero, and firmware written
+       for 1.1 would take it for a loop clamp and not retry acquisition.
+     - low
+     - ``EST_FREQ[25]`` reads one on revision 1.1, from the same decode and
+       accepted read.
+     - Bench run ``idle,revision,flag_resets`` and every run's reset check
+       read bit 25. ``make eco-release-revision`` runs the revision test on
+       the release RTL: it passes expecting zeros in bits 25:24 and fails
+       when told to expect revision 1.1.
+
+The review also worked through these cases and found no fault: one spare
+cluster per kit holds the write side; both resets, idle and the first read
+after each reset behave for the flag as for ``EST_FREQ``; the frozen table
+accepts rewired spares and rejects any new cell; the new ``clk`` to ``aclk``
+path on ASAP7 needs about 64 ps of hold at FF and may need a spare buffer; on
+SG13G2 the flag's input may sit on the estimator's tightest stage. The last two
+were settled in the layout: two spare cells pad the ASAP7 path, and the SG13G2
+flag input has +0.261 ns of setup at the slow corner (run record "Revision 1.1:
+the metal-only change").
