@@ -16,6 +16,23 @@ tru_asap7,setup_slack_ns,0.032202
 tru_asap7,synth_cells,20012
 tru_asap7,timed_endpoints,15614
 tru_asap7,wire_length_um,106628
+tru_asap7_eco1,bench_handoff_cycles,20
+tru_asap7_eco1,bench_idle_end_ns,5040.94
+tru_asap7_eco1,bench_idle_start_ns,1276.94
+tru_asap7_eco1,bench_timed_per_cycle,1.9607
+tru_asap7_eco1,bench_wake_cycles,2
+tru_asap7_eco1,cell_area_um2,3362.06
+tru_asap7_eco1,core_area_um2,4658.4
+tru_asap7_eco1,die_area_um2,5261.77
+tru_asap7_eco1,excepted_endpoints,0
+tru_asap7_eco1,exceptions,2
+tru_asap7_eco1,hold_slack_ns,0.011031
+tru_asap7_eco1,period_ns,0.941
+tru_asap7_eco1,power_mw,7.41804
+tru_asap7_eco1,setup_slack_ns,0.032204
+tru_asap7_eco1,synth_cells,20014
+tru_asap7_eco1,timed_endpoints,15616
+tru_asap7_eco1,wire_length_um,106788
 tru_sg13g2,bench_handoff_cycles,20
 tru_sg13g2,bench_idle_end_ns,30588.5
 tru_sg13g2,bench_idle_start_ns,7748.47
@@ -33,3 +50,20 @@ tru_sg13g2,setup_slack_ns,0.38698
 tru_sg13g2,synth_cells,27150
 tru_sg13g2,timed_endpoints,15614
 tru_sg13g2,wire_length_um,1.42706e+06
+tru_sg13g2_eco1,bench_handoff_cycles,20
+tru_sg13g2_eco1,bench_idle_end_ns,30588.5
+tru_sg13g2_eco1,bench_idle_start_ns,7748.47
+tru_sg13g2_eco1,bench_timed_per_cycle,1.9607
+tru_sg13g2_eco1,bench_wake_cycles,2
+tru_sg13g2_eco1,cell_area_um2,515157
+tru_sg13g2_eco1,core_area_um2,759987
+tru_sg13g2_eco1,die_area_um2,798835
+tru_sg13g2_eco1,excepted_endpoints,0
+tru_sg13g2_eco1,exceptions,2
+tru_sg13g2_eco1,hold_slack_ns,0.050068
+tru_sg13g2_eco1,period_ns,5.71
+tru_sg13g2_eco1,power_mw,32.9125
+tru_sg13g2_eco1,setup_slack_ns,0.261423
+tru_sg13g2_eco1,synth_cells,27297
+tru_sg13g2_eco1,timed_endpoints,15616
+tru_sg13g2_eco1,wire_length_um,1.42897e+06
