@@ -454,7 +454,11 @@ change of the metal layers alone on each kit's release layout, so the outline,
 the pins, the supply straps, the feed points, the clocks and every port budget
 stay as they are, and so do the tables above. On SG13G2 the worst setup slack
 inside the block falls from 0.387 to 0.261 ns, on the flag's own input, and
-every other figure in these notes moves by at most 1 ps or 0.1%.
+every other figure in these notes moves by at most 1 ps or 0.1%. Read power at
+each corner, from ``make power-corners`` on the revision's netlists, is within
+0.001 mW of release 1.0's. The change uses 11 spare cells on ASAP7 and 10 on
+SG13G2, from the two clusters nearest the estimator and the read-data
+registers (specification, Revision 1.1).
 
 ``make views`` writes the views of both revisions, and then
 ``eco/compare_views.py`` compares them (``build/KIT_eco1/views/reports/compare.txt``):
