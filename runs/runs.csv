@@ -60,3 +60,9 @@ trial_no_aclk_buffer,2026-12-20,de71a0d,asap7,slack,0.0385,0.0,0.011,,,,,"the sa
 restitch_fault_sg13g2,2026-12-20,1f6e18a,sg13g2,signoff,,,,,,,,"first restitch moved a buffer that also fed logic: workload failed on the final netlist (STATUS drain for idle); fixed by walking back only through cells that feed the port alone"
 restitch_port_sg13g2,2026-12-20,4a923fb,sg13g2,signoff,,,,,,,,"scan_out[7] handed over on a shared net: electrical port_buffers failed; a handed-over port now gets its own buffer"
 spares_on_clk_root,2026-12-20,1f6e18a,sg13g2,checks,,,,,,,,"spare flops on the clk root: idle 9.43% of read against 6.30%; moved to the front-end branch: 6.17%"
+eco1_hold_miss_asap7,2026-12-20,1379de8,asap7,slack,0.032,0.0,-0.004,0,,21959,3362.1,"first revision 1.1 ECO script, uncommitted, flag to read-data bit 24 with no padding: hold -4.2 ps at FF on that path alone; a spare BUFx2 and OR2 at the far end followed"
+eco1_asap7,2026-12-20,1d4e6ba,asap7,signoff,0.032,0.0,0.011,0,0,21959,3362.1,"revision 1.1 metal-only ECO, 11 spares rewired, 29 nets rerouted, no cell added, removed, moved or resized: all checks pass but record (no row yet)"
+eco1_sg13g2,2026-12-20,1d4e6ba,sg13g2,signoff,0.261,0.0,0.050,0,0,30819,515157,"revision 1.1 metal-only ECO, 10 spares rewired, 26 nets rerouted: all checks pass but record (no row yet); worst setup now the flag's input, against 0.387 ns"
+eco1_drc_seed4_asap7,2026-12-20,1d4e6ba,asap7,drc,,,,,0,,,"second DRC draw of the revision layout: window 7.4 with the read-side cluster, which the default draw left out; 48 of 54 windows in the two draws"
+eco1_record_asap7,2026-12-20,cd672e8,asap7,signoff,0.032,0.0,0.011,0,0,21959,3362.1,"--record run of tru_asap7_eco1: SIGNOFF PASS, rows written to runs/signoff.csv"
+eco1_record_sg13g2,2026-12-20,cd672e8,sg13g2,signoff,0.261,0.0,0.050,0,0,30819,515157,"--record run of tru_sg13g2_eco1: SIGNOFF PASS, rows written to runs/signoff.csv"
