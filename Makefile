@@ -270,12 +270,15 @@ eco-release-revision: eco-src
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(ECO_RELEASE_RUN)/run.log
 
 
-# Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up
+# Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up, and the wires that
+# revision 1.1 changed, drawn over one routing layer of the release
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LAYERS_asap7 := 30 40 50 60 70 80 90
 PICTURE_LAYERS_sg13g2 := 30 50 67 126
-pictures: gds-asap7 gds-sg13g2
+pictures: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2
 	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/layout_picture.py $(BUILD)/$(kit)/final/tru.gds runs/$(kit)_layout.png --show $(PICTURE_LAYERS_$(kit)) && ) true
+	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/change_picture.py $(BUILD)/$(kit)/final/tru.gds $(BUILD)/$(kit)_$(ECO)/final/tru.gds \
+	  runs/$(kit)_$(ECO)_change.png --background $(word 3,$(PICTURE_LAYERS_$(kit))) > $(BUILD)/$(kit)_$(ECO)/change_picture.txt && ) true
 
 # Cells by kind on both kits, synthesized and final, and the combinational cells of some register groups
 CELL_GROUPS := u_interp.product u_interp.timed_sample u_interp.select_coef u_coef_table.value \

@@ -78,6 +78,23 @@ moved no other net, and ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``cells_resized`` at 0. The grid layers (M8, V8 and M9; TopMetal1) are
 unchanged. The configurations now hold ``nets_rerouted`` to these counts.
 
+The GDS of each revision differs from the release's only in the routing layers
+and vias from the second metal up: M2 to M6 and V1 to V5 on ASAP7, Metal2 to
+Metal5 and Via1 to Via4 on SG13G2 (``scripts/picture/change_picture.py``,
+which counts the differing polygons of every layer). The first metal, the
+devices and the cells are those of release 1.0. The pictures show the changed
+shapes in red over one routing layer of the release (``make pictures``):
+
+.. image:: asap7_eco1_change.png
+   :width: 420
+
+.. image:: sg13g2_eco1_change.png
+   :width: 420
+
+On ASAP7 the write side sits beside the estimate registers west of the middle,
+the flag crosses to the read-side cluster in the north-east, and the read-data
+registers sit at the north edge. On SG13G2 the same pattern spans 500 um.
+
 Slack
 -----
 
