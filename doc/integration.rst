@@ -470,7 +470,7 @@ LEF               equal, so a floorplan built on release 1.0 holds
 GDS               changed in the metal and via layers, take it again
 netlist           changed, take it again
 SPEF              changed, take it again
-Liberty           a few input capacitances and table indices changed,
+Liberty           table values changed, by at most 0.012 ns on SG13G2,
                   take all three again
 SDC, both modes   the same budgets and clocks, written with another
                   register as the reference pin, take them again

@@ -13,14 +13,28 @@ flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns.
 
 ## Status
 
-Release 1.0 is signed off on both kits. It is commit 75e9194. On a clean
-checkout of that commit, `make -j2 THREADS=6 signoff SIGNOFF_FLAGS=--release`
-rebuilt both layouts from the RTL in 17 minutes and gave SIGNOFF PASS on
-`tru_asap7` and `tru_sg13g2` with the release bars and nothing open, the lock
-and record checks included, and the project's own checks passed on both final
-netlists. `make views` then built the hand-off views of both kits from the same
-build, and their read-back passed. The release record is
-`runs/release_1.0.rst`. Nothing stands in `signoff/pending`.
+Two revisions of the block are signed off on both kits.
+
+* Release 1.0 is commit 75e9194 (`runs/release_1.0.rst`).
+* Revision 1.1 is release 1.0 with two read-only bits added to `EST_FREQ`: bit
+  24 is one when the last estimate was clamped to `FREQ_MIN` or `FREQ_MAX`, and
+  bit 25 reads one. It is made on each kit's routed release database in the
+  metal layers alone, from spare cells: 11 on ASAP7 and 10 on SG13G2, with 29
+  and 26 nets routed again and no cell added, removed, moved or resized
+  (`runs/eco1.rst`). Its RTL and test changes are patches in `eco/`, which
+  `make` applies to a copy, so `make` still rebuilds release 1.0 byte for byte
+  in DEF. Its sign-off levels are `tru_asap7_eco1` and `tru_sg13g2_eco1`.
+
+Release 1.1 is commit 75d5f9b (`runs/release_1.1.rst`). On a clean checkout of
+it, `make -j2 THREADS=6 signoff SIGNOFF_FLAGS=--release` rebuilt both layouts
+from the RTL and both revisions on them in 41 minutes, and gave SIGNOFF PASS
+with the release bars and nothing open on all four levels, `tru_asap7`,
+`tru_sg13g2`, `tru_asap7_eco1` and `tru_sg13g2_eco1`, the lock and record
+checks included. The project's own checks passed on the final netlists of both
+revisions. `make views` then built the hand-off views of all four levels, their
+read-back passed, and the revision's LEF equals the release's. The release
+levels reproduced release 1.0 byte for byte in DEF. Nothing stands in
+`signoff/pending`. Later commits add documents, run records and the pictures of the change with their script and make target, and change no input of the layouts or of the sign-off.
 
 The RTL was frozen at commit e8c5762 and has changed twice since, each time for
 a finding of a review: a gate still high after `rst_n` starts nothing until it
@@ -31,57 +45,69 @@ the locked limits hold the die's area to it.
 What is open or unchecked:
 
 * The chip must deliver `clk` and `aclk` to the pins within 30 ps (ASAP7) or
-  0.15 ns (SG13G2) of each other. The block is closed for that difference
-  (doc/integration.rst), not for more.
+  0.15 ns (SG13G2) of each other, each with a transition of at most 60 ps or
+  0.15 ns. The block is closed for that (doc/integration.rst), not for more.
 * The chip's grid must keep its own drop to the block's feed points within
   2.0% on ASAP7 and 1.33% on SG13G2, the share the block leaves it. The SG13G2
   figure assumes the chip's TopMetal2 straps every 100 um for each net.
 * The ASAP7 deck runs on 36 of the die's 54 windows in each draw. Five draws
-  (the default draw and seeds 2, 3, 4 and 11) passed on the layout that the
-  release reproduced and together took every window (`runs/drc_windows.rst`),
-  but no single run checked the whole die.
-* Density rules and metal fill were not run on IHP. Leakage and power were not
-  run at the slow and fast corners. Hold at the ports is not judged against the
-  Liberty views.
+  passed on the release 1.0 layout and together took every window
+  (`runs/drc_windows.rst`). On revision 1.1 two draws took every window that
+  its changed wires cross. No single run checked the whole die.
+* Revision 1.1's flag register is a spare flop, not a scan flop, so the
+  revision departs from full scan by one register. Its input cone is not
+  observed, bit 24 of the read data captures an unknown value when the test
+  pattern reads 0x04C, and a few dozen pin faults of the flag and the spare
+  gates around it are untested (doc/integration.rst, Revision 1.1).
+* Density rules and metal fill were not run on IHP. Hold at the ports is read
+  from the Liberty views in the read-back, not from a chip around the block.
 * The sign-off command's RTL comparison rests 319 (ASAP7) and 315 (SG13G2) of
   11,601 compare points, the interpolator's timed samples, on 64 random runs of
   20,000 cycles. The placed netlists are proved equal to the RTL by the
   equivalence step.
 * The locked limits have no budget for the scan ports in `func` and none for the
   functional ports in `shift`. The project's configurations add them.
-* Mutants that the sign-off command proves equivalent in one run may survive in
-  another where the proof does not finish. The holding register mutant of the
-  CORDIC is one, and the verification document shows that no pin sequence
-  reaches it.
+* Mutants that the sign-off command proves or sets aside as equivalent in one
+  draw may survive in another. On the revision levels one of 30 survives (29
+  of 30, bar 85%): `~burst_empty` held at one in burst A's first-bit term,
+  which matters only with a burst length of 0, a burst that never ends and is
+  cleared at the next load. No test reaches a pin with it, and no proof
+  settled it. The CORDIC holding register mutant is another, and the
+  verification document shows that no pin sequence reaches it.
 
 ## Targets and results
 
-The figures come from the release build of commit 75e9194: its sign-off runs
-and own checks (`runs/release_1.0.rst`). The record check held them to the
-figures recorded in `runs/signoff.csv` from the build of commit de71a0d
-(`runs/signoff_asap7.txt`, `runs/signoff_sg13g2.txt`), whose layouts the release
-reproduced exactly.
+The figures of release 1.0 come from its release build of commit 75e9194
+(`runs/release_1.0.rst`), and the release build of revision 1.1
+(`runs/release_1.1.rst`) reproduced them exactly on the release levels. The
+revision's columns come from that build.
 
-| target | limit | ASAP7 | SG13G2 |
-|---|---|---|---|
-| clock `clk` | 941 ps / 5.71 ns | 941 ps | 5.71 ns |
-| setup slack, slow corner, both modes | >= 0 | +32.2 ps | +0.387 ns |
-| hold slack, fast corner, both modes | >= 0 | +11.0 ps | +0.050 ns |
-| timing exceptions on the timing loop | none | none | none |
-| timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 |
-| handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 |
-| wake, read gate to first sample pair | <= 4 cycles | 2 | 2 |
-| idle power against sustained read | <= 18% / 14% | 6.17% | 6.19% |
-| static IR drop, worst rail | <= 3% / 2%; block's share 1.0% / 0.67% | 0.56% | 0.035% |
-| SLVT cells | <= 32% | 3.64% | no SLVT |
-| DRC, LVS, router markers | 0 | 0 | 0 (extra rules included) |
-| port-register skew | 5% or 30 ps / 2% or 300 ps | 6.0 ps | 59 ps |
-| die area (outline frozen with the RTL) | <= 5,262.0 / 798,840 um2 | 5,261.8 um2 | 798,835 um2 |
-| starting utilization | 60% / 58% | 61.1% | 58.7% |
-| cells, synthesized and placed (planned size) | about 20,000 and 22,000 / 27,000 and 31,000 | 20,012 and 21,959 | 27,150 and 30,819 |
-| hold buffers | | 689 | 117 |
-| spare cells, not in the counts above | | 144 gates, 24 flops, 168 ties | 312 gates, 48 flops, 360 ties |
-| sustained-read power, typical corner | | 7.42 mW | 32.9 mW |
+| target | limit | ASAP7 1.0 | ASAP7 1.1 | SG13G2 1.0 | SG13G2 1.1 |
+|---|---|---|---|---|---|
+| clock `clk` | 941 ps / 5.71 ns | 941 ps | 941 ps | 5.71 ns | 5.71 ns |
+| setup slack, slow corner, both modes | >= 0 | +32.2 ps | +32.2 ps | +0.387 ns | +0.261 ns |
+| hold slack, fast corner, both modes | >= 0 | +11.0 ps | +11.0 ps | +0.050 ns | +0.050 ns |
+| timing exceptions on the timing loop | none | none | none | none | none |
+| timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 | 1.9607 | 1.9607 |
+| handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 | 20 | 20 |
+| wake, read gate to first sample pair | <= 4 cycles | 2 | 2 | 2 | 2 |
+| idle power against sustained read | <= 18% / 14% | 6.17% | 6.17% | 6.19% | 6.19% |
+| static IR drop, worst rail | <= 3% / 2%; block's share 1.0% / 0.67% | 0.56% | 0.56% | 0.035% | 0.035% |
+| SLVT cells | <= 32% | 3.64% | 3.64% | no SLVT | no SLVT |
+| DRC, LVS, router markers | 0 | 0 | 0 | 0 (extra rules included) | 0 (extra rules included) |
+| port-register skew | 5% or 30 ps / 2% or 300 ps | 6.0 ps | 6.0 ps | 59 ps | 59 ps |
+| die area (outline frozen with the RTL) | <= 5,262.0 / 798,840 um2 | 5,261.8 um2 | 5,261.8 um2 | 798,835 um2 | 798,835 um2 |
+| starting utilization | 60% / 58% | 61.1% | 61.1% | 58.7% | 58.7% |
+| cells, synthesized and placed (planned size) | about 20,000 and 22,000 / 27,000 and 31,000 | 20,012 and 21,959 | 20,014 and 21,959 | 27,150 and 30,819 | 27,297 and 30,819 |
+| cells added, removed, moved or resized by the change | 0 | | 0 | | 0 |
+| nets routed again by the change | as rewired | | 29 | | 26 |
+| hold buffers | | 689 | 689 | 117 | 117 |
+| spare cells, not in the counts above | | 144 gates, 24 flops, 168 ties | 11 of them used | 312 gates, 48 flops, 360 ties | 10 of them used |
+| sustained-read power, typical corner | | 7.42 mW | 7.42 mW | 32.9 mW | 32.9 mW |
+
+Revision 1.1's synthesized count is that of the patched RTL synthesized again,
+which the sign-off command proves equal to the revision's layout; the layout
+holds the same cells as release 1.0.
 
 The planned size is the specification's, corrected after synthesis at the
 largest `TAPS` (specification, Planned size). The requirements' first estimate
@@ -91,10 +117,13 @@ build this design from 0.74 times the cells that SG13G2 needs. Paths between
 0.15 ns) on top of the clock uncertainty, for setup and hold
 (`runs/clock_allowance.rst`).
 
-The testbench passes all twelve runs on the RTL and on both netlists, coverage
-reaches 98.8% of lines and 99.0% of branches, and the mutant check caught 30 of
-30 in the general draw and 20 of 20 in control logic on both kits, with three
-more proved equivalent. The placed netlists are proved equal to the RTL.
+The testbench passes all twelve runs on the RTL and on both netlists of each
+level, coverage reaches 98.8% of lines and 99.0% of branches, and the mutant
+check caught 30 of 30 in the general draw and 20 of 20 in control logic on the
+release levels, and 29 of 30 and 20 of 20 on the revision levels. The placed
+netlists are proved equal to the RTL, and each revision's final netlist to its
+patched RTL synthesized again. Revision 1.1's own tests, and the faults each
+was seen to catch, are in the verification document.
 
 The layout review of commit 1b6243f is closed (`runs/layout_review.rst`, design
 review, third round): port registers sit at their pins, the scan chains follow
@@ -117,6 +146,7 @@ outcome.
 | `designs/` | the design description of each level for the sign-off command |
 | `doc/` | specification, interface, integration notes, verification and the design review |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts and layout pictures |
+| `eco/` | revision 1.1: the RTL and test patches, the ECO script of each kit and its helpers |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building
@@ -128,13 +158,18 @@ under `build/`.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model tests, the bench with coverage and mutants on both levels, and each kit through global placement with equivalence, early sign-off and the floorplan and scan check |
-| `make gds-asap7`, `make gds-sg13g2` | synthesis to GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports, then the read-back of the views |
-| `make readback-asap7`, `make readback-sg13g2` | the read-back alone; `make readback-test-KIT` runs it on twelve faulty copies of the views, each of which must fail |
-| `make signoff` | both kits to GDS, the sign-off command on each, then the own checks on the final netlists; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make checks CHECK_STAGE=final` | scan shift, four-state reset, idle power, SLVT share and the CORDIC holding register |
+| `scripts/ci.sh` | the test command: model tests, the bench with coverage and mutants on all four levels, the release revision check, and each kit through global placement with equivalence, early sign-off and the floorplan and scan check |
+| `make gds-asap7`, `make gds-sg13g2` | release 1.0: synthesis to GDS |
+| `make eco-asap7`, `make eco-sg13g2` | revision 1.1: the metal-only change on a copy of the routed release database, to GDS, netlist and SPEF |
+| `make eco-src` | the copy of the sources with `eco/*.patch` applied, in `build/eco1/src` |
+| `make views` | hand-off views of all four levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports and the read-back of each, then the comparison of each revision's views with the release's |
+| `make readback-LEVEL`, `make readback-test-KIT` | the read-back alone; on fourteen faulty copies of the views, each of which must fail |
+| `make signoff` | both revisions of both kits to GDS, the sign-off command on each of the four levels, then the own checks on both revisions' final netlists; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make checks CHECK_STAGE=final`, `CHECK_STAGE=eco1` | scan shift, four-state reset, idle power, SLVT share and the CORDIC holding register |
+| `make eco-release-revision` | the revision test of the patched bench on the release RTL, which must read bits 25:24 of `EST_FREQ` as zero |
+| `make eco-slack-KIT` | slack at the endpoints that revision 1.1 changes, before and after |
+| `make power-corners` | sustained-read power and leakage at every corner |
 | `make port-report`, `make hold-buffers-KIT`, `make cell-kinds` | port register distances and slack, hold buffers by path class, cells by kind, from the final layouts |
-| `make pictures` | the layout pictures in `runs/`, from the final GDS |
+| `make pictures` | the layout pictures in `runs/`, from the final GDS, and the pictures of revision 1.1's change |
 
 `.ci/run` installs pytest and NumPy and runs the test command.
