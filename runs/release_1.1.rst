@@ -102,9 +102,9 @@ Not repeated here: the read-back's faulty copies (``make readback-test-KIT``,
 fourteen copies, all failing as intended on both kits at commit 3fef028) and
 the power at each corner (``make power-corners``, integration notes). CI
 (``.ci/run`` from a fresh clone with an empty HOME) passed on commit 4c6de1b,
-which adds only this record's first version, the README and excerpts to the
-release commit and its later pictures: 3 passed, 0 failed, 713 s, with the
-function checks of all four levels and the release revision check.
+whose changes since the release commit are documents, run records and
+pictures: 3 passed, 0 failed, 713 s, with the function checks of all four
+levels and the release revision check.
 
 Changes since release 1.0
 -------------------------
