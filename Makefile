@@ -14,7 +14,7 @@ include scripts/checks.mk
 RTL_PKG ?= rtl/tru_pkg.sv
 RTL_UNITS ?= $(sort $(filter-out rtl/tru_pkg.sv,$(wildcard rtl/*.sv)))
 rtl_files = $(RTL_PKG) $(RTL_UNITS) rtl/$(1)/tru_clock_gate.sv
-flow_files = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*) constraints/$(1)/func.sdc
+flow_files = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*) $(FLOW_BASE_$(1)) constraints/$(1)/func.sdc
 
 PLATFORM_asap7 := asap7
 PLATFORM_sg13g2 := ihp-sg13g2
@@ -89,18 +89,19 @@ $(foreach kit,$(KITS),ci-$(kit)): ci-%: equiv-% early-% check-%
 test-model:
 	python3 -m pytest -q model
 
+# A layout level: $(call kit_rules,LEVEL,KIT,RTL_FILES,SDC,SYNTH_PREREQUISITES)
 define kit_rules
 
-synth-$(1):
+synth-$(1): $(5)
 	@mkdir -p $(BUILD)/$(1)
-	$(STAGE) $(BUILD)/$(1)/synth.stamp $(call rtl_files,$(1)) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc -- \
-	  '$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1)/func.sdc,$(call rtl_files,$(1)))'
+	$(STAGE) $(BUILD)/$(1)/synth.stamp $(3) tools/synth.tcl tools/tools.mk $(4) -- \
+	  '$(call synthesize,$(2),$(BUILD)/$(1)/synth,$(4),$(3))'
 
 place-$(1): synth-$(1)
 	$(STAGE) $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/synth/tru.v $(call flow_files,$(1)) tools/tools.mk -- \
 	  'mkdir -p $(call results,$(1)) $(BUILD)/$(1)/place && \
 	   cp $(BUILD)/$(1)/synth/tru.v $(call results,$(1))/1_2_yosys.v && \
-	   cp constraints/$(1)/func.sdc $(call results,$(1))/1_2_yosys.sdc && \
+	   cp $(4) $(call results,$(1))/1_2_yosys.sdc && \
 	   $(call flow,$(1),do-1_synth do-floorplan do-place) && \
 	   $(call layout_out,$(call results,$(1))/2_floorplan.odb,$(BUILD)/$(1)/place/floorplan.def,$(BUILD)/$(1)/place/floorplan.v) && \
 	   $(call layout_out,$(call results,$(1))/3_place.odb,$(BUILD)/$(1)/place/place.def,$(BUILD)/$(1)/place/place.v)'
@@ -114,8 +115,8 @@ gds-$(1): place-$(1)
 	   cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final/tru.spef'
 
 equiv-$(1): place-$(1)
-	$(STAGE) $(BUILD)/$(1)/equiv.stamp $(BUILD)/$(1)/place/place.v $(call rtl_files,$(1)) tools/tools.mk -- \
-	  '$(call equivalence,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/place/place.v,$(addprefix $(ROOT)/,$(call rtl_files,$(1))))'
+	$(STAGE) $(BUILD)/$(1)/equiv.stamp $(BUILD)/$(1)/place/place.v $(3) tools/tools.mk -- \
+	  '$(call equivalence,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/place/place.v,$(abspath $(3)))'
 
 function-$(1):
 	signoff run signoff/tru_$(1).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$(1)
@@ -124,12 +125,12 @@ early-$(1): place-$(1)
 	signoff run signoff/tru_$(1).toml --early $(BUILD)/$(1)/place/place.def
 
 check-$(1): place-$(1)
-	TRU_KIT=$(1) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
-	TRU_CONFIG=flow/$(1)/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	TRU_KIT=$(2) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
+	TRU_CONFIG=flow/$(2)/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
 endef
 
-$(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
+$(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit),$(kit),$(call rtl_files,$(kit)),constraints/$(kit)/func.sdc)))
 
 
 # Hand-off views of each sign-off level
@@ -268,6 +269,17 @@ eco-release-revision: eco-src
 	  +case_dir=$(ECO_SRC)/tests/cases +period_ns=0.941 > $(ECO_RELEASE_RUN)/run.log 2>&1; \
 	  status=$$?; grep -E "^(revision|BENCH)" $(ECO_RELEASE_RUN)/run.log; \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(ECO_RELEASE_RUN)/run.log
+
+
+# Speed grade 2: ASAP7 at 833 ps in release 1.0's footprint, with revision 1.1's function from $(ECO_SRC).
+# Its flow settings start from the release's and its shift constraints are the release's.
+FAST := asap7_fast
+PLATFORM_$(FAST) := asap7
+FLOW_BASE_$(FAST) = $(wildcard flow/asap7/*)
+EQ_LIBS_$(FAST) := $(EQ_LIBS_asap7)
+$(eval $(call kit_rules,$(FAST),asap7,$(call eco_rtl_files,asap7),constraints/$(FAST)/func.sdc,eco-src))
+
+.PHONY: synth-$(FAST) place-$(FAST) gds-$(FAST) equiv-$(FAST) function-$(FAST) early-$(FAST) check-$(FAST)
 
 
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up, and the wires that

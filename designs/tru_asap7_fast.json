@@ -1,0 +1,77 @@
+{
+  "top": "tru",
+  "files": [
+    "build/eco1/src/rtl/tru_pkg.sv",
+    "build/eco1/src/rtl/*.sv",
+    "build/eco1/src/rtl/asap7/tru_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.666,
+      "target_ns": 1.666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tru_tb",
+    "files": [
+      "build/eco1/src/tb/tru_axi_checker.sv",
+      "build/eco1/src/tb/tru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco1/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=servo_p05 +case_dir=build/eco1/src/tests/cases",
+      "+test=servo_p20 +case_dir=build/eco1/src/tests/cases",
+      "+test=servo_p30 +case_dir=build/eco1/src/tests/cases",
+      "+test=range_low_snr,clamp_flag +case_dir=build/eco1/src/tests/cases",
+      "+test=phase_step +case_dir=build/eco1/src/tests/cases",
+      "+test=drain +case_dir=build/eco1/src/tests/cases",
+      "+test=both_gates +case_dir=build/eco1/src/tests/cases",
+      "+test=resets +case_dir=build/eco1/src/tests/cases",
+      "+test=clears +case_dir=build/eco1/src/tests/cases",
+      "+test=config_during_gate +case_dir=build/eco1/src/tests/cases",
+      "+test=idle,revision,flag_resets +case_dir=build/eco1/src/tests/cases"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/src/model/tru_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/asap7_fast/config.mk",
+    "sdc": [
+      "constraints/asap7_fast/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
