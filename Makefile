@@ -5,6 +5,7 @@ BUILD := $(ROOT)/build
 THREADS ?= 4
 KITS := asap7 sg13g2
 ECO := eco1
+FAST := asap7_fast
 STAGE := scripts/stage.sh
 
 include tools/tools.mk
@@ -77,14 +78,15 @@ readback = openroad -python -exit scripts/readback/readback.py $(call readback_o
 all: $(foreach kit,$(KITS),gds-$(kit))
 
 # CI: model tests, the bench with coverage and mutants on both levels and on revision 1.1's levels,
-# the revision's bench on the release RTL, both kits through global placement, then equivalence,
-# early sign-off and the floorplan check
-ci: ci-function $(foreach kit,$(KITS),ci-$(kit))
+# the revision's bench on the release RTL, both kits and the 833 ps grade through global placement, then
+# equivalence, early sign-off and the floorplan check; the grade's bench runs at its own clock
+ci: ci-function $(foreach kit,$(KITS),ci-$(kit)) ci-$(FAST)
 
 ci-function: test-model $(foreach kit,$(KITS),function-$(kit)) eco-release-revision $(foreach kit,$(KITS),function-$(kit)-eco1)
 	python3 -m pytest -q $(BUILD)/eco1/src/model
 
 $(foreach kit,$(KITS),ci-$(kit)): ci-%: equiv-% early-% check-%
+ci-$(FAST): bench-$(FAST) equiv-$(FAST) early-$(FAST) check-$(FAST)
 
 test-model:
 	python3 -m pytest -q model
@@ -125,7 +127,7 @@ early-$(1): place-$(1)
 	signoff run signoff/tru_$(1).toml --early $(BUILD)/$(1)/place/place.def
 
 check-$(1): place-$(1)
-	TRU_KIT=$(2) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
+	$(if $(START_UTILIZATION_$(1)),TRU_START_UTILIZATION=$(START_UTILIZATION_$(1)) )TRU_KIT=$(2) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
 	TRU_CONFIG=flow/$(2)/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
 endef
@@ -273,13 +275,18 @@ eco-release-revision: eco-src
 
 # Speed grade 2: ASAP7 at 833 ps in release 1.0's footprint, with revision 1.1's function from $(ECO_SRC).
 # Its flow settings start from the release's and its shift constraints are the release's.
-FAST := asap7_fast
 PLATFORM_$(FAST) := asap7
 FLOW_BASE_$(FAST) = $(wildcard flow/asap7/*)
 EQ_LIBS_$(FAST) := $(EQ_LIBS_asap7)
+# Synthesis at 833 ps fills the release's core to 62.5% (specification, Speed grade 2)
+START_UTILIZATION_$(FAST) := 62.5
 $(eval $(call kit_rules,$(FAST),asap7,$(call eco_rtl_files,asap7),constraints/$(FAST)/func.sdc,eco-src))
 
-.PHONY: synth-$(FAST) place-$(FAST) gds-$(FAST) equiv-$(FAST) function-$(FAST) early-$(FAST) check-$(FAST)
+.PHONY: synth-$(FAST) place-$(FAST) gds-$(FAST) equiv-$(FAST) function-$(FAST) early-$(FAST) check-$(FAST) bench-$(FAST)
+
+# The grade's bench at 833 ps; revision 1.1's levels run its coverage and mutants on the same RTL
+bench-$(FAST): eco-src
+	signoff run signoff/tru_$(FAST).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_$(FAST)
 
 
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up, and the wires that
@@ -343,3 +350,17 @@ signoff: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2
 	signoff run signoff/tru_sg13g2_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) checks CHECK_STAGE=eco1
+
+# Worst slack of the grade's path classes at the slow and fast corners, timed with the grade's constraints on
+# the sign-off command's own extraction. PATH_CLASS_LEVEL=asap7 times release 1.0's layout the same way, as
+# the grade's starting point.
+PATH_CLASS_LEVEL ?= $(FAST)
+PATH_CLASS_OUT ?= $(BUILD)/$(PATH_CLASS_LEVEL)/path_classes
+path-classes:
+	rm -rf $(PATH_CLASS_OUT) && mkdir -p $(PATH_CLASS_OUT)
+	signoff run signoff/tru_$(PATH_CLASS_LEVEL).toml --only parasitics --out $(PATH_CLASS_OUT)/signoff > $(PATH_CLASS_OUT)/parasitics.log
+	$(foreach corner,SS FF,TRU_LIBS="$(strip $(call view_libs_asap7,$(corner)))" TRU_ODB=$(call final_odb,$(PATH_CLASS_LEVEL)) \
+	  TRU_SPEF=$(PATH_CLASS_OUT)/signoff/parasitics/$(corner).spef TRU_SDC=constraints/$(FAST)/func.sdc TRU_CORNER=$(corner) \
+	  TRU_ROOT=$(ROOT) TRU_REPORT=$(PATH_CLASS_OUT)/classes_$(corner).txt TRU_PATHS=$(PATH_CLASS_OUT)/paths_$(corner).txt \
+	  $(call layout_report,scripts/path_classes/report.tcl,$(PATH_CLASS_OUT)/$(corner).log) && ) true
+	cat $(PATH_CLASS_OUT)/classes_SS.txt $(PATH_CLASS_OUT)/classes_FF.txt

@@ -1,5 +1,5 @@
 # Floorplan, pin, layer and scan targets of a placed build; run in openroad with TRU_KIT, TRU_FLOOR,
-# TRU_PLACED and TRU_CONFIG set. Exits 1 on any miss.
+# TRU_PLACED and TRU_CONFIG set, and TRU_START_UTILIZATION for a level in another's outline. Exits 1 on any miss.
 
 set kit $::env(TRU_KIT)
 set platform $::env(FLOW_HOME)/platforms
@@ -31,6 +31,9 @@ if {$kit eq "asap7"} {
   set supply_layers {Metal1 TopMetal1}
 }
 foreach lef $lefs { read_lef $lef }
+
+# A level in another level's outline has a starting utilization of its own
+if {[info exists ::env(TRU_START_UTILIZATION)]} { set start_utilization $::env(TRU_START_UTILIZATION) }
 
 # Routing layers of the flow
 if {[dict get $settings MIN_ROUTING_LAYER] eq [lindex $routing 0] && [dict get $settings MAX_ROUTING_LAYER] eq [lindex $routing 1]} {

@@ -10,6 +10,10 @@ export TRU_SPARE_CELLS = INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_
                          XOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
 export POST_GLOBAL_PLACE_TCL = $(TRU_ROOT)/flow/asap7_fast/global_place_post.tcl
 
+# Placement
+# aclk registers whose paths into clk have less slack than this at placement (ps) move beside their readers
+export TRU_CONFIG_SLACK = 150
+
 # Clock tree
 # No delay at the aclk root: the configuration paths from aclk into clk need its 37 ps at SS, and the
 # hold it held off is repaired path by path
