@@ -351,16 +351,16 @@ signoff: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) checks CHECK_STAGE=eco1
 
-# Worst slack of the grade's path classes at the slow and fast corners, timed with the grade's constraints on
-# the sign-off command's own extraction. PATH_CLASS_LEVEL=asap7 times release 1.0's layout the same way, as
+# Worst slack of the grade's path classes at the slow and fast corners, timed in OpenSTA with the grade's
+# constraints on the sign-off command's own export and extraction. PATH_CLASS_LEVEL=asap7 times release 1.0's layout the same way, as
 # the grade's starting point.
 PATH_CLASS_LEVEL ?= $(FAST)
 PATH_CLASS_OUT ?= $(BUILD)/$(PATH_CLASS_LEVEL)/path_classes
 path-classes:
 	rm -rf $(PATH_CLASS_OUT) && mkdir -p $(PATH_CLASS_OUT)
 	signoff run signoff/tru_$(PATH_CLASS_LEVEL).toml --only parasitics --out $(PATH_CLASS_OUT)/signoff > $(PATH_CLASS_OUT)/parasitics.log
-	$(foreach corner,SS FF,TRU_LIBS="$(strip $(call view_libs_asap7,$(corner)))" TRU_ODB=$(call final_odb,$(PATH_CLASS_LEVEL)) \
+	$(foreach corner,SS FF,TRU_LIBS="$(strip $(call view_libs_asap7,$(corner)))" TRU_ODB=$(PATH_CLASS_OUT)/signoff/layout/final.odb \
 	  TRU_SPEF=$(PATH_CLASS_OUT)/signoff/parasitics/$(corner).spef TRU_SDC=constraints/$(FAST)/func.sdc TRU_CORNER=$(corner) \
 	  TRU_ROOT=$(ROOT) TRU_REPORT=$(PATH_CLASS_OUT)/classes_$(corner).txt TRU_PATHS=$(PATH_CLASS_OUT)/paths_$(corner).txt \
-	  $(call layout_report,scripts/path_classes/report.tcl,$(PATH_CLASS_OUT)/$(corner).log) && ) true
+	  openroad -no_init -exit scripts/path_classes/report.tcl > $(PATH_CLASS_OUT)/$(corner).log 2>&1 && ) true
 	cat $(PATH_CLASS_OUT)/classes_SS.txt $(PATH_CLASS_OUT)/classes_FF.txt

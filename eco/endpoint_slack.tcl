@@ -1,5 +1,5 @@
 # Slack at the endpoints that revision 1.1 changes, at one corner, on a routed database and its extraction.
-# No OCV derate is applied, so sign-off reads a few ps less.
+# The SDC's OCV derate applies; sign-off's own extraction reads a few ps apart.
 foreach lib $::env(TRU_LIBS) { read_liberty $lib }
 read_db $::env(TRU_ODB)
 read_sdc $::env(TRU_SDC)

@@ -171,9 +171,11 @@ corner, +0.261 ns against +0.387 ns elsewhere in the release: the compare that
 feeds ``load_clamp`` gains a second load about 50 um away, and the OR2 adds a
 gate. ``load_clamp`` itself went from +0.404 to +0.312 ns.
 
-Slack at the changed endpoints, from ``make eco-slack-KIT``
-(``eco/endpoint_slack.tcl``, one corner a session, no OCV derate, so sign-off
-reads a few ps less):
+Slack at the changed endpoints, from ``make eco-slack-KIT``. It runs
+``eco/endpoint_slack.tcl`` in the router, one corner a session, on the flow's
+routed database and SPEF, with the Liberty of the corner and the kit's
+functional SDC, whose 5% OCV derate applies. Sign-off's own extraction and
+timing read a few ps apart:
 
 ==========================  ======  =========  ==========  ==========
 endpoint                    corner  check      before      after
@@ -204,7 +206,7 @@ What failed on the way
   flag is launched from the front-end branch, whose leaf reaches it at 78.9 ps,
   and captured on an ``aclk`` leaf at 108.5 ps, with 38 ps of hold uncertainty
   between the clocks. The path itself took 71.8 ps. A spare BUFx2 at the
-  read-data end gave +10.5 ps in our own timing. Spare buffers at both ends of
+  read-data end gave +10.5 ps at FF in ``make eco-slack-asap7``. Spare buffers at both ends of
   the long wire gave only +8.3 ps, because the flop then drove a short wire
   with a sharp edge and the far buffer saw a sharp edge too. The BUFx2 and an
   OR2 whose other input stays on its tie, both at the far end, give +21.4 ps,

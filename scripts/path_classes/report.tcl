@@ -1,4 +1,4 @@
-# Worst slack of each path class of the 833 ps grade at one corner, on a routed database and its extraction.
+# Worst slack of each path class of the 833 ps grade at one corner, on a routed database and its extraction
 
 foreach lib $::env(TRU_LIBS) { read_liberty $lib }
 read_db $::env(TRU_ODB)
