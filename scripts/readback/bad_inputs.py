@@ -72,6 +72,12 @@ def spef_of_another_design(views, corners):
     edit(f"{views}/tru.spef", r'\*DESIGN "tru"', '*DESIGN "tru_top"')
 
 
+def mode_unread(views, corners):
+    modes = sorted(name[len("tru_"):-len(".sdc")] for name in os.listdir(views)
+                   if name.startswith("tru_") and name.endswith(".sdc"))
+    return modes[:-1]
+
+
 def missing_view(views, corners):
     os.remove(f"{views}/tru_{corners[1]}.lib")
 
@@ -152,6 +158,7 @@ FAULTS = [
     (shift_at_func_clock, "the shift SDC clocks clk at"),
     (shift_held_low, "the shift SDC does not hold scan_en at 1"),
     (spef_of_another_design, "the SPEF is not of design tru"),
+    (mode_unread, "which is not among the modes read back"),
     (missing_view, "is missing"),
     (cut_view, "ends inside a group"),
     (raised_hold, "FAIL {fast} func: hold at adc_* inputs on clk"),
@@ -179,9 +186,10 @@ def main():
                 shutil.copy(os.path.join(options.views, name), views)
             elif name.endswith((".spef", ".gds")):
                 os.symlink(os.path.join(os.path.abspath(options.views), name), os.path.join(views, name))
-        fault(views, options.corners)
+        # A fault may also narrow the modes that the read-back is given
+        modes = fault(views, options.corners) or options.modes
         command = ["openroad", "-python", "-exit", os.path.join(HERE, "readback.py"), "--views", views,
-                   "--corners", *options.corners, "--modes", *options.modes, *readback_options,
+                   "--corners", *options.corners, "--modes", *modes, *readback_options,
                    "--report", os.path.join(views, "readback.txt")]
         run = subprocess.run(command, capture_output=True, text=True, timeout=600)
         output = run.stdout + run.stderr

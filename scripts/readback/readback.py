@@ -420,6 +420,15 @@ def main():
     # Configuration with the files it includes
     config = load_config(options.config)
 
+    # Every mode with a port budget or a clock is read, or its ports would go unjudged
+    budgeted = set()
+    for rule in [*limits.get("timing", {}).get("port", []), *config.get("timing", {}).get("port", []),
+                 *limits.get("timing", {}).get("clock", [])]:
+        if {"input_ns", "output_ns", "period_ns"} & set(rule):
+            budgeted.update(rule.get("modes", ["func"]))
+    for mode in sorted(budgeted - set(options.modes)):
+        fail(f"the limits budget mode {mode}, which is not among the modes read back")
+
     # Abstract, read with the kit's technology LEF
     db = odb.dbDatabase.create()
     odb.read_lef(db, options.tech_lef)
@@ -612,6 +621,10 @@ def main():
     for allowance in config.get("allow", []):
         if allowance.get("what") in ("constant_output", "unread_input"):
             excused.update(allowance.get("names", []))
+    # Ports held at a constant in functional use, such as scan_en, have no arcs there
+    held = set()
+    for inserted in config.get("inserted", []):
+        held.update(inserted.get("hold", {}))
 
     def rule_for(port, key):
         return next((rule for rule in modes if fnmatch.fnmatchcase(port, rule["name"]) and key in rule), None)
@@ -638,7 +651,7 @@ def main():
                 figures = timing_figures(view, name, {"rising_edge", "falling_edge"}, load_rule["load_ff"])
             base = split_bit(name)[0]
             if not figures:
-                if name in excused or base in excused:
+                if {name, base} & (excused | held):
                     continue
                 fail(f"Liberty {corner} has no {'setup' if direction == 'input' else 'clock-to-output'} arc at {name}")
                 continue
@@ -680,9 +693,6 @@ def main():
     def clock_limit(clock):
         return min(pin_limit(view, clock), options.clock_transition / time_ns)
 
-    held = set()
-    for inserted in config.get("inserted", []):
-        held.update(inserted.get("hold", {}))
     all_rules = config.get("timing", {}).get("port", [])
     hold_checks = {"hold_rising": "rise", "hold_falling": "fall"}
     launch_edges = {"rising_edge": "rise", "falling_edge": "fall"}
