@@ -39,10 +39,21 @@ final_odb = $(call results,$(1))/6_final.odb
 eco_results = $(BUILD)/$(1)/flow/results/$(PLATFORM_$(1))/tru/$(ECO)
 eco_build = $(BUILD)/$(1)_$(ECO)
 
-# A sign-off level is a kit's release (asap7) or its revision (asap7_eco1); views and reports are per level
+# A sign-off level is a kit's release (asap7), its revision (asap7_eco1) or a layout of its own on the kit
+# (asap7_fast); views and reports are per level. A revision's layout and flow logs are its release's.
 level_kit = $(firstword $(subst _, ,$(1)))
-level_odb = $(if $(findstring _,$(1)),$(call eco_results,$(call level_kit,$(1))),$(call results,$(1)))/6_final.odb
+level_revision = $(filter %_$(ECO),$(1))
+level_layout = $(if $(call level_revision,$(1)),$(call level_kit,$(1)),$(1))
+level_odb = $(if $(call level_revision,$(1)),$(call eco_results,$(call level_kit,$(1))),$(call results,$(1)))/6_final.odb
 views_dir = $(BUILD)/$(1)/views
+
+# Constraints of each mode as the level's sign-off configuration lists them: $(call mode_sdc,LEVEL,MODE)
+define read_modes
+MODE_SDCS_$(1) := $$(shell python3 scripts/mode_constraints.py signoff/tru_$(1).toml)
+$$(if $$(filter 0,$$(.SHELLSTATUS)),,$$(error no mode constraints for level $(1)))
+$$(foreach mode,$$(VIEW_MODES),$$(if $$(call mode_sdc,$(1),$$(mode)),,$$(error level $(1) has no $$(mode) constraints)))
+endef
+mode_sdc = $(patsubst $(2)=%,%,$(filter $(2)=%,$(MODE_SDCS_$(1))))
 
 # Clock insertion delay at one corner, from the routed database and its extraction: $(call insertion_report,KIT,CORNER)
 insertion_report = TRU_ODB=$(call level_odb,$(1)) TRU_LIBS="$(strip $(call view_libs_$(call level_kit,$(1)),$(2)))" \
@@ -54,7 +65,7 @@ insertion_report = TRU_ODB=$(call level_odb,$(1)) TRU_LIBS="$(strip $(call view_
 scan_report = TRU_KIT=$(call level_kit,$(1)) TRU_NETLIST=$(call views_dir,$(1))/tru.v TRU_CONFIG=flow/$(call level_kit,$(1))/config.mk \
 	TRU_OUT=$(call views_dir,$(1))/reports/scan_chains.f \
 	openroad -no_init -exit scripts/scan_shift/trace_chains.tcl > $(call views_dir,$(1))/reports/scan_chains.txt 2>&1 && \
-	grep -h "FLW-008[23]" $(BUILD)/$(call level_kit,$(1))/flow/logs/$(PLATFORM_$(call level_kit,$(1)))/tru/base/4_1_cts.log \
+	grep -h "FLW-008[23]" $(BUILD)/$(call level_layout,$(1))/flow/logs/$(PLATFORM_$(call level_kit,$(1)))/tru/base/4_1_cts.log \
 	  > $(call views_dir,$(1))/reports/scan_stitch.txt
 
 # Read-back of the views: technology LEF first, then the cells' LEFs for the routed DEF
@@ -139,18 +150,18 @@ define level_rules
 # The Liberty views are timed from a copy of the constraints without set_driving_cell, which would add
 # the port driver's delay to every arc of the block. Each corner and each mode has a session of its own.
 # Reports for the integration notes go to views/reports: clock insertion at each corner and the scan chains.
-views-$(1): $(if $(findstring _,$(1)),eco-$(call level_kit,$(1)),gds-$(1))
+views-$(1): $(if $(call level_revision,$(1)),eco-$(call level_kit,$(1)),gds-$(1))
 	$(STAGE) $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final/tru.def $(BUILD)/$(1)/final/tru.gds \
 	  scripts/write_views.tcl scripts/clock_insertion.tcl scripts/scan_shift/trace_chains.tcl \
-	  $(foreach mode,$(VIEW_MODES),constraints/$(call level_kit,$(1))/$(mode).sdc) tools/tools.mk -- \
+	  $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(1),$(mode))) tools/tools.mk -- \
 	  'rm -rf $(call views_dir,$(1)) && mkdir -p $(call views_dir,$(1))/reports && \
-	   grep -v set_driving_cell constraints/$(call level_kit,$(1))/func.sdc > $(call views_dir,$(1))/reports/model.sdc && \
-	   $(call views,$(call level_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(call level_kit,$(1))/func.sdc,$(call view_libs_$(call level_kit,$(1)),$(firstword $(VIEW_CORNERS_$(call level_kit,$(1))))),$(VIEW_RCX_$(call level_kit,$(1)))) && \
+	   grep -v set_driving_cell $(call mode_sdc,$(1),func) > $(call views_dir,$(1))/reports/model.sdc && \
+	   $(call views,$(call level_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/$(call mode_sdc,$(1),func),$(call view_libs_$(call level_kit,$(1)),$(firstword $(VIEW_CORNERS_$(call level_kit,$(1))))),$(VIEW_RCX_$(call level_kit,$(1)))) && \
 	   $(foreach corner,$(VIEW_CORNERS_$(call level_kit,$(1))),\
 	     $(call view_lib,$(call level_odb,$(1)),$(call views_dir,$(1)),$(call views_dir,$(1))/reports/model.sdc,$(call view_libs_$(call level_kit,$(1)),$(corner)),$(corner)) && \
 	     $(call insertion_report,$(1),$(corner)) && ) \
 	   $(foreach mode,$(VIEW_MODES),\
-	     $(call view_sdc,$(call level_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/constraints/$(call level_kit,$(1))/$(mode).sdc,$(call view_libs_$(call level_kit,$(1)),$(firstword $(VIEW_CORNERS_$(call level_kit,$(1))))),$(mode)) && ) \
+	     $(call view_sdc,$(call level_odb,$(1)),$(call views_dir,$(1)),$(ROOT)/$(call mode_sdc,$(1),$(mode)),$(call view_libs_$(call level_kit,$(1)),$(firstword $(VIEW_CORNERS_$(call level_kit,$(1))))),$(mode)) && ) \
 	   $(call scan_report,$(1)) && \
 	   cp $(BUILD)/$(1)/final/tru.gds $(call views_dir,$(1))/tru.gds'
 	$(call readback,$(1))
@@ -165,12 +176,16 @@ readback-test-$(1):
 endef
 
 LEVELS := $(KITS) $(addsuffix _$(ECO),$(KITS))
+$(foreach level,$(LEVELS),$(eval $(call read_modes,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Revision 1.1's views beside release 1.0's: which of them the chip must take again
+# Revision 1.1's views beside release 1.0's, and the speed grade's beside release 1.1's: which of them
+# the chip must take again
 views: $(foreach level,$(LEVELS),views-$(level))
 	$(foreach kit,$(KITS),python3 eco/compare_views.py --kit $(kit) --release $(call views_dir,$(kit)) \
 	  --revision $(call views_dir,$(kit)_$(ECO)) --report $(call views_dir,$(kit)_$(ECO))/reports/compare.txt && ) true
+	python3 eco/compare_views.py --kit asap7 --lef footprint --release $(call views_dir,asap7_$(ECO)) \
+	  --revision $(call views_dir,$(FAST)) --report $(call views_dir,$(FAST))/reports/compare.txt
 
 # Sustained-read power at each corner of the views, from the workload's activity over the sign-off power window.
 # POWER_NETLIST_KIT, POWER_SPEF_KIT and POWER_DEF_KIT name another layout of the kit, such as a revision's, and
@@ -280,6 +295,25 @@ EQ_LIBS_$(FAST) := $(EQ_LIBS_asap7)
 $(eval $(call kit_rules,$(FAST),asap7,$(call eco_rtl_files,asap7),constraints/$(FAST)/func.sdc,eco-src))
 
 .PHONY: synth-$(FAST) place-$(FAST) gds-$(FAST) equiv-$(FAST) function-$(FAST) early-$(FAST) check-$(FAST)
+
+# Views of the grade. Its LEF must keep release 1.0's size and pins, so that the chip takes either grade in
+# one footprint; the obstructions may differ. The views are also compared with release 1.1's, whose function
+# the grade carries, for the integration notes.
+$(eval $(call read_modes,$(FAST)))
+$(eval $(call level_rules,$(FAST)))
+
+.PHONY: views-$(FAST) readback-$(FAST) readback-test-$(FAST) footprint-$(FAST) footprint-test
+
+footprint-$(FAST): views-asap7 views-$(FAST)
+	python3 eco/compare_views.py --kit asap7 --lef footprint --release $(call views_dir,asap7) \
+	  --revision $(call views_dir,$(FAST)) --report $(call views_dir,$(FAST))/reports/footprint.txt
+
+views: footprint-$(FAST)
+
+# The footprint comparison on copies of release 1.0's LEF with one fault each, every one of which must fail,
+# and on one with other obstructions, which must pass
+footprint-test:
+	python3 eco/bad_footprints.py --work $(BUILD)/footprint_test --kit asap7 --release $(call views_dir,asap7)
 
 
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up, and the wires that
