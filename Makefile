@@ -310,6 +310,16 @@ footprint-$(FAST): views-asap7 views-$(FAST)
 
 views: footprint-$(FAST)
 
+# Sustained-read power of the grade at each corner, at its own clock and over its own window, with the
+# revision's bench
+.PHONY: power-corners-$(FAST)
+power-corners-$(FAST):
+	TRU_KIT=asap7 TRU_LEVEL=$(FAST) TRU_SDC=$(call mode_sdc,$(FAST),func) TRU_NETLIST=$(BUILD)/$(FAST)/final/tru.v \
+	TRU_SPEF=$(BUILD)/$(FAST)/final/tru.spef TRU_DEF=$(BUILD)/$(FAST)/final/tru.def TRU_SOURCES=$(ECO_SRC) \
+	TRU_CONFIG=signoff/tru_$(FAST).toml TRU_OUT=$(BUILD)/$(FAST)/final/power_corners TRU_CORNERS='$(VIEW_CORNERS_asap7)' \
+	$(foreach corner,$(VIEW_CORNERS_asap7),TRU_LIBS_$(corner)='$(strip $(call view_libs_asap7,$(corner)))') \
+	TRU_SIM='$(check_sim)' TRU_ACTIVITY='$(check_activity)' tclsh scripts/power_corners/run.tcl
+
 # The footprint comparison on copies of release 1.0's LEF with one fault each, every one of which must fail,
 # and on one with other obstructions, which must pass
 footprint-test:

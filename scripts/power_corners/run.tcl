@@ -34,7 +34,10 @@ set files [cell_models $kit $out/models]
 lappend files $sources/rtl/tru_pkg.sv $::env(TRU_NETLIST) $sources/tb/tru_axi_checker.sv $sources/tb/tru_tb.sv \
   scripts/idle_power/power_bench.sv
 write_lines $out/files.f $files
-set period [clock_period_ns $kit clk]
+# A level with a clock of its own on the kit, such as a speed grade, names its design and constraints
+set period [clock_period_ns [env_or TRU_LEVEL $kit] clk]
+set ::env(TRU_SDC) [env_or TRU_SDC constraints/$kit/func.sdc]
+need_files [list $::env(TRU_SDC)]
 set scope power_bench.bench.dut
 write_lines $out/workload.args [list +[dict get $power workload] +period_ns=$period]
 set code [run [fill $::env(TRU_SIM) [list files $out/files.f top power_bench args $out/workload.args log $out/workload.log]]]
