@@ -492,6 +492,118 @@ bit 24; on SG13G2 the NOR2, AND2 and OR2 of its input, the inverter that
 releases its reset, and the NAND2 that combines it with the read term. Spare
 flops of any new layout are to be scan flops.
 
+Speed grade 2
+-------------
+
+The second ASAP7 grade runs ``clk`` at 1.2 GHz (833 ps) for an ADC at
+2.4 GS/s, with revision 1.1's function. It drops into release 1.0's place on
+the chip: the outline, the pins, the supply straps and the feed points are
+those of release 1.0, so a floorplan built for one grade takes the other. Its
+sign-off level is ``tru_asap7_fast``, and ``make views`` writes its views into
+``build/asap7_fast/views``. The figures below come from the grade's first
+layout, built at commit ba2499a, and will move while its timing closes.
+
+The chip must deliver the clocks at the pins as follows. The arrival allowance
+and the transition are those of the 941 ps grade, and the block's sign-off
+covers them. Inside the block, paths between the two clocks carry the
+allowance on top of the uncertainty (55 ps for setup, 38 ps for hold).
+
+==========================  =============================================
+``clk`` period              833 ps
+``aclk`` period             1,666 ps, ``clk`` halved outside the block,
+                            rising edges on every other ``clk`` rise
+arrival difference          at most 30 ps either way, at every corner
+transition at both pins     at most 60 ps
+uncertainty in the block    25 ps setup (3% of the period), 8 ps hold
+==========================  =============================================
+
+``make views`` fails unless the grade's LEF has release 1.0's size and pins:
+every pin with its name, direction, layer and shapes, and the same order along
+each edge (``reports/footprint.txt``). Only the obstructions may differ. On
+the first layout the two LEFs are equal byte for byte.
+
+The port budgets stay in picoseconds, so the block keeps less of the shorter
+period. At the slow corner (``readback.txt``):
+
+=============================  ==========  ==========
+ports                          figure      budget
+=============================  ==========  ==========
+``adc_*`` setup                256 ps      432 ps
+``det_*`` clock-to-output      235 ps      385 ps
+``fmt_*`` inputs, setup        250 ps      290 ps
+``fmt_*`` clock-to-output      233 ps      290 ps
+``rst_n`` setup                251 ps      290 ps
+``s_axi_*`` setup              244 ps      700 ps
+``s_axi_*`` clock-to-output    173 ps      700 ps
+``aresetn`` setup              239 ps      700 ps
+``scan_*`` inputs, setup       258 ps      392 ps
+``scan_*`` clock-to-output     270 ps      392 ps
+=============================  ==========  ==========
+
+The scan ports are budgeted in the functional mode too, at half the ``clk``
+period. The worst hold slack of each port group, from the fast view up to a
+60 ps clock transition, is between 9 and 50 ps, except on the AXI inputs.
+There ``s_axi_bready`` misses by 4 ps, and by 0.1 ps with a sharp edge. The
+``aclk`` tree of this grade has no delay at its root, so the view's earliest
+``aclk`` path at FF is 70 ps against release 1.0's 95 ps. The hold at the
+pin, counted from the registers' clock, rises from -15 to -4 ps, and the 8 ps
+of hold uncertainty no longer fit. The read-back therefore fails on the first
+layout, and its views are not for the chip until that port is repaired.
+
+The insertion delay (``clock_insertion_CORNER.txt``) counts 2,447 ``clk``
+registers, 24 of them spare flops, and 1,404 ``aclk`` registers. With no delay
+at its root, the ``aclk`` tree now reaches its registers before the ``clk``
+tree does:
+
+========  ====================================  ====================================
+corner    ``clk`` earliest, mean, latest        ``aclk`` earliest, mean, latest
+========  ====================================  ====================================
+SS        134.2, 143.3, 153.9 ps                115.4, 130.2, 140.8 ps
+TT        99.0, 107.4, 115.0 ps                 86.9, 97.9, 105.2 ps
+FF        77.8, 87.5, 95.0 ps                   70.4, 79.5, 85.7 ps
+========  ====================================  ====================================
+
+The grade is full scan with no exception. Its spare flops are scan flops,
+stitched into the ``clk`` chains of their branch, so the five ``clk`` chains
+hold 490, 490, 490, 490 and 487 flops and the three ``aclk`` chains 468 each
+(``scan_stitch.txt``). A pattern needs 490 shift cycles. Chain 4 is the only
+one that inverts (``scan_chains.txt``). A later change in the metal layers
+that takes a spare flop keeps full scan.
+
+Read power from ``make power-corners-asap7_fast``, at 833 ps over 1,330 to
+11,070 ns of the workload, the same clock edges as the release's window
+(``build/asap7_fast/final/power_corners/power_corners.txt``):
+
+===========  ==========  ===========  ==========  ==========
+corner       internal    switching    leakage     total
+===========  ==========  ===========  ==========  ==========
+SS, 100 C    4.856 mW    2.259 mW     456.6 uW    7.572 mW
+TT, 25 C     5.620 mW    2.947 mW     57.2 uW     8.624 mW
+FF, 0 C      7.279 mW    3.871 mW     33.6 uW     11.183 mW
+===========  ==========  ===========  ==========  ==========
+
+For a thermal budget that is 11.2 mW for each block at FF, and 22.4 mW for
+the two of a dual-actuator drive.
+
+.. Idle power of the speed grade, and its share of read power, are to be
+   added here by the integrator from the grade's own idle check, which was
+   not run for these notes.
+
+Against release 1.1, whose function the grade carries, ``make views`` compares
+every view (``build/asap7_fast/views/reports/compare.txt``):
+
+================  =====================================================
+view              speed grade against release 1.1
+================  =====================================================
+LEF               equal, so the floorplan holds
+GDS               changed, a new layout, take it
+netlist           changed, take it
+SPEF              changed, take it
+Liberty           new timing at every corner, take all three
+SDC, both modes   the functional SDC has the 833 ps clocks, the shift
+                  SDC the same shift clock, take both
+================  =====================================================
+
 What was not checked
 --------------------
 

@@ -689,7 +689,10 @@ checks that:
   have an arc (setup at the inputs, clock-to-output at the outputs, counted
   from the registers' clock as the integration notes explain), and a port with
   a budget but no arc fails unless the sign-off configuration lists it as
-  constant or unread,
+  constant or unread, or holds it at a constant in functional use
+  (``scan_en``),
+* every mode in which the limits or the sign-off configuration budget a port
+  is among the modes read back, so that no budget goes unjudged,
 * the fast view meets the minimum of each port budget for hold (the hold
   constraint at the inputs, the minimum clock-to-output at the outputs, each
   counted from the registers' clock), read at every clock transition up to
@@ -703,17 +706,35 @@ checks that:
 
 ``make readback-test-KIT`` runs it on copies of the views with one fault each,
 written on the fly by ``scripts/readback/bad_inputs.py``, and passes only when
-every copy fails with the message of its fault. The fourteen faults are a LEF
+every copy fails with the message of its fault. The faults are a LEF
 pin renamed, one VDD strap taken from the LEF, the obstruction of the third
 metal layer taken out, an output turned into an input in the slow view, a bus
 one bit narrower in the netlist, the slow view's time unit multiplied by ten,
 the fast view replaced by a copy of the slow one, the shift SDC clocked at the
 functional period, the shift SDC with ``scan_en`` held low, a SPEF of another
-design, a view missing, a view cut in half, 0.2 ns added to the hold arcs of
+design, the shift mode left out of the read-back, a view missing, a view cut in half, 0.2 ns added to the hold arcs of
 one ADC input in the fast view, and the fast view's clock-to-output of one
 detector output cut to a quarter. On the build of commit 3fef028 all fourteen
 copies failed as intended on both kits, and the read-back of the views of both
-revisions passed on both.
+revisions passed on both. The fifteenth fault, the shift mode left out, came
+with the speed grade, whose limits budget the scan ports in the functional
+mode and the functional ports in shift.
+
+The speed grade must also keep release 1.0's footprint. ``make views`` runs
+``eco/compare_views.py --lef footprint`` on the grade's LEF against release
+1.0's, and fails unless the size, the other macro statements and every pin
+(name, direction, use, layer and shapes, and the order of the pins along each
+edge) are equal. The obstructions may differ. ``make footprint-test`` runs the
+comparison on copies of release 1.0's LEF with one fault each, written by
+``eco/bad_footprints.py``: a pin moved along its edge, the block one micron
+wider, two neighbouring pins swapped, a pin renamed, a pin on another layer,
+an input turned into an output, one VDD strap taken out and a pin added. Each
+must fail with its own message, and a copy without the M9 obstruction must
+pass. On the layouts of commit ba2499a all fifteen faulty copies of the
+read-back failed as intended on all five levels, the eight faulty LEFs failed
+and the ninth copy passed. The read-back of the release and revision levels
+passed, and so did the footprint of the grade, whose read-back failed on the
+hold of one AXI input (integration notes, Speed grade 2).
 
 Revision 1.1
 ------------
