@@ -338,8 +338,11 @@ footprint-test:
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LAYERS_asap7 := 30 40 50 60 70 80 90
 PICTURE_LAYERS_sg13g2 := 30 50 67 126
-pictures: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2
-	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/layout_picture.py $(BUILD)/$(kit)/final/tru.gds runs/$(kit)_layout.png --show $(PICTURE_LAYERS_$(kit)) && ) true
+pictures: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 gds-$(FAST)
+	$(foreach level,$(KITS) $(FAST),$(PYTHON_KLAYOUT) scripts/picture/layout_picture.py $(BUILD)/$(level)/final/tru.gds runs/$(level)_layout.png \
+	  --show $(PICTURE_LAYERS_$(call level_kit,$(level))) && ) true
+	python3 scripts/picture/unit_placement.py $(BUILD)/$(FAST)/final/tru.def runs/$(FAST)_units.png --lef $(VIEW_LEFS_asap7) \
+	  --title "ASAP7 at 833 ps: placement by unit"
 	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/change_picture.py $(BUILD)/$(kit)/final/tru.gds $(BUILD)/$(kit)_$(ECO)/final/tru.gds \
 	  runs/$(kit)_$(ECO)_change.png --background $(word 3,$(PICTURE_LAYERS_$(kit))) > $(BUILD)/$(kit)_$(ECO)/change_picture.txt && ) true
 
@@ -387,13 +390,15 @@ port-report:
 # Full sign-off of release 1.0 and revision 1.1 on both kits, one level at a time, then the project's own
 # checks on the final netlists of each. A release passes SIGNOFF_FLAGS=--release, which applies the release bars.
 SIGNOFF_FLAGS ?=
-signoff: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2-eco1
+signoff: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2-eco1 gds-$(FAST)
 	signoff run signoff/tru_asap7.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tru_sg13g2.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tru_asap7_eco1.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tru_sg13g2_eco1.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tru_$(FAST).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) checks CHECK_STAGE=eco1
+	$(MAKE) checks CHECK_STAGE=fast
 
 # Worst slack of the grade's path classes at the slow and fast corners, timed in OpenSTA with the grade's
 # constraints on the sign-off command's own export and extraction. PATH_CLASS_LEVEL=asap7 times release 1.0's layout the same way, as
