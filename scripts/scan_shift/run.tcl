@@ -15,7 +15,7 @@ set ::env(TRU_OUT) $out/chains.f
 set traced [run "openroad -no_init -exit scripts/scan_shift/trace_chains.tcl > $out/trace.log 2>&1"]
 set trace [read_text $out/trace.log]
 foreach line [split $trace \n] {
-  if {[regexp {^(chain|FAIL|SCAN|\d+ of)} $line]} { puts $line }
+  if {[regexp {^(chain|FAIL|SCAN|spare|\d+ of)} $line]} { puts $line }
 }
 if {$traced || ![string match "*SCAN TRACE PASS*" $trace]} {
   puts "SCAN SHIFT FAIL: the chains of $::env(TRU_NETLIST) could not be traced"

@@ -128,6 +128,7 @@ if {$chain_count == 0} {
 
 set failures 0
 set chained [dict create]
+set chain_members [dict create]
 set plusargs [list "+chains=$chain_count"]
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -144,6 +145,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set inverts 0
   set gates 0
   set last ""
+  set members {}
   set problem ""
   while {$problem eq ""} {
     set ports [lmap bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { $bterm getName } else continue }]
@@ -165,6 +167,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         break
       }
       dict set chained [$inst getName] $chain
+      lappend members [$inst getName]
       set inverts [expr {$inverts ^ [flop_inverts $views $master [[$driver getMTerm] getName]]}]
       incr length
       set first [$inst getName]
@@ -191,6 +194,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     continue
   }
   lappend plusargs "+length$chain=$length" "+invert$chain=$inverts"
+  dict set chain_members $chain [lreverse $members]
   lappend report [format "chain %d: %d flops, %d buffers or inverters, %s, %s to %s" $chain $length $gates \
     [expr {$inverts ? "inverting" : "same polarity"}] $first $last]
 }
@@ -208,7 +212,13 @@ if {[llength $missing]} {
   incr failures
 }
 
+# Spare flops, where the level keeps them on the chains (TRU_SCAN_SPARES)
+if {[info exists ::env(TRU_SCAN_SPARES)] && $::env(TRU_SCAN_SPARES)} {
+  source [file dirname [info script]]/spare_flops.tcl
+}
+
 foreach line $report { puts $line }
+if {[info exists spare_report]} { foreach line $spare_report { puts $line } }
 puts "[dict size $chained] of $scan_flops scan flops in $chain_count chains"
 set file [open $::env(TRU_OUT) w]
 puts $file [join $plusargs \n]
