@@ -1,7 +1,8 @@
 # The project's own checks beside the sign-off command: scan shift, four-state reset, idle power,
 # SLVT share and the CORDIC holding register. Simulator command lines come from tools/checks.mk.
 # CHECK_STAGE=final runs them on the routed netlists, CHECK_STAGE=eco1 on those of revision 1.1 with its
-# patched RTL. A check fails when its netlist is missing, so build the stage first.
+# patched RTL, and CHECK_STAGE=fast on the routed netlist of speed grade 2 (asap7_fast). A check fails
+# when its netlist is missing, so build the stage first.
 
 BUILD ?= $(abspath build)
 KITS ?= asap7 sg13g2
@@ -9,6 +10,17 @@ CHECK_STAGE ?= place
 release_stage = $(filter place final,$(CHECK_STAGE))
 CHECKS := $(BUILD)/checks$(if $(release_stage),,_$(CHECK_STAGE))
 CHECK_RTL := $(if $(release_stage),rtl,$(BUILD)/$(CHECK_STAGE)/src/rtl)
+CHECK_KITS := $(KITS)
+
+# Speed grade 2 is ASAP7 alone, with revision 1.1's sources, its own clock and constraints from
+# designs/tru_asap7_fast.json, and its spare flops held to the chains
+ifeq ($(CHECK_STAGE),fast)
+CHECK_KITS := asap7
+CHECK_RTL := $(BUILD)/eco1/src/rtl
+check_level = TRU_LEVEL_$(1)=$(call stage_level,$(1))
+check_sources := TRU_SOURCES=$(BUILD)/eco1/src
+check_spares := TRU_SCAN_SPARES=1
+endif
 
 include tools/checks.mk
 
@@ -22,18 +34,18 @@ stage_netlist = $(if $(filter place,$(CHECK_STAGE)),$(BUILD)/$(1)/place/place.v,
 stage_def = $(if $(filter place,$(CHECK_STAGE)),$(BUILD)/$(1)/place/place.def,$(BUILD)/$(call stage_level,$(1))/final/tru.def)
 stage_spef = $(if $(filter place,$(CHECK_STAGE)),,$(wildcard $(BUILD)/$(call stage_level,$(1))/final/tru.spef))
 
-.PHONY: checks check-reset check-slvt check-cordic $(foreach kit,$(KITS),check-scan-$(kit) check-power-$(kit))
+.PHONY: checks check-reset check-slvt check-cordic check-spares-test $(foreach kit,$(KITS),check-scan-$(kit) check-power-$(kit))
 
-checks: check-reset check-slvt check-cordic $(foreach kit,$(KITS),check-scan-$(kit) check-power-$(kit))
+checks: check-reset check-slvt check-cordic $(foreach kit,$(CHECK_KITS),check-scan-$(kit) check-power-$(kit))
 
 define check_rules
 
 check-scan-$(1):
-	TRU_KIT=$(1) TRU_NETLIST=$(call stage_netlist,$(1)) TRU_OUT=$(CHECKS)/scan_$(1) \
+	$(check_spares) TRU_KIT=$(1) TRU_NETLIST=$(call stage_netlist,$(1)) TRU_OUT=$(CHECKS)/scan_$(1) \
 	TRU_SIM='$(check_sim)' tclsh scripts/scan_shift/run.tcl
 
 check-power-$(1):
-	TRU_KIT=$(1) TRU_NETLIST=$(call stage_netlist,$(1)) TRU_DEF=$(call stage_def,$(1)) \
+	$(call check_level,$(1)) $(check_sources) TRU_KIT=$(1) TRU_NETLIST=$(call stage_netlist,$(1)) TRU_DEF=$(call stage_def,$(1)) \
 	TRU_SPEF=$(call stage_spef,$(1)) TRU_OUT=$(CHECKS)/power_$(1) TRU_LIMIT_PCT=$(IDLE_LIMIT_PCT_$(1)) \
 	TRU_SIM='$(check_sim)' TRU_ACTIVITY='$(check_activity)' tclsh scripts/idle_power/run.tcl
 
@@ -42,7 +54,7 @@ endef
 $(foreach kit,$(KITS),$(eval $(call check_rules,$(kit))))
 
 check-reset:
-	TRU_KITS='$(KITS)' $(foreach kit,$(KITS),TRU_NETLIST_$(kit)=$(call stage_netlist,$(kit))) \
+	$(foreach kit,$(CHECK_KITS),$(call check_level,$(kit))) TRU_KITS='$(CHECK_KITS)' $(foreach kit,$(CHECK_KITS),TRU_NETLIST_$(kit)=$(call stage_netlist,$(kit))) \
 	TRU_RTL=$(CHECK_RTL) TRU_OUT=$(CHECKS)/reset TRU_SIM='$(check_sim)' tclsh scripts/reset_check/run.tcl
 
 check-slvt:
@@ -52,3 +64,10 @@ check-slvt:
 # RTL only, so CHECK_STAGE does not apply
 check-cordic:
 	TRU_RTL=$(CHECK_RTL) TRU_OUT=$(CHECKS)/cordic TRU_SIM='$(check_sim)' tclsh scripts/cordic_hold/run.tcl
+
+# The spare-flop rules of the scan check on copies of the stage's ASAP7 netlist, one fault each: scan input
+# or enable on a tie, the flop bypassed, a plain flop in its place, its clock from aclk, its data pin in use.
+# Every copy must fail for its own fault (CHECK_STAGE=fast).
+check-spares-test:
+	TRU_KIT=asap7 TRU_NETLIST=$(call stage_netlist,asap7) TRU_OUT=$(CHECKS)/spares_test \
+	TRU_SIM='$(check_sim)' tclsh scripts/scan_shift/spare_faults.tcl

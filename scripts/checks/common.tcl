@@ -66,18 +66,47 @@ proc need_files {paths} {
   }
 }
 
-# Clock period of a kit's build, from its design file
-proc clock_period_ns {kit port} {
+# Sign-off level of a kit's netlist: the kit's release, or the level that TRU_LEVEL_<kit> names (asap7_fast)
+proc level_of {kit} {
+  return [env_or TRU_LEVEL_$kit $kit]
+}
+
+proc design_of {level} {
   package require json
-  set design [json::json2dict [read_text designs/tru_$kit.json]]
-  foreach clock [dict get $design clocks] {
+  need_files [list designs/tru_$level.json]
+  return [json::json2dict [read_text designs/tru_$level.json]]
+}
+
+# Clock period of a level, from its design file
+proc clock_period_ns {level port} {
+  foreach clock [dict get [design_of $level] clocks] {
     if {[dict get $clock port] eq $port} { return [dict get $clock period_ns] }
   }
-  error "no clock $port in designs/tru_$kit.json"
+  error "no clock $port in designs/tru_$level.json"
+}
+
+# Functional constraints of a level, the first SDC of its flow
+proc function_sdc {level} {
+  set sdc [lindex [dict get [design_of $level] flow sdc] 0]
+  need_files [list $sdc]
+  return $sdc
 }
 
 # Verilog models of the kit's cells, written into a check's own folder, since checks run side by side
 proc cell_models {kit dir} {
   if {[run "tclsh $::checks_dir/cell_models.tcl $kit $dir"]} { exit 1 }
   return [split [string trim [read_text $dir/cells.f]] \n]
+}
+
+# Workload and window of a sign-off configuration's power table, as a dict of the keys found
+proc power_table {path} {
+  set section ""
+  set power [dict create]
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^\s*\[([^\]]+)\]\s*$} $line -> section]} continue
+    if {$section eq "power" && [regexp {^\s*(workload|from_ns|to_ns)\s*=\s*"?([^"]*)"?\s*$} $line -> key value]} {
+      dict set power $key $value
+    }
+  }
+  return $power
 }

@@ -7,7 +7,7 @@ source [file dirname [info script]]/../checks/saif.tcl
 set kit $::env(TRU_KIT)
 set views [read_kit_views $kit]
 read_def $::env(TRU_DEF)
-read_sdc constraints/$kit/func.sdc
+read_sdc $::env(TRU_SDC)
 
 # Parasitics: extracted where the layout has them, else estimated from placement
 if {[info exists ::env(TRU_SPEF)] && $::env(TRU_SPEF) ne ""} {

@@ -12,10 +12,14 @@ if {$spef ne ""} { need_files [list $spef] }
 file mkdir $out
 foreach old [glob -nocomplain $out/*.log $out/*.saif] { file delete $old }
 
+set level [level_of $kit]
+set sources [env_or TRU_SOURCES .]
+need_files [list $sources/rtl/tru_pkg.sv $sources/tb/tru_axi_checker.sv $sources/tb/tru_tb.sv]
 set files [cell_models $kit $out/models]
-lappend files rtl/tru_pkg.sv $::env(TRU_NETLIST) tb/tru_axi_checker.sv tb/tru_tb.sv scripts/idle_power/power_bench.sv
+lappend files $sources/rtl/tru_pkg.sv $::env(TRU_NETLIST) $sources/tb/tru_axi_checker.sv $sources/tb/tru_tb.sv \
+  scripts/idle_power/power_bench.sv
 write_lines $out/files.f $files
-set period [clock_period_ns $kit clk]
+set period [clock_period_ns $level clk]
 set scope power_bench.bench.dut
 
 # Whole runs first: the bench must pass on the netlist, and they give the windows
@@ -59,6 +63,7 @@ foreach test {workload idle} {
 set ::env(TRU_READ_SAIF) $out/workload.saif
 set ::env(TRU_IDLE_SAIF) $out/idle.saif
 set ::env(TRU_SCOPE) [string map {. /} $scope]
+set ::env(TRU_SDC) [function_sdc $level]
 set code [run "openroad -no_init -exit scripts/idle_power/report.tcl > $out/report.log 2>&1"]
 set report [read_text $out/report.log]
 foreach line [split $report \n] {

@@ -23,7 +23,7 @@ foreach kit $::env(TRU_KITS) {
 set failures 0
 foreach {name kit files} $runs {
   write_lines $out/$name.f $files
-  write_lines $out/$name.args [list +period_ns=[clock_period_ns $kit clk]]
+  write_lines $out/$name.args [list +period_ns=[clock_period_ns [level_of $kit] clk]]
   set code [run [fill $::env(TRU_SIM) [list files $out/$name.f top reset_x_tb args $out/$name.args log $out/$name.log]]]
   set log [read_text $out/$name.log]
   foreach line [split $log \n] {
