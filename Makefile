@@ -175,22 +175,34 @@ views: $(foreach level,$(LEVELS),views-$(level))
 # Sustained-read power at each corner of the views, from the workload's activity over the sign-off power window.
 # POWER_NETLIST_KIT, POWER_SPEF_KIT and POWER_DEF_KIT name another layout of the kit, such as a revision's, and
 # POWER_SOURCES the sources that its bench runs with. The table goes to power_corners beside the netlist.
+# A level other than the kit's release (asap7_fast) takes its clock and constraints from its own design file.
 POWER_SOURCES ?= $(ROOT)
 
 define power_rules
 POWER_NETLIST_$(1) ?= $(BUILD)/$(1)/final/tru.v
 POWER_SPEF_$(1) ?= $(BUILD)/$(1)/final/tru.spef
 POWER_DEF_$(1) ?= $(BUILD)/$(1)/final/tru.def
+POWER_SOURCES_$(1) ?= $$(POWER_SOURCES)
+POWER_CONFIG_$(1) ?= signoff/tru_$(1).common.toml
+power_env_$(1) = $(if $(findstring _,$(1)),TRU_LEVEL_$(call level_kit,$(1))=$(1)) \
+	TRU_KIT=$(call level_kit,$(1)) TRU_NETLIST=$$(POWER_NETLIST_$(1)) TRU_SPEF=$$(POWER_SPEF_$(1)) TRU_DEF=$$(POWER_DEF_$(1)) \
+	TRU_SOURCES=$$(POWER_SOURCES_$(1)) TRU_CONFIG=$$(POWER_CONFIG_$(1)) TRU_OUT=$$(1) \
+	TRU_CORNERS='$(VIEW_CORNERS_$(call level_kit,$(1)))' \
+	$(foreach corner,$(VIEW_CORNERS_$(call level_kit,$(1))),TRU_LIBS_$(corner)='$(strip $(call view_libs_$(call level_kit,$(1)),$(corner)))') \
+	TRU_SIM='$$(check_sim)' TRU_ACTIVITY='$$(check_activity)'
 
 power-corners-$(1):
-	TRU_KIT=$(1) TRU_NETLIST=$$(POWER_NETLIST_$(1)) TRU_SPEF=$$(POWER_SPEF_$(1)) TRU_DEF=$$(POWER_DEF_$(1)) \
-	TRU_SOURCES=$$(POWER_SOURCES) TRU_CONFIG=signoff/tru_$(1).common.toml TRU_OUT=$$(dir $$(POWER_NETLIST_$(1)))power_corners \
-	TRU_CORNERS='$(VIEW_CORNERS_$(1))' $(foreach corner,$(VIEW_CORNERS_$(1)),TRU_LIBS_$(corner)='$(strip $(call view_libs_$(1),$(corner)))') \
-	TRU_SIM='$$(check_sim)' TRU_ACTIVITY='$$(check_activity)' tclsh scripts/power_corners/run.tcl
+	$$(call power_env_$(1),$$(dir $$(POWER_NETLIST_$(1)))power_corners) tclsh scripts/power_corners/run.tcl
+
+# The same run with the window moved out of tracking by each of POWER_WINDOW_SHIFTS_NS; every run must fail
+power-window-test-$(1):
+	$$(call power_env_$(1),$$(dir $$(POWER_NETLIST_$(1)))power_window_test) TRU_SHIFTS_NS='$$(POWER_WINDOW_SHIFTS_NS)' \
+	tclsh scripts/power_corners/window_test.tcl
 endef
+POWER_WINDOW_SHIFTS_NS ?= -200 200
 $(foreach kit,$(KITS),$(eval $(call power_rules,$(kit))))
 
-.PHONY: power-corners $(foreach kit,$(KITS),power-corners-$(kit))
+.PHONY: power-corners $(foreach kit,$(KITS),power-corners-$(kit) power-window-test-$(kit))
 power-corners: $(foreach kit,$(KITS),power-corners-$(kit))
 
 # Revision 1.1: a metal-only change on the routed release database. eco/*.patch apply, in name order, to a copy
@@ -279,7 +291,13 @@ FLOW_BASE_$(FAST) = $(wildcard flow/asap7/*)
 EQ_LIBS_$(FAST) := $(EQ_LIBS_asap7)
 $(eval $(call kit_rules,$(FAST),asap7,$(call eco_rtl_files,asap7),constraints/$(FAST)/func.sdc,eco-src))
 
-.PHONY: synth-$(FAST) place-$(FAST) gds-$(FAST) equiv-$(FAST) function-$(FAST) early-$(FAST) check-$(FAST)
+# Read power at each corner over the level's own power window, with the revision's bench
+POWER_SOURCES_$(FAST) ?= $(ECO_SRC)
+POWER_CONFIG_$(FAST) ?= signoff/tru_$(FAST).toml
+$(eval $(call power_rules,$(FAST)))
+
+.PHONY: synth-$(FAST) place-$(FAST) gds-$(FAST) equiv-$(FAST) function-$(FAST) early-$(FAST) check-$(FAST) \
+	power-corners-$(FAST) power-window-test-$(FAST)
 
 
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up, and the wires that

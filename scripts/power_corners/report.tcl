@@ -9,7 +9,7 @@ set corner $::env(TRU_CORNER)
 foreach lef [dict get [kit_views $kit] lefs] { read_lef $lef }
 foreach lib $::env(TRU_LIBS) { read_liberty $lib }
 read_def $::env(TRU_DEF)
-read_sdc constraints/$kit/func.sdc
+read_sdc $::env(TRU_SDC)
 read_spef $::env(TRU_SPEF)
 
 lassign [annotate $::env(TRU_SAIF) $::env(TRU_SCOPE)] annotated seconds

@@ -12,14 +12,7 @@ file mkdir $out
 foreach old [glob -nocomplain $out/*.log $out/*.saif $out/power_corners.txt] { file delete $old }
 
 # Workload and window of the sign-off configuration's power table
-set section ""
-set power [dict create]
-foreach line [split [read_text $::env(TRU_CONFIG)] \n] {
-  if {[regexp {^\s*\[([^\]]+)\]\s*$} $line -> section]} continue
-  if {$section eq "power" && [regexp {^\s*(workload|from_ns|to_ns)\s*=\s*"?([^"]*)"?\s*$} $line -> key value]} {
-    dict set power $key $value
-  }
-}
+set power [power_table $::env(TRU_CONFIG)]
 foreach key {workload from_ns to_ns} {
   if {![dict exists $power $key]} {
     puts "POWER CORNERS FAIL: $::env(TRU_CONFIG) has no $key in its power table"
@@ -34,7 +27,8 @@ set files [cell_models $kit $out/models]
 lappend files $sources/rtl/tru_pkg.sv $::env(TRU_NETLIST) $sources/tb/tru_axi_checker.sv $sources/tb/tru_tb.sv \
   scripts/idle_power/power_bench.sv
 write_lines $out/files.f $files
-set period [clock_period_ns $kit clk]
+set level [level_of $kit]
+set period [clock_period_ns $level clk]
 set scope power_bench.bench.dut
 write_lines $out/workload.args [list +[dict get $power workload] +period_ns=$period]
 set code [run [fill $::env(TRU_SIM) [list files $out/files.f top power_bench args $out/workload.args log $out/workload.log]]]
@@ -62,6 +56,7 @@ if {![saif_spans $out/workload.saif $from $to]} {
 # Power at each corner, each in a session of its own
 set ::env(TRU_SAIF) $out/workload.saif
 set ::env(TRU_SCOPE) [string map {. /} $scope]
+set ::env(TRU_SDC) [function_sdc $level]
 set rows {}
 foreach corner $::env(TRU_CORNERS) {
   need_env [list TRU_LIBS_$corner]
