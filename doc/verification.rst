@@ -820,3 +820,96 @@ command set the same mutant aside in a CI run of the release levels (30 of 30
 caught), but on the revision's copy its analysis did not reach that verdict.
 No mutant was drawn in the new logic, which the faulty copies above cover
 instead.
+
+Speed grade 2
+-------------
+
+The ASAP7 grade at 833 ps (level ``tru_asap7_fast``) is a new layout in
+``build/asap7_fast`` with revision 1.1's RTL and testbench from
+``build/eco1/src``. ``make checks CHECK_STAGE=fast`` runs our own checks on its
+routed netlist, ASAP7 only, with the clock period (0.833 ns) and the functional
+constraints taken from ``designs/tru_asap7_fast.json``. The reset and CORDIC
+checks run on the revision's RTL as well, and the SLVT share is counted on the
+grade's synthesized and routed netlists. The limits are those of the release.
+The place, final and eco1 stages run the same commands as before.
+
+Its spare flops are scan flops in the chains, so that a later metal-only change
+that takes one keeps full scan. At this stage the scan trace holds every spare
+flop (``spare_*``) to four rules, and fails on any spare flop that breaks one:
+
+* it is a scan flop in a complete chain, and every flop of that chain is
+  clocked from ``clk``,
+* its own clock comes from ``clk``, through clock gates and buffers,
+* its scan enable reaches ``scan_en`` through buffers and inverters without
+  inversion, and its scan input is not on a tie,
+* every other input (the data pin) is on a tie cell.
+
+The trace lists each spare flop with its chain and its position counted from
+``scan_in``, and the number of spare flops in each chain, which the chain's
+length includes. ``make check-spares-test CHECK_STAGE=fast`` runs the scan check
+on six copies of the grade's netlist, each with one spare flop broken, and
+passes only when every copy fails with the message of its fault. The faults are
+the scan input moved to the flop's tie, the scan enable moved to the tie, the
+flop taken out of its chain with its scan input tied, a plain flop in its
+place, its clock taken from ``aclk``, and its data pin on a chain net. Release
+1.0's routed netlist fails the same rules on all 24 of its spare flops, which
+are plain flops on no chain.
+
+``make power-corners-asap7_fast`` gives read power at SS, TT and FF over the
+grade's own power window in ``signoff/tru_asap7_fast.toml`` (1,330 to 11,070
+ns of ``test=workload``). It fails unless the workload passes on the netlist at
+0.833 ns and tracking covers the window. At 833 ps tracking runs from 1,220.8
+to 11,152.6 ns, so the release's window of 1,500 to 12,500 ns would end well
+past it. ``make power-window-test-asap7_fast`` runs the same target with the
+window moved 200 ns earlier and 200 ns later, and passes only when both runs
+fail on the window.
+
+The figures below come from the build of the grade at commit 2066618 (merge of
+19a436b), with every run listed here passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Check
+     - Result
+     - Limit
+   * - Reset, revision RTL and routed netlist
+     - 2 of 2 pass at 0.833 ns, ``fmt_tracking`` at edge 109, 131 timed
+       samples matched
+     - pass
+   * - SLVT share
+     - 2.35% synthesized (490 of 20,831 cells), 11.83% routed (2,785 of
+       23,533)
+     - 32%
+   * - Scan shift
+     - 3,851 scan flops in 8 chains of 468 to 490, every bit shifted out
+       correct. The 24 spare flops sit in the five ``clk`` chains: 4 in
+       chain 0, 4 in chain 1, 8 in chain 2, 2 in chain 3 and 6 in chain 4
+     - pass
+   * - Idle power, typical corner
+     - 6.29%: 0.5444 mW idle against 8.6598 mW read
+     - 18%
+   * - CORDIC holding register
+     - pass, closest 36 and 53 edges
+     - 36, 43
+   * - Spare-flop faults
+     - 6 of 6 copies fail for their fault
+     - all
+   * - Power window moved by 200 ns
+     - 2 of 2 runs fail on the window
+     - all
+
+======  ==========  ===========  ==========  ==========
+corner  internal    switching    leakage     total
+======  ==========  ===========  ==========  ==========
+SS      4.898 mW    2.267 mW     484.0 uW    7.649 mW
+TT      5.636 mW    2.958 mW     62.5 uW     8.656 mW
+FF      7.297 mW    3.886 mW     37.2 uW     11.221 mW
+======  ==========  ===========  ==========  ==========
+
+The spare-flop rules check connections only. They do not check which branch
+of the ``clk`` tree a spare flop hangs on, the polarity of its tie, or that the
+flop is marked dont-touch, which the netlist does not carry. The idle check
+still judges idle against the whole tracking window at the typical corner, not
+against the sign-off window.
