@@ -386,3 +386,94 @@ SG13G2 the flag's input may sit on the estimator's tightest stage. The last two
 were settled in the layout: two spare cells pad the ASAP7 path, and the SG13G2
 flag input has +0.261 ns of setup at the slow corner (run record "Revision 1.1:
 the metal-only change").
+
+Fifth round: speed grade 2
+--------------------------
+
+The plan of the 833 ps grade (specification, Speed grade 2) was reviewed once,
+by reading, before the grade was built. It found four points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - ``func`` at SS: ``SAM_PATTERN`` and ``SYNC_PATTERN`` into the servo
+       window registers and ``LOOP.threshold`` into ``prop``. From +32.2 ps at
+       941 ps with 58 ps of uncertainty and allowance, the class comes to
+       about -73 ps at 833 ps, with every ``aclk`` launch about 40 ps late at
+       SS. A multicycle path would be false, because these fields may be
+       written during a gate to act at the next edge, and a test does so.
+     - high
+     - The paths stay single-cycle with no exception. The grade's flow
+       synthesizes at 833 ps with SLVT where repair needs it, leaves out the
+       release's delay at the ``aclk`` root (skew on the launch side alone),
+       moves the 70 ``aclk`` registers under 150 ps of slack at placement
+       beside their ``clk`` readers, and repairs the hold this costs in LVT.
+       The loop's registers take no useful skew.
+     - Sign-off's slack check at SS and FF in both modes, and its exceptions
+       check, on ``tru_asap7_fast``. Run record "Speed grade 2: closing
+       833 ps" gives the slack of each class before and after each attempt.
+       Result: +33.1 ps of setup at SS and
+       +11.6 ps of hold at FF in both modes. The only exceptions are the case
+       analysis on ``scan_en`` in each mode, with their reasons.
+   * - SG-2
+     - The release's power window (1,500 to 12,500 ns) was set at 941 ps. At
+       833 ps the same cycles end near 11.1 us, so about 12% of the window
+       would be drain and idle, and read power and the static drop would read
+       about 11% low.
+     - medium
+     - The grade's configuration sets its own window on the same clock edges,
+       1,330 to 11,070 ns.
+     - The power and IR checks of ``tru_asap7_fast``, and
+       ``make power-corners-asap7_fast``, which fails unless tracking covers
+       the window; ``make power-window-test-asap7_fast`` moves the window
+       200 ns either way and passes only when both runs fail. Result:
+       tracking runs from 1,221 to 11,153 ns, so the window lies within it;
+       sign-off reads 8.54 mW at TT and a drop of 0.61%, and both moved
+       windows fail.
+   * - SG-3
+     - The release places its spare flops after global placement with every
+       input on a tie, so the stitch after the clock tree cannot reach them.
+       The scan trace would fail, or a later change that takes one would bring
+       back revision 1.1's one-flop departure from full scan.
+     - medium
+     - The grade's spare flops are scan flops, placed before the stitch after
+       global placement, so they join the ``clk`` chains of their branch with
+       their scan enable on ``scan_en`` and count in the chain lengths. Only D
+       is tied, and they are marked dont-touch after the restitch.
+     - ``make checks CHECK_STAGE=fast``: the scan trace lists each spare flop
+       with its chain and position and checks its connections, and the shift
+       passes through every chain. ``make check-spares-test
+       CHECK_STAGE=fast`` breaks one spare flop six ways, and each copy fails.
+       Result: 24 of 24 spare flops in the ``clk`` chains
+       (4, 4, 8, 2 and 6 in chains 0 to 4), the shift passes, and 6 of 6
+       copies fail.
+   * - SG-4
+     - A floorplan redrawn at an exact 1.5:1 (88.84 by 59.23 um) has about
+       the same area, passes the area goal and moves every pin.
+     - medium
+     - The locked limits hold the die's width and height to release 1.0's.
+       The grade's frozen table keeps pins, pin order and outline and holds
+       M8, V8 and M9 against release 1.0's final DEF, and ``make views`` fails
+       unless the grade's LEF has release 1.0's size and pins.
+     - The goals and the frozen check of ``tru_asap7_fast``, and
+       ``make footprint-asap7_fast`` inside ``make views``;
+       ``make footprint-test`` shows eight faulty LEFs failing and one with
+       other obstructions passing. Result: the goals and the frozen check pass, the grade's LEF equals
+       release 1.0's byte for byte, and the eight faulty LEFs fail.
+
+The review also worked through these cases and found no fault: the clocks of
+833 and 1,666 ps with 25 ps of setup and 8 ps of hold uncertainty; the port
+budgets of 457, 410, 315 and 725 ps inside the block, which leave the
+formatter ports about 66 ps and ``scan_out`` about 88 ps at SS by the release's
+figures; about 630 ps of logic a stage; idle near 7% of read power at 32% SLVT;
+a static drop near 0.65%; about 22,000 cells against the ceiling of 40,000;
+bench figures that are cycle counts; about 600 ps left on the wake path; and
+revision 1.1's function with the flag as a scan register, which gives full
+scan.

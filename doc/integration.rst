@@ -500,12 +500,12 @@ The second ASAP7 grade runs ``clk`` at 1.2 GHz (833 ps) for an ADC at
 the chip: the outline, the pins, the supply straps and the feed points are
 those of release 1.0, so a floorplan built for one grade takes the other. Its
 sign-off level is ``tru_asap7_fast``, and ``make views`` writes its views into
-``build/asap7_fast/views``. The figures below come from the grade's first
-layout, built at commit ba2499a, and will move while its timing closes.
+``build/asap7_fast/views``. The figures below come from the build of commit
+2c35d22, which the release build of release 1.2 reproduced.
 
 The chip must deliver the clocks at the pins as follows. The arrival allowance
-and the transition are those of the 941 ps grade, and the block's sign-off
-covers them. Inside the block, paths between the two clocks carry the
+and the transition are those of the 941 ps grade, and the block's sign-off and
+read-back cover them. Inside the block, paths between the two clocks carry the
 allowance on top of the uncertainty (55 ps for setup, 38 ps for hold).
 
 ==========================  =============================================
@@ -519,8 +519,8 @@ uncertainty in the block    25 ps setup (3% of the period), 8 ps hold
 
 ``make views`` fails unless the grade's LEF has release 1.0's size and pins:
 every pin with its name, direction, layer and shapes, and the same order along
-each edge (``reports/footprint.txt``). Only the obstructions may differ. On
-the first layout the two LEFs are equal byte for byte.
+each edge (``reports/footprint.txt``). Only the obstructions may differ. The
+two LEFs are equal byte for byte.
 
 The port budgets stay in picoseconds, so the block keeps less of the shorter
 period. At the slow corner (``readback.txt``):
@@ -528,39 +528,37 @@ period. At the slow corner (``readback.txt``):
 =============================  ==========  ==========
 ports                          figure      budget
 =============================  ==========  ==========
-``adc_*`` setup                256 ps      432 ps
-``det_*`` clock-to-output      235 ps      385 ps
-``fmt_*`` inputs, setup        250 ps      290 ps
-``fmt_*`` clock-to-output      233 ps      290 ps
-``rst_n`` setup                251 ps      290 ps
-``s_axi_*`` setup              244 ps      700 ps
-``s_axi_*`` clock-to-output    173 ps      700 ps
-``aresetn`` setup              239 ps      700 ps
-``scan_*`` inputs, setup       258 ps      392 ps
+``adc_*`` setup                275 ps      432 ps
+``det_*`` clock-to-output      234 ps      385 ps
+``fmt_*`` inputs, setup        275 ps      290 ps
+``fmt_*`` clock-to-output      236 ps      290 ps
+``rst_n`` setup                252 ps      290 ps
+``s_axi_*`` setup              279 ps      700 ps
+``s_axi_*`` clock-to-output    166 ps      700 ps
+``aresetn`` setup              266 ps      700 ps
+``scan_*`` inputs, setup       277 ps      392 ps
 ``scan_*`` clock-to-output     270 ps      392 ps
 =============================  ==========  ==========
 
 The scan ports are budgeted in the functional mode too, at half the ``clk``
-period. The worst hold slack of each port group, from the fast view up to a
-60 ps clock transition, is between 9 and 50 ps, except on the AXI inputs.
-There ``s_axi_bready`` misses by 4 ps, and by 0.1 ps with a sharp edge. The
-``aclk`` tree of this grade has no delay at its root, so the view's earliest
-``aclk`` path at FF is 70 ps against release 1.0's 95 ps. The hold at the
-pin, counted from the registers' clock, rises from -15 to -4 ps, and the 8 ps
-of hold uncertainty no longer fit. The read-back therefore fails on the first
-layout, and its views are not for the chip until that port is repaired.
+period. The grade's flow repairs every data input for 15 ps more hold than its
+budget, because the ``aclk`` tree starts at the pin with no buffer ahead of it
+and a slow clock edge there delays every ``aclk`` register. The worst hold
+slack of each port group, from the fast view up to a 60 ps clock transition,
+is then between 22 and 75 ps, the least at the AXI inputs. The same margin
+leaves the formatter inputs 15 ps of setup.
 
 The insertion delay (``clock_insertion_CORNER.txt``) counts 2,447 ``clk``
 registers, 24 of them spare flops, and 1,404 ``aclk`` registers. With no delay
-at its root, the ``aclk`` tree now reaches its registers before the ``clk``
-tree does:
+at its root, the ``aclk`` tree reaches its registers a little before the
+``clk`` tree does, which the configuration paths into ``clk`` use:
 
 ========  ====================================  ====================================
 corner    ``clk`` earliest, mean, latest        ``aclk`` earliest, mean, latest
 ========  ====================================  ====================================
-SS        134.2, 143.3, 153.9 ps                115.4, 130.2, 140.8 ps
-TT        99.0, 107.4, 115.0 ps                 86.9, 97.9, 105.2 ps
-FF        77.8, 87.5, 95.0 ps                   70.4, 79.5, 85.7 ps
+SS        131.8, 142.0, 151.4 ps                118.6, 133.7, 145.7 ps
+TT        96.6, 106.0, 112.5 ps                 89.9, 100.2, 108.2 ps
+FF        76.9, 86.0, 91.8 ps                   73.8, 81.0, 87.1 ps
 ========  ====================================  ====================================
 
 The grade is full scan with no exception. Its spare flops are scan flops,
@@ -577,17 +575,16 @@ Read power from ``make power-corners-asap7_fast``, at 833 ps over 1,330 to
 ===========  ==========  ===========  ==========  ==========
 corner       internal    switching    leakage     total
 ===========  ==========  ===========  ==========  ==========
-SS, 100 C    4.856 mW    2.259 mW     456.6 uW    7.572 mW
-TT, 25 C     5.620 mW    2.947 mW     57.2 uW     8.624 mW
-FF, 0 C      7.279 mW    3.871 mW     33.6 uW     11.183 mW
+SS, 100 C    4.883 mW    2.271 mW     493.3 uW    7.647 mW
+TT, 25 C     5.632 mW    2.962 mW     63.9 uW     8.658 mW
+FF, 0 C      7.294 mW    3.889 mW     38.0 uW     11.221 mW
 ===========  ==========  ===========  ==========  ==========
 
-For a thermal budget that is 11.2 mW for each block at FF, and 22.4 mW for
-the two of a dual-actuator drive.
-
-.. Idle power of the speed grade, and its share of read power, are to be
-   added here by the integrator from the grade's own idle check, which was
-   not run for these notes.
+For a thermal budget that is 11.2 mW for each block at FF. Idle takes 6.43%
+of read power at TT (0.557 mW, ``make checks CHECK_STAGE=fast``), against
+6.17% for release 1.0. The SLVT cells, 11.9% of the grade's against 3.6%,
+raise the leakage by 43% at SS and 62% at TT. The static drop is 0.61% on both rails, within
+the block's 1.0% share, with the feed points of release 1.0.
 
 Against release 1.1, whose function the grade carries, ``make views`` compares
 every view (``build/asap7_fast/views/reports/compare.txt``):

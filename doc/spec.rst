@@ -714,3 +714,100 @@ RTL as the reference netlist, and a frozen table that keeps ports, pins,
 outline, base layers and clock tree and holds the grid layers. Their goals
 allow no added, removed, moved or resized cell and no rerouted net beyond those
 that the change rewires.
+
+Speed grade 2
+-------------
+
+The next drive generation samples at 2.4 GS/s, so ``clk`` runs at 833 ps and
+``aclk``, still ``clk`` halved outside the block, at 1.666 ns. The chip keeps
+one footprint and one pin map for both grades, so the grade is a new ASAP7
+layout in release 1.0's outline: the same die and core, the same pins on the
+same edges in the same order, and the same grid on M8 and M9. Its function is
+revision 1.1's, built from the patched copy in ``build/eco1/src``, and since
+this is a new layout the clamp flag is an ordinary register that synthesis maps
+and the scan flow chains. Its sign-off level is ``tru_asap7_fast``. The bench
+figures are cycle counts and stay as they are.
+
+Budgets
+~~~~~~~
+
+Setup uncertainty is 3% of the period, 25 ps, and hold uncertainty stays 8 ps.
+The chip still delivers ``clk`` and ``aclk`` within 30 ps of each other, so
+paths between the two clocks carry 55 ps for setup and 38 ps for hold. The
+neighbours' delays do not scale with the clock, so the port budgets keep the
+941 ps grade's external delays in picoseconds, and what is left inside the
+block shrinks by the 108 ps of the shorter period:
+
+==================  ==============  ===========  =====================  ======================
+ports               clock           external     inside the block       less the uncertainty
+==================  ==============  ===========  =====================  ======================
+``adc_*`` in        ``clk``         376 ps       457 ps                 432 ps
+``det_*`` out       ``clk``         423 ps       410 ps                 385 ps
+``fmt_*``, rst_n    ``clk``         518 ps       315 ps                 290 ps
+``s_axi_*``         ``aclk``        941 ps       725 ps                 700 ps
+``scan_*``, func    ``clk``         416 ps       417 ps                 392 ps
+every port, shift   10 ns           5 ns         5 ns                   4.97 ns
+==================  ==============  ===========  =====================  ======================
+
+The scan ports carry nothing in functional use, so the tester holds them at
+half the period. A register-to-register path keeps about 630 ps of logic at SS
+in LVT, against about 720 ps at 941 ps, once the uncertainty, the flop's setup
+time and clock-to-output and the tree's skew are taken off.
+
+The power window covers the same clock edges of the workload as the release's
+window of 1,500 to 12,500 ns: 1,500 x 833 / 941 = 1,328 ns and
+12,500 x 833 / 941 = 11,065 ns, taken as 1,330 to 11,070 ns. Tracking on the
+grade's netlist runs from about 1,221 to 11,153 ns, so read power and the
+static drop are judged over tracking alone. Idle must stay at most 18% of
+read power, the static drop within the block's 1.0% share of the 3% limit, the
+port-register skew within 5% of the period (42 ps), and SLVT at most 32% of the
+cells.
+
+Synthesis at 833 ps gives 20,831 cells (2,915.5 um2), 817 more than revision
+1.1 at 941 ps. In the release's core of 83.8 by 55.6 um they fill 62.7% of the
+rows, against 61.1% for the release, so the grade's floorplan check holds the
+starting utilization to 62.5% within 1.5 points.
+
+Closing the clock
+~~~~~~~~~~~~~~~~~
+
+Timed at 833 ps, release 1.0's layout misses by 102 ps. The worst classes are
+one CORDIC stage (-102 ps), the ``aclk`` configuration registers into ``clk``
+logic (pattern registers into the servo window, and ``LOOP.threshold`` into
+``prop``, -78 ps) and the loop's accumulator update (-67 ps). The
+configuration paths stay single-cycle, because the interface lets the patterns,
+``MARK_ERRORS`` and ``LOOP`` be written during a gate to act at the next
+``clk`` edge. The loop's registers take no useful skew and the loop has no
+timing exception. The grade closes with these measures, each in the grade's own
+flow settings (``flow/asap7_fast``), with the release's flow otherwise:
+
+* Synthesis at 833 ps, which maps the adders and compares for the shorter
+  period, and repair that moves cells to SLVT where a path needs it: 2.35% of
+  the synthesized cells and 11.85% of the final ones are SLVT.
+* No delay buffer at the ``aclk`` root. The release put one there to launch
+  every ``aclk`` path about 37 ps later at SS, which spared hold buffers on the
+  paths into ``clk``. Without it ``aclk``'s insertion comes towards ``clk``'s,
+  which is skew on the launch side alone, and hold repair adds LVT buffers on
+  those paths instead.
+* The ``aclk`` registers whose worst setup slack is under 150 ps at global
+  placement (70 of them: the patterns, ``LOOP.threshold``, ``FREQ_MIN`` and
+  ``FREQ_MAX``) are moved to the mean place of the ``clk`` registers they
+  feed, ahead of legalization. Moving all 1,212 configuration registers,
+  coefficient table included, crowded the interpolator and gained less.
+* Repair keeps 15 ps more hold at every data input, because the views are read
+  back with the 60 ps clock transition that the chip may deliver at the pins.
+
+The run record "Speed grade 2: closing 833 ps" gives the slack of each class
+before and after each step.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade keeps release 1.0's grid of spare clusters, with its two flops per
+cluster as scan flops (SDFHx1, LVT). They are placed before the chains are
+stitched after global placement, so the stitch takes them into the ``clk``
+chains of the front-end branch with their scan enable on ``scan_en``, and they
+count in the chains' lengths. Only their data input is tied. The restitch after
+the clock tree keeps them in the chains, and they are marked dont-touch after
+it. A later metal-only change that takes one therefore keeps full scan. Each
+cluster stays within 3.7 by 1.6 um after legalization.

@@ -885,8 +885,8 @@ past it. ``make power-window-test-asap7_fast`` runs the same target with the
 window moved 200 ns earlier and 200 ns later, and passes only when both runs
 fail on the window.
 
-The figures below come from the build of the grade at commit 2066618 (merge of
-19a436b), with every run listed here passing.
+The figures below come from the build of the grade's final layout at commit
+2c35d22, with every run listed here passing.
 
 .. list-table::
    :header-rows: 1
@@ -900,8 +900,8 @@ The figures below come from the build of the grade at commit 2066618 (merge of
        samples matched
      - pass
    * - SLVT share
-     - 2.35% synthesized (490 of 20,831 cells), 11.83% routed (2,785 of
-       23,533)
+     - 2.35% synthesized (490 of 20,831 cells), 11.85% routed (2,812 of
+       23,723)
      - 32%
    * - Scan shift
      - 3,851 scan flops in 8 chains of 468 to 490, every bit shifted out
@@ -909,7 +909,7 @@ The figures below come from the build of the grade at commit 2066618 (merge of
        chain 0, 4 in chain 1, 8 in chain 2, 2 in chain 3 and 6 in chain 4
      - pass
    * - Idle power, typical corner
-     - 6.29%: 0.5444 mW idle against 8.6598 mW read
+     - 6.43%: 0.557 mW idle against 8.661 mW read
      - 18%
    * - CORDIC holding register
      - pass, closest 36 and 53 edges
@@ -924,9 +924,9 @@ The figures below come from the build of the grade at commit 2066618 (merge of
 ======  ==========  ===========  ==========  ==========
 corner  internal    switching    leakage     total
 ======  ==========  ===========  ==========  ==========
-SS      4.898 mW    2.267 mW     484.0 uW    7.649 mW
-TT      5.636 mW    2.958 mW     62.5 uW     8.656 mW
-FF      7.297 mW    3.886 mW     37.2 uW     11.221 mW
+SS      4.883 mW    2.271 mW     493.3 uW    7.647 mW
+TT      5.632 mW    2.962 mW     63.9 uW     8.658 mW
+FF      7.294 mW    3.889 mW     38.0 uW     11.221 mW
 ======  ==========  ===========  ==========  ==========
 
 The spare-flop rules check connections only. They do not check which branch

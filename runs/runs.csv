@@ -66,3 +66,8 @@ eco1_sg13g2,2026-12-20,1d4e6ba,sg13g2,signoff,0.261,0.0,0.050,0,0,30819,515157,"
 eco1_drc_seed4_asap7,2026-12-20,1d4e6ba,asap7,drc,,,,,0,,,"second DRC draw of the revision layout: window 7.4 with the read-side cluster, which the default draw left out; 48 of 54 windows in the two draws"
 eco1_record_asap7,2026-12-20,cd672e8,asap7,signoff,0.032,0.0,0.011,0,0,21959,3362.1,"--record run of tru_asap7_eco1: SIGNOFF PASS, rows written to runs/signoff.csv"
 eco1_record_sg13g2,2026-12-20,cd672e8,sg13g2,signoff,0.261,0.0,0.050,0,0,30819,515157,"--record run of tru_sg13g2_eco1: SIGNOFF PASS, rows written to runs/signoff.csv"
+fast_before_asap7,2026-12-20,a33764f,asap7,route,-0.1025,,0.0110,0,0,21959,3362.1,"release 1.0's layout timed with the 833 ps grade's constraints (make path-classes PATH_CLASS_LEVEL=asap7): CORDIC stage -102.5 ps, configuration crossings and threshold to prop -78.2, accumulator -67.0"
+fast_attempt1_asap7,2026-12-20,ba2499a,asap7,route,0.0305,0.0,0.0108,0,0,23933,,"833 ps grade, synthesis at 833 ps and no aclk root delay: every class met, crossings worst at +31.2 ps, 1,052 hold buffers, 9.26% SLVT"
+fast_attempt2_asap7,2026-12-20,19a436b,asap7,route,0.0342,0.0,0.0114,0,0,23347,,"all 1,212 aclk registers that feed clk beside their readers (TRU_CONFIG_SLACK=1000000): worst +34.2 ps, threshold class lost 9 ps, 790 hold buffers"
+fast_attempt3_asap7,2026-12-20,19a436b,asap7,route,0.0481,0.0,0.0111,0,0,23533,,"only the 70 aclk registers under 150 ps at placement moved: worst +48.1 ps on SAM_PATTERN into the servo window, 968 hold buffers"
+fast_final_asap7,2026-12-20,2c35d22,asap7,signoff,0.0331,0.0,0.0116,0,0,23723,3477.0,"15 ps more hold at the data inputs for the views' read-back: all checks pass but record; threshold to prop limits at +33.1 ps (would meet about 800 ps), 1,118 hold buffers, 11.85% SLVT, idle 6.43%"
