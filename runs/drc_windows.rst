@@ -44,3 +44,30 @@ Every window was checked, but never the whole die in one run, and a marker
 that spans two windows may be seen in neither. The chip's check of the merged
 GDS is the first to see the die whole. The release build reproduced the same
 layout, and its own draw is listed in the release record.
+
+
+Speed grade 2
+-------------
+
+The grade's die is release 1.0's, so the same 54 windows apply. On its final
+layout (commit 2c35d22, the one of ``runs/signoff_asap7_fast.txt``) the default
+draw of the full sign-off run and seeds 2, 3, 4 and 11 passed, and together
+took every window, which ``scripts/drc_windows/windows.py`` confirmed (54 of
+54). The seeds ran as ``signoff run signoff/tru_asap7_fast.toml --only drc
+--seed N``. The draws take other windows than on release 1.0's layout.
+
+=========  =======  ===============================================================
+draw       result   windows, column.row
+=========  =======  ===============================================================
+default    pass     1.0 1.3 2.0-2.5 3.0-3.5 4.0 4.2-4.5 5.3-5.5 6.1-6.4 7.0-7.3 7.5 8.0 8.2-8.5
+seed 2     pass     0.0 0.4 1.0 1.1 1.4 2.0 2.1 2.4 2.5 3.1-3.5 4.0-4.5 5.0-5.5 6.0-6.2 7.0
+                    7.1 7.5 8.0-8.3
+seed 3     pass     0.2 0.4 1.0 1.2-1.4 2.0 2.2-2.4 3.0 3.2 3.3 3.5 4.1 4.2 4.4 4.5
+                    5.1-5.5 6.0-6.4 7.0 7.1 7.3 8.0-8.3 8.5
+seed 4     pass     0.1 0.2 0.4 1.0 1.1 1.3-1.5 2.0 2.3 3.3 3.4 4.0 4.1 4.3-4.5 5.0-5.2
+                    5.4 5.5 6.0-6.3 6.5 7.1-7.4 8.0 8.1 8.3-8.5
+seed 11    pass     0.1 0.3-0.5 1.3 2.0-2.5 3.2 3.3 3.5 4.1 4.3-4.5 5.2-5.5 6.0-6.5 7.1 7.4
+                    7.5 8.0-8.2 8.4 8.5
+=========  =======  ===============================================================
+
+As on release 1.0, no single run saw the whole die.

@@ -71,3 +71,4 @@ fast_attempt1_asap7,2026-12-20,ba2499a,asap7,route,0.0305,0.0,0.0108,0,0,23933,,
 fast_attempt2_asap7,2026-12-20,19a436b,asap7,route,0.0342,0.0,0.0114,0,0,23347,,"all 1,212 aclk registers that feed clk beside their readers (TRU_CONFIG_SLACK=1000000): worst +34.2 ps, threshold class lost 9 ps, 790 hold buffers"
 fast_attempt3_asap7,2026-12-20,19a436b,asap7,route,0.0481,0.0,0.0111,0,0,23533,,"only the 70 aclk registers under 150 ps at placement moved: worst +48.1 ps on SAM_PATTERN into the servo window, 968 hold buffers"
 fast_final_asap7,2026-12-20,2c35d22,asap7,signoff,0.0331,0.0,0.0116,0,0,23723,3477.0,"15 ps more hold at the data inputs for the views' read-back: all checks pass but record; threshold to prop limits at +33.1 ps (would meet about 800 ps), 1,118 hold buffers, 11.85% SLVT, idle 6.43%"
+fast_drc_draws_asap7,2026-12-20,2c35d22,asap7,drc,,,,,0,,,"DRC draws on the 833 ps grade: default and seeds 2, 3, 4 and 11 pass and together take 54 of 54 windows"

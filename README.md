@@ -7,13 +7,15 @@ steers a two-lane, eight-tap polyphase interpolator, which hands one or two
 10-bit timed samples a cycle to the detector. It also finds the sync mark in
 read sectors and the servo address mark, Gray track ID and A to D bursts in servo
 wedges, and has an AXI4-Lite register port. One SystemVerilog RTL is hardened
-flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns.
+flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns, and a
+second ASAP7 speed grade runs it at 833 ps in the same footprint.
 
 <img src="runs/asap7_layout.png" alt="ASAP7 layout" width="420">
 
 ## Status
 
-Two revisions of the block are signed off on both kits.
+Two revisions of the block are signed off on both kits, and a second speed
+grade on ASAP7.
 
 * Release 1.0 is commit 75e9194 (`runs/release_1.0.rst`).
 * Revision 1.1 is release 1.0 with two read-only bits added to `EST_FREQ`: bit
@@ -24,6 +26,12 @@ Two revisions of the block are signed off on both kits.
   (`runs/eco1.rst`). Its RTL and test changes are patches in `eco/`, which
   `make` applies to a copy, so `make` still rebuilds release 1.0 byte for byte
   in DEF. Its sign-off levels are `tru_asap7_eco1` and `tru_sg13g2_eco1`.
+* Speed grade 2 runs revision 1.1's function on ASAP7 at 833 ps (`clk` at
+  1.2 GHz for an ADC at 2.4 GS/s) as a new layout in release 1.0's outline,
+  pins and grid, so the chip takes either grade in one footprint. Its spare
+  flops are scan flops in the chains, and the clamp flag an ordinary scan
+  register, so the grade is full scan. Its sign-off level is `tru_asap7_fast`
+  (`runs/asap7_fast_closure.rst`, specification, Speed grade 2).
 
 Release 1.1 is commit 75d5f9b (`runs/release_1.1.rst`). On a clean checkout of
 it, `make -j2 THREADS=6 signoff SIGNOFF_FLAGS=--release` rebuilt both layouts
@@ -51,9 +59,10 @@ What is open or unchecked:
   2.0% on ASAP7 and 1.33% on SG13G2, the share the block leaves it. The SG13G2
   figure assumes the chip's TopMetal2 straps every 100 um for each net.
 * The ASAP7 deck runs on 36 of the die's 54 windows in each draw. Five draws
-  passed on the release 1.0 layout and together took every window
-  (`runs/drc_windows.rst`). On revision 1.1 two draws took every window that
-  its changed wires cross. No single run checked the whole die.
+  passed on the release 1.0 layout and together took every window, and five
+  more did the same on the 833 ps grade's (`runs/drc_windows.rst`). On
+  revision 1.1 two draws took every window that its changed wires cross. No
+  single run checked the whole die.
 * Revision 1.1's flag register is a spare flop, not a scan flop, so the
   revision departs from full scan by one register. Its input cone is not
   observed, bit 24 of the read data captures an unknown value when the test
@@ -65,8 +74,9 @@ What is open or unchecked:
   11,601 compare points, the interpolator's timed samples, on 64 random runs of
   20,000 cycles. The placed netlists are proved equal to the RTL by the
   equivalence step.
-* The locked limits have no budget for the scan ports in `func` and none for the
-  functional ports in `shift`. The project's configurations add them.
+* The locked limits of the 941 ps levels have no budget for the scan ports in
+  `func` and none for the functional ports in `shift`. The project's
+  configurations add them. The grade's locked limits have both.
 * Mutants that the sign-off command proves or sets aside as equivalent in one
   draw may survive in another. On the revision levels one of 30 survives (29
   of 30, bar 85%): `~burst_empty` held at one in burst A's first-bit term,
@@ -82,28 +92,28 @@ The figures of release 1.0 come from its release build of commit 75e9194
 (`runs/release_1.1.rst`) reproduced them exactly on the release levels. The
 revision's columns come from that build.
 
-| target | limit | ASAP7 1.0 | ASAP7 1.1 | SG13G2 1.0 | SG13G2 1.1 |
-|---|---|---|---|---|---|
-| clock `clk` | 941 ps / 5.71 ns | 941 ps | 941 ps | 5.71 ns | 5.71 ns |
-| setup slack, slow corner, both modes | >= 0 | +32.2 ps | +32.2 ps | +0.387 ns | +0.261 ns |
-| hold slack, fast corner, both modes | >= 0 | +11.0 ps | +11.0 ps | +0.050 ns | +0.050 ns |
-| timing exceptions on the timing loop | none | none | none | none | none |
-| timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 | 1.9607 | 1.9607 |
-| handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 | 20 | 20 |
-| wake, read gate to first sample pair | <= 4 cycles | 2 | 2 | 2 | 2 |
-| idle power against sustained read | <= 18% / 14% | 6.17% | 6.17% | 6.19% | 6.19% |
-| static IR drop, worst rail | <= 3% / 2%; block's share 1.0% / 0.67% | 0.56% | 0.56% | 0.035% | 0.035% |
-| SLVT cells | <= 32% | 3.64% | 3.64% | no SLVT | no SLVT |
-| DRC, LVS, router markers | 0 | 0 | 0 | 0 (extra rules included) | 0 (extra rules included) |
-| port-register skew | 5% or 30 ps / 2% or 300 ps | 6.0 ps | 6.0 ps | 59 ps | 59 ps |
-| die area (outline frozen with the RTL) | <= 5,262.0 / 798,840 um2 | 5,261.8 um2 | 5,261.8 um2 | 798,835 um2 | 798,835 um2 |
-| starting utilization | 60% / 58% | 61.1% | 61.1% | 58.7% | 58.7% |
-| cells, synthesized and placed (planned size) | about 20,000 and 22,000 / 27,000 and 31,000 | 20,012 and 21,959 | 20,014 and 21,959 | 27,150 and 30,819 | 27,297 and 30,819 |
-| cells added, removed, moved or resized by the change | 0 | | 0 | | 0 |
-| nets routed again by the change | as rewired | | 29 | | 26 |
-| hold buffers | | 689 | 689 | 117 | 117 |
-| spare cells, not in the counts above | | 144 gates, 24 flops, 168 ties | 11 of them used | 312 gates, 48 flops, 360 ties | 10 of them used |
-| sustained-read power, typical corner | | 7.42 mW | 7.42 mW | 32.9 mW | 32.9 mW |
+| target | limit | ASAP7 1.0 | ASAP7 1.1 | SG13G2 1.0 | SG13G2 1.1 | ASAP7 833 ps |
+|---|---|---|---|---|---|---|
+| clock `clk` | 941 ps / 5.71 ns; 833 ps for the grade | 941 ps | 941 ps | 5.71 ns | 5.71 ns | 833 ps |
+| setup slack, slow corner, both modes | >= 0 | +32.2 ps | +32.2 ps | +0.387 ns | +0.261 ns | +33.1 ps |
+| hold slack, fast corner, both modes | >= 0 | +11.0 ps | +11.0 ps | +0.050 ns | +0.050 ns | +11.6 ps |
+| timing exceptions on the timing loop | none | none | none | none | none | none |
+| timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 | 1.9607 | 1.9607 | 1.9607 |
+| handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 | 20 | 20 | 20 |
+| wake, read gate to first sample pair | <= 4 cycles | 2 | 2 | 2 | 2 | 2 |
+| idle power against sustained read | <= 18% / 14% | 6.17% | 6.17% | 6.19% | 6.19% | 6.43% |
+| static IR drop, worst rail | <= 3% / 2%; block's share 1.0% / 0.67% | 0.56% | 0.56% | 0.035% | 0.035% | 0.61% |
+| SLVT cells | <= 32% | 3.64% | 3.64% | no SLVT | no SLVT | 11.85% |
+| DRC, LVS, router markers | 0 | 0 | 0 | 0 (extra rules included) | 0 (extra rules included) | 0 |
+| port-register skew | 5% or 30 ps / 2% or 300 ps | 6.0 ps | 6.0 ps | 59 ps | 59 ps | 5.5 ps |
+| die area (outline frozen with the RTL) | <= 5,262.0 / 798,840 um2 | 5,261.8 um2 | 5,261.8 um2 | 798,835 um2 | 798,835 um2 | 5,261.8 um2 |
+| starting utilization | 60% / 58%; 62.5% for the grade | 61.1% | 61.1% | 58.7% | 58.7% | 62.7% |
+| cells, synthesized and placed (planned size) | about 20,000 and 22,000 / 27,000 and 31,000 | 20,012 and 21,959 | 20,014 and 21,959 | 27,150 and 30,819 | 27,297 and 30,819 | 20,831 and 23,387 |
+| cells added, removed, moved or resized by the change | 0 | | 0 | | 0 |  |
+| nets routed again by the change | as rewired | | 29 | | 26 |  |
+| hold buffers | | 689 | 689 | 117 | 117 | 1,118 |
+| spare cells, not in the counts above | | 144 gates, 24 flops, 168 ties | 11 of them used | 312 gates, 48 flops, 360 ties | 10 of them used | 144 gates, 24 scan flops, 168 ties |
+| sustained-read power, typical corner | | 7.42 mW | 7.42 mW | 32.9 mW | 32.9 mW | 8.54 mW |
 
 Revision 1.1's synthesized count is that of the patched RTL synthesized again,
 which the sign-off command proves equal to the revision's layout; the layout
