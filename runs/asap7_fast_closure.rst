@@ -90,7 +90,10 @@ the layout at +33.1 ps. We kept the margin, since the views must pass their
 read-back, and every class still has 33 ps or more.
 
 The final layout meets 833 ps with 33.1 ps to spare at SS, so it would meet a
-period of about 800 ps. Sign-off's figures are in
+period of about 800 ps. Its port registers sit within 5.0 um of their pins,
+with port slack of 60.9 ps or more at SS and a skew of 5.9 ps on ``clk`` and
+7.1 ps on ``aclk`` (``scripts/port_registers.tcl`` on the routed database),
+and all its hold buffers are LVT (746 BUFx2 and 371 BUFx4). Sign-off's figures are in
 ``runs/signoff_asap7_fast.txt``, the worst path of each class in
 ``runs/asap7_fast_paths.txt``.
 

@@ -149,8 +149,8 @@ outcome.
 | `tb/` | the self-checking testbench and its AXI protocol checker |
 | `model/` | the bit-accurate Python reference model, the case generator and the model tests |
 | `tests/cases/` | stimulus and expected outputs written by `model/gen_cases.py` |
-| `constraints/` | the SDC of each kit and mode (`func`, `shift`) |
-| `flow/` | layout configuration and Tcl of each kit: floorplan, pins, grid, scan, clock tree, repair and feed points |
+| `constraints/` | the SDC of each kit and mode (`func`, `shift`), and the 833 ps grade's functional SDC |
+| `flow/` | layout configuration and Tcl of each kit: floorplan, pins, grid, scan, clock tree, repair and feed points; `flow/asap7_fast/` holds the grade's settings over ASAP7's |
 | `scripts/` | the project's own checks, the CI script and build helpers |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the design description of each level for the sign-off command |
@@ -168,18 +168,23 @@ under `build/`.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model tests, the bench with coverage and mutants on all four levels, the release revision check, and each kit through global placement with equivalence, early sign-off and the floorplan and scan check |
+| `scripts/ci.sh` | the test command: model tests, the bench with coverage and mutants on all four 941 ps levels, the release revision check, the 833 ps grade's bench, and each kit and the grade through global placement with equivalence, early sign-off and the floorplan and scan check |
 | `make gds-asap7`, `make gds-sg13g2` | release 1.0: synthesis to GDS |
 | `make eco-asap7`, `make eco-sg13g2` | revision 1.1: the metal-only change on a copy of the routed release database, to GDS, netlist and SPEF |
 | `make eco-src` | the copy of the sources with `eco/*.patch` applied, in `build/eco1/src` |
-| `make views` | hand-off views of all four levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports and the read-back of each, then the comparison of each revision's views with the release's |
-| `make readback-LEVEL`, `make readback-test-KIT` | the read-back alone; on fourteen faulty copies of the views, each of which must fail |
-| `make signoff` | both revisions of both kits to GDS, the sign-off command on each of the four levels, then the own checks on both revisions' final netlists; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make checks CHECK_STAGE=final`, `CHECK_STAGE=eco1` | scan shift, four-state reset, idle power, SLVT share and the CORDIC holding register |
+| `make gds-asap7_fast` | speed grade 2: revision 1.1's sources synthesized at 833 ps and laid out to GDS in release 1.0's footprint |
+| `make path-classes` | the grade's worst slack per path class at SS and FF on the sign-off command's extraction; `PATH_CLASS_LEVEL=asap7` times release 1.0's layout the same way |
+| `make views` | hand-off views of all five levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports and the read-back of each, then the comparison of each revision's views with the release's, and the grade's footprint against release 1.0's LEF, which must hold the same size and pins |
+| `make readback-LEVEL`, `make readback-test-LEVEL` | the read-back alone; on fifteen faulty copies of the views, each of which must fail |
+| `make footprint-test` | the footprint comparison on eight faulty copies of release 1.0's LEF, each of which must fail, and one with other obstructions, which must pass |
+| `make signoff` | both revisions of both kits and the 833 ps grade to GDS, the sign-off command on each of the five levels, then the own checks on the final netlists of both revisions and the grade; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make checks CHECK_STAGE=final`, `CHECK_STAGE=eco1`, `CHECK_STAGE=fast` | scan shift, four-state reset, idle power, SLVT share and the CORDIC holding register; on the grade the scan trace also holds each spare flop to its chain |
+| `make check-spares-test CHECK_STAGE=fast` | the grade's scan check on six copies of its netlist, each with one spare flop broken, each of which must fail |
 | `make eco-release-revision` | the revision test of the patched bench on the release RTL, which must read bits 25:24 of `EST_FREQ` as zero |
 | `make eco-slack-KIT` | slack at the endpoints that revision 1.1 changes, before and after |
-| `make power-corners` | sustained-read power and leakage at every corner |
+| `make power-corners`, `make power-corners-asap7_fast` | sustained-read power and leakage at every corner; each fails unless tracking covers the level's power window |
+| `make power-window-test-LEVEL` | the same with the window moved 200 ns either way, each of which must fail |
 | `make port-report`, `make hold-buffers-KIT`, `make cell-kinds` | port register distances and slack, hold buffers by path class, cells by kind, from the final layouts |
-| `make pictures` | the layout pictures in `runs/`, from the final GDS, and the pictures of revision 1.1's change |
+| `make pictures` | the layout pictures in `runs/`, from the final GDS, the pictures of revision 1.1's change, and the grade's placement by unit |
 
 `.ci/run` installs pytest and NumPy and runs the test command.
