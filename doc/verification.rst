@@ -10,9 +10,10 @@ reference model's generator writes into ``tests/cases/`` and compares what
 leaves the pins with the model, edge by edge. ``tb/tru_axi_checker.sv`` sits on
 the AXI port and judges the protocol at every ``aclk`` edge. Each run is chosen
 with ``+test=NAME`` and takes the ``clk`` period from ``+period_ns``, so the same
-runs serve ASAP7 (0.941 ns) and SG13G2 (5.71 ns). ``aclk`` rises with ``clk`` on
-every other edge, and line 0 of a stimulus is captured at an ``aclk`` edge, so the
-timed writes of a case land on the edges the model assumed.
+runs serve ASAP7 (0.941 ns), SG13G2 (5.71 ns) and the 833 ps grade (0.833 ns).
+``aclk`` rises with ``clk`` on every other edge, and line 0 of a stimulus is
+captured at an ``aclk`` edge, so the timed writes of a case land on the edges
+the model assumed.
 
 A playback drives stimulus line *k* so that the port registers capture it at
 edge *k*. At every edge the bench compares each ``det_valid`` sample with the
