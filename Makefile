@@ -199,7 +199,7 @@ ECO_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -path '*/__pyc
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call rtl_files,$(1)))
 
-.PHONY: eco-src eco-release-revision $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit) eco-slack-$(kit))
+.PHONY: eco-src eco-release-revision check-burst-mutant $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit) eco-slack-$(kit))
 
 eco-src:
 	$(STAGE) $(BUILD)/$(ECO)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) -- \
@@ -268,6 +268,13 @@ eco-release-revision: eco-src
 	  +case_dir=$(ECO_SRC)/tests/cases +period_ns=0.941 > $(ECO_RELEASE_RUN)/run.log 2>&1; \
 	  status=$$?; grep -E "^(revision|BENCH)" $(ECO_RELEASE_RUN)/run.log; \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(ECO_RELEASE_RUN)/run.log
+
+
+# The mutant that survives the sign-off draw on the revision's levels, ~burst_empty held at one in
+# burst A's first-bit term, proved to change no output of the block. Two mutants of the same term that
+# change the burst results must fail the same proof, or the check fails.
+check-burst-mutant: eco-src
+	TRU_RTL=$(ECO_SRC)/rtl TRU_OUT=$(BUILD)/$(ECO)/burst_mutant tclsh scripts/mutant_proof/run.tcl
 
 
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up, and the wires that
