@@ -379,7 +379,8 @@ The ``~burst_empty`` mutant was caught while ``servo_p30`` changed the burst
 length during its third wedge. Now that a gate keeps the length it took at edge
 2, a gate with ``BURST_LENGTH`` 0 never reports burst A, and the accumulators
 are cleared at the next load, so bit 0 entering burst A can no longer reach an
-output. A broken copy with this change passed all twelve runs.
+output. A broken copy with this change passed all twelve runs, and the revision
+1.1 section below proves that it changes no output.
 
 The sign-off run of the build of commit de71a0d, which carries the settings
 taken at edge 2 and the cases above, caught 30 of 30 mutants in the general
@@ -813,10 +814,63 @@ The one survivor on both kits holds ``~burst_empty`` at one in the
 first-bit term of burst A (``tru_servo.sv``, ``g_burst[0].in1``). It only
 matters for a wedge that took ``BURST_LENGTH`` 0 and ``BURST_OFFSET_A`` 0 and
 has a bit on lane 1 in the cycle of its mark, which is the third wedge of
-``servo_p30``. Burst A then takes that bit into its accumulator, but a length
-of 0 never ends the burst, and the accumulators clear at the next load, so
-we found no input that carries it to a pin. On the release levels the sign-off
-command set the same mutant aside in a CI run of the release levels (30 of 30
-caught), but on the revision's copy its analysis did not reach that verdict.
+``servo_p30``. Burst A then takes that bit into its I sum, and from there on
+the sums of the two designs differ. No test can show it with ``scan_en`` low.
+The sum leaves the servo only as a burst job, a job needs the end of a burst,
+and a length of 0 never ends one. A later servo gate takes a new length at edge
+2, but its servo sees no bit before the load clears the sums, because the
+slicer valids follow ``tracking`` and the load that sets ``tracking`` reaches
+the servo at the same edge. A read gate stops the servo branch, ``rst_n``
+clears the sums, and no register, sticky bit or status field reads them. On
+the release levels the sign-off command set the same mutant aside in a CI run
+(30 of 30 caught), but on the revision's copy its analysis did not reach that
+verdict, and a level built from the same RTL at another clock can draw it again.
+
+So we prove it instead. ``make check-burst-mutant`` (``scripts/mutant_proof/``)
+copies ``tru_servo.sv`` from ``build/eco1/src`` with that one line changed, as
+module ``tru_servo_mutant``, and binds the copy beside the block's own servo on
+the same inputs. The miter asserts that the twelve outputs of the two servos
+agree at every edge. If they do, the rest of the block sees the same values in
+both designs, so every pin agrees as well. The block powers up in any state,
+with the two servos alike, both resets are held for the first four edges, and
+every input is free after that, with ``scan_en`` low. The assertions count from
+edge 10, when ``clk_reset`` has cleared the ``clk`` registers. The estimator,
+the CORDIC, the register file and coefficient table, the slicer's samples and
+decisions, the loop's clamp flag and its choice of lane 1 are replaced by free
+values. A free value only adds behaviour, so what holds for this model holds
+for the block. Seven invariants make the miter inductive: the two servos hold
+the same registers but burst A's I sum, the sums differ only while no job of
+burst A can follow, a servo without a mark holds no pending burst, and four
+facts of the sequencer and the front end. The proof is a base case of 12 edges
+(ABC's ``bmc3``) and an induction of 11 (Yices), both run by SymbiYosys. The
+equivalence checker gave no verdict on this question (``tools/README.rst``).
+
+The check runs the same proof on two mutants of the same term that change the
+burst results. Each must fail it, and a search of the miter alone over 60 edges
+must find the servo outputs apart, or the check fails. It also fails on a
+task that runs out of its 900 s.
+
+=======================================  ====================  ==========================
+mutant in burst A's first-bit term       base case, induction  search of the miter
+=======================================  ====================  ==========================
+``~burst_empty`` held at one (survivor)  pass (27 s, 14 s)     not run
+``gate_offset[0] == 0`` held at one      pass, fail            apart at edge 37 (40 s)
+``~burst_empty`` held at zero            pass, fail            apart at edge 36 (28 s)
+=======================================  ====================  ==========================
+
+The run at commit 8eec1f1 printed ``BURST MUTANT PASS (survivor proved, offset
+differs at edge 37, empty differs at edge 36)`` after 3 min 3 s on one core.
+Both failing mutants reach the pins, as RTL copies with them show in the
+simulator. The bench catches the offset one in ``servo_p05`` and ``servo_p20``
+(burst A at edge 244 of ``servo_p05`` gives mag 0x0920 where 0x0926 is
+expected). The one held at zero passes all twelve runs, so no case has a wedge
+that takes burst A at offset 0 with a nonzero length and finds bit 0 on lane 1
+at its mark. With a copy of ``servo_p30`` whose third wedge takes
+``BURST_LENGTH`` 64, burst A at edge 1011 gives mag 0x03f7 on the revision RTL
+and 0x03df on that mutant. The sign-off command still counts the survivor (29
+of 30, above the 85% bar). The proof does not cover ``scan_en`` high, where the
+RTL opens the servo branch's clock in a read gate while the netlist shifts its
+chains instead.
+
 No mutant was drawn in the new logic, which the faulty copies above cover
 instead.
