@@ -824,7 +824,8 @@ the servo at the same edge. A read gate stops the servo branch, ``rst_n``
 clears the sums, and no register, sticky bit or status field reads them. On
 the release levels the sign-off command set the same mutant aside in a CI run
 (30 of 30 caught), but on the revision's copy its analysis did not reach that
-verdict, and a level built from the same RTL at another clock can draw it again.
+verdict, and a level built from the same RTL at another clock can draw it
+again.
 
 So we prove it instead. ``make check-burst-mutant`` (``scripts/mutant_proof/``)
 copies ``tru_servo.sv`` from ``build/eco1/src`` with that one line changed, as
