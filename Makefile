@@ -229,7 +229,7 @@ ECO_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -path '*/__pyc
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call rtl_files,$(1)))
 
-.PHONY: eco-src eco-release-revision $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit) eco-slack-$(kit))
+.PHONY: eco-src eco-release-revision check-burst-mutant $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit) eco-slack-$(kit))
 
 eco-src:
 	$(STAGE) $(BUILD)/$(ECO)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) -- \
@@ -339,6 +339,13 @@ views: footprint-$(FAST)
 # and on one with other obstructions, which must pass
 footprint-test:
 	python3 eco/bad_footprints.py --work $(BUILD)/footprint_test --kit asap7 --release $(call views_dir,asap7)
+
+# The mutant that survives the sign-off draw on the revision's levels, ~burst_empty held at one in
+# burst A's first-bit term, proved to change no output of the block. Two mutants of the same term that
+# change the burst results must fail the same proof, or the check fails.
+.PHONY: check-burst-mutant
+check-burst-mutant: eco-src
+	TRU_RTL=$(ECO_SRC)/rtl TRU_OUT=$(BUILD)/$(ECO)/burst_mutant tclsh scripts/mutant_proof/run.tcl
 
 
 # Layout pictures in runs/, generated from the final GDS: routing layers from M3 and Metal3 up, and the wires that
