@@ -343,7 +343,6 @@ footprint-test:
 # The mutant that survives the sign-off draw on the revision's levels, ~burst_empty held at one in
 # burst A's first-bit term, proved to change no output of the block. Two mutants of the same term that
 # change the burst results must fail the same proof, or the check fails.
-.PHONY: check-burst-mutant
 check-burst-mutant: eco-src
 	TRU_RTL=$(ECO_SRC)/rtl TRU_OUT=$(BUILD)/$(ECO)/burst_mutant tclsh scripts/mutant_proof/run.tcl
 
