@@ -70,20 +70,24 @@ What is open or unchecked:
   gates around it are untested (doc/integration.rst, Revision 1.1).
 * Density rules and metal fill were not run on IHP. Hold at the ports is read
   from the Liberty views in the read-back, not from a chip around the block.
-* The sign-off command's RTL comparison rests 319 (ASAP7) and 315 (SG13G2) of
-  11,601 compare points, the interpolator's timed samples, on 64 random runs of
-  20,000 cycles. The placed netlists are proved equal to the RTL by the
+* The sign-off command's RTL comparison rests 319 (ASAP7), 315 (SG13G2) and
+  352 (the grade) of about 11,600 compare points, the interpolator's timed
+  samples, on 64 random runs of 20,000 cycles. The placed netlists are proved equal to the RTL by the
   equivalence step.
 * The locked limits of the 941 ps levels have no budget for the scan ports in
   `func` and none for the functional ports in `shift`. The project's
   configurations add them. The grade's locked limits have both.
 * Mutants that the sign-off command proves or sets aside as equivalent in one
-  draw may survive in another. On the revision levels one of 30 survives (29
-  of 30, bar 85%): `~burst_empty` held at one in burst A's first-bit term,
-  which matters only with a burst length of 0, a burst that never ends and is
-  cleared at the next load. No test reaches a pin with it, and no proof
-  settled it. The CORDIC holding register mutant is another, and the
-  verification document shows that no pin sequence reaches it.
+  draw may survive in another. On the revision levels and the grade one of 30
+  survives (29 of 30, bar 85%): `~burst_empty` held at one in burst A's
+  first-bit term, which matters only with a burst length of 0, a burst that
+  never ends and is cleared at the next load. `make check-burst-mutant` proves
+  that it changes no output of the block from reset with `scan_en` low, and
+  fails on two mutants of the same term that reach the pins (verification
+  document, Revision 1.1). The proof leaves `scan_en` high out, and the step
+  from the servo's outputs to the pins is argued, not proved. The CORDIC
+  holding register mutant is another, and the verification document shows
+  that no pin sequence reaches it.
 
 ## Targets and results
 
