@@ -45,7 +45,7 @@
       "+test=workload",
       "+test=servo_p05 +case_dir=build/eco1/src/tests/cases",
       "+test=servo_p20 +case_dir=build/eco1/src/tests/cases",
-      "+test=servo_p30 +case_dir=build/eco1/src/tests/cases",
+      "+test=servo_p30,burst_at_mark +case_dir=build/eco1/src/tests/cases",
       "+test=range_low_snr,clamp_flag +case_dir=build/eco1/src/tests/cases",
       "+test=phase_step +case_dir=build/eco1/src/tests/cases",
       "+test=drain +case_dir=build/eco1/src/tests/cases",
