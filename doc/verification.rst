@@ -886,13 +886,20 @@ differs at edge 37, empty differs at edge 36)`` after 3 min 3 s on one core.
 Both failing mutants reach the pins, as RTL copies with them show in the
 simulator. The bench catches the offset one in ``servo_p05`` and ``servo_p20``
 (burst A at edge 244 of ``servo_p05`` gives mag 0x0920 where 0x0926 is
-expected). The one held at zero passes all twelve runs, so no case has a wedge
-that takes burst A at offset 0 with a nonzero length and finds bit 0 on lane 1
-at its mark. With a copy of ``servo_p30`` whose third wedge takes
-``BURST_LENGTH`` 64, burst A at edge 1011 gives mag 0x03f7 on the revision RTL
-and 0x03df on that mutant. The sign-off command still counts the survivor (29
-of 30, above the 85% bar). The proof does not cover ``scan_en`` high, where the
-RTL opens the servo branch's clock in a read gate while the netlist shifts its
+expected). The one held at zero passed all twelve runs, because no case had a
+wedge that takes burst A at offset 0 with a nonzero length and finds bit 0 on
+lane 1 at its mark. The case ``burst_at_mark`` now has one. Its single servo
+wedge at +1.0% takes ``BURST_OFFSET_A`` 0 and ``BURST_LENGTH`` 64, and the
+generator places it so that the mark completes on lane 0 with bit 0 on lane 1.
+It shares the run of ``servo_p30`` (``+test=servo_p30,burst_at_mark``), and
+the bench clears the sticky bits between the two cases. On an RTL copy with
+the mutant held at zero the run fails at burst A (mag 0x04ab at edge 229 of
+``burst_at_mark`` where 0x0481 is expected), and on the revision RTL it
+passes. The offset mutant passes the new case, whose offset is 0, and still
+fails ``servo_p05``. With the new case ``make function-asap7-eco1`` passed its
+twelve runs, and the sign-off command still counts the survivor (29 of 30,
+above the 85% bar). The proof does not cover ``scan_en`` high, where the RTL
+opens the servo branch's clock in a read gate while the netlist shifts its
 chains instead.
 
 No mutant was drawn in the new logic, which the faulty copies above cover
