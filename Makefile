@@ -89,11 +89,11 @@ readback = openroad -python -exit scripts/readback/readback.py $(call readback_o
 all: $(foreach kit,$(KITS),gds-$(kit))
 
 # CI: model tests, the bench with coverage and mutants on both levels and on revision 1.1's levels,
-# the revision's bench on the release RTL, both kits and the 833 ps grade through global placement, then
+# the revision's bench on the release RTL, the proof of the revision's surviving mutant, both kits and the 833 ps grade through global placement, then
 # equivalence, early sign-off and the floorplan check; the grade's bench runs at its own clock
 ci: ci-function $(foreach kit,$(KITS),ci-$(kit)) ci-$(FAST)
 
-ci-function: test-model $(foreach kit,$(KITS),function-$(kit)) eco-release-revision $(foreach kit,$(KITS),function-$(kit)-eco1)
+ci-function: test-model $(foreach kit,$(KITS),function-$(kit)) eco-release-revision $(foreach kit,$(KITS),function-$(kit)-eco1) check-burst-mutant
 	python3 -m pytest -q $(BUILD)/eco1/src/model
 
 $(foreach kit,$(KITS),ci-$(kit)): ci-%: equiv-% early-% check-%
