@@ -33,16 +33,25 @@ grade on ASAP7.
   register, so the grade is full scan. Its sign-off level is `tru_asap7_fast`
   (`runs/asap7_fast_closure.rst`, specification, Speed grade 2).
 
-Release 1.1 is commit 75d5f9b (`runs/release_1.1.rst`). On a clean checkout of
-it, `make -j2 THREADS=6 signoff SIGNOFF_FLAGS=--release` rebuilt both layouts
-from the RTL and both revisions on them in 41 minutes, and gave SIGNOFF PASS
-with the release bars and nothing open on all four levels, `tru_asap7`,
-`tru_sg13g2`, `tru_asap7_eco1` and `tru_sg13g2_eco1`, the lock and record
-checks included. The project's own checks passed on the final netlists of both
-revisions. `make views` then built the hand-off views of all four levels, their
-read-back passed, and the revision's LEF equals the release's. The release
-levels reproduced release 1.0 byte for byte in DEF. Nothing stands in
-`signoff/pending`. Later commits add documents, run records and the pictures of the change with their script and make target, and change no input of the layouts or of the sign-off.
+Release 1.2 is commit eac63c3 (`runs/release_1.2.rst`), and release 1.1
+commit 75d5f9b (`runs/release_1.1.rst`). On a clean checkout of release 1.2,
+`make -j2 THREADS=6 signoff SIGNOFF_FLAGS=--release` rebuilt both kits' layouts
+from the RTL, both revisions on them and the 833 ps grade in 59 minutes, and
+gave SIGNOFF PASS with the release bars and nothing open on all five levels,
+`tru_asap7`, `tru_sg13g2`, `tru_asap7_eco1`, `tru_sg13g2_eco1` and
+`tru_asap7_fast`, the lock and record checks included. The project's own
+checks passed on the final netlists of both revisions and of the grade.
+`make views` then built the hand-off views of all five levels, their read-back
+passed, revision 1.1's LEF equals release 1.0's, and the grade's LEF keeps
+release 1.0's size and pins. All five DEFs equal those of the build that the
+figures below come from, and the release and revision levels reproduced
+release 1.1 byte for byte in DEF. Nothing stands in `signoff/pending`. Later
+commits add the release record, sign-off excerpts and this README, and change
+no input of the layouts or of the sign-off.
+
+The grade meets 833 ps with 33.1 ps to spare at SS, so its layout would meet
+about 800 ps; the threshold path into the loop's `prop` limits it
+(`runs/asap7_fast_closure.rst`).
 
 The RTL was frozen at commit e8c5762 and has changed twice since, each time for
 a finding of a review: a gate still high after `rst_n` starts nothing until it
@@ -78,23 +87,29 @@ What is open or unchecked:
   `func` and none for the functional ports in `shift`. The project's
   configurations add them. The grade's locked limits have both.
 * Mutants that the sign-off command proves or sets aside as equivalent in one
-  draw may survive in another. On the revision levels and the grade one of 30
-  survives (29 of 30, bar 85%): `~burst_empty` held at one in burst A's
+  draw may survive in another. In the release 1.2 run one of 30 survives on
+  every level (29 of 30, bar 85%): `~burst_empty` held at one in burst A's
   first-bit term, which matters only with a burst length of 0, a burst that
   never ends and is cleared at the next load. `make check-burst-mutant` proves
   that it changes no output of the block from reset with `scan_en` low, and
   fails on two mutants of the same term that reach the pins (verification
   document, Revision 1.1). The proof leaves `scan_en` high out, and the step
-  from the servo's outputs to the pins is argued, not proved. The CORDIC
-  holding register mutant is another, and the verification document shows
-  that no pin sequence reaches it.
+  from the servo's outputs to the pins is argued, not proved. On
+  `tru_sg13g2_eco1` a second one survived (28 of 30): `load_clamp` left out of
+  the drain condition, which the verification document shows equivalent and
+  which other draws proved so. The CORDIC holding register mutant is another,
+  and the verification document shows that no pin sequence reaches it.
 
 ## Targets and results
 
 The figures of release 1.0 come from its release build of commit 75e9194
-(`runs/release_1.0.rst`), and the release build of revision 1.1
-(`runs/release_1.1.rst`) reproduced them exactly on the release levels. The
-revision's columns come from that build.
+(`runs/release_1.0.rst`), and the release builds of releases 1.1 and 1.2
+(`runs/release_1.1.rst`, `runs/release_1.2.rst`) reproduced them exactly on the
+release levels. The revision's columns come from the release 1.1 build, which
+release 1.2 reproduced. The grade's column comes from the build of commit
+2c35d22, whose layout the release 1.2 build reproduced byte for byte, with
+idle power and SLVT share from its own checks and the skew from the sign-off
+run.
 
 | target | limit | ASAP7 1.0 | ASAP7 1.1 | SG13G2 1.0 | SG13G2 1.1 | ASAP7 833 ps |
 |---|---|---|---|---|---|---|
@@ -132,12 +147,13 @@ build this design from 0.74 times the cells that SG13G2 needs. Paths between
 (`runs/clock_allowance.rst`).
 
 The testbench passes all twelve runs on the RTL and on both netlists of each
-level, coverage reaches 98.8% of lines and 99.0% of branches, and the mutant
-check caught 30 of 30 in the general draw and 20 of 20 in control logic on the
-release levels, and 29 of 30 and 20 of 20 on the revision levels. The placed
-netlists are proved equal to the RTL, and each revision's final netlist to its
-patched RTL synthesized again. Revision 1.1's own tests, and the faults each
-was seen to catch, are in the verification document.
+level, coverage reaches 98.8% of lines and 99.0% of branches, and in the
+release 1.2 run the mutant check caught 29 of 30 in the general draw and 20 of
+20 in control logic on every level but `tru_sg13g2_eco1`, which caught 28 of
+30 and 20 of 20. The placed netlists are proved equal to the RTL, and each
+revision's final netlist and the grade's to the patched RTL synthesized again.
+Revision 1.1's own tests, the grade's checks, and the faults each was seen to
+catch, are in the verification document.
 
 The layout review of commit 1b6243f is closed (`runs/layout_review.rst`, design
 review, third round): port registers sit at their pins, the scan chains follow
