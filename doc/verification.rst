@@ -902,6 +902,14 @@ above the 85% bar). The proof does not cover ``scan_en`` high, where the RTL
 opens the servo branch's clock in a read gate while the netlist shifts its
 chains instead.
 
+In the release 1.2 run every level's general draw left this survivor, the
+release levels' too, whose draws in release 1.1 had set it aside. On
+``tru_sg13g2_eco1`` that run also left ``load_clamp`` out of the drain
+condition as a survivor (28 of 30). It is the mutant of the section on
+mutants above that no input can show, since ``load_clamp`` is never high
+without ``load`` in the same OR, and the command's proof of it did not finish
+in that draw.
+
 No mutant was drawn in the new logic, which the faulty copies above cover
 instead.
 

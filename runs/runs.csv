@@ -72,3 +72,8 @@ fast_attempt2_asap7,2026-12-20,19a436b,asap7,route,0.0342,0.0,0.0114,0,0,23347,,
 fast_attempt3_asap7,2026-12-20,19a436b,asap7,route,0.0481,0.0,0.0111,0,0,23533,,"only the 70 aclk registers under 150 ps at placement moved: worst +48.1 ps on SAM_PATTERN into the servo window, 968 hold buffers"
 fast_final_asap7,2026-12-20,2c35d22,asap7,signoff,0.0331,0.0,0.0116,0,0,23723,3477.0,"15 ps more hold at the data inputs for the views' read-back: all checks pass but record; threshold to prop limits at +33.1 ps (would meet about 800 ps), 1,118 hold buffers, 11.85% SLVT, idle 6.43%"
 fast_drc_draws_asap7,2026-12-20,2c35d22,asap7,drc,,,,,0,,,"DRC draws on the 833 ps grade: default and seeds 2, 3, 4 and 11 pass and together take 54 of 54 windows"
+release_1.2_asap7,2026-12-20,eac63c3,asap7,signoff,0.0322,0.0,0.0110,0,0,21959,3362.1,"release 1.2 run, clean checkout, --release: SIGNOFF PASS, DEF equal to release 1.1; mutants 29 of 30 (burst_empty survivor)"
+release_1.2_sg13g2,2026-12-20,eac63c3,sg13g2,signoff,0.387,0.0,0.050,0,0,30819,515157,"release 1.2 run, clean checkout, --release: SIGNOFF PASS, DEF equal to release 1.1; mutants 29 of 30 (burst_empty survivor)"
+release_1.2_asap7_eco1,2026-12-20,eac63c3,asap7,signoff,0.0322,0.0,0.0110,0,0,21959,3362.1,"release 1.2 run, clean checkout, --release: SIGNOFF PASS with burst_at_mark in the bench; mutants 29 of 30"
+release_1.2_sg13g2_eco1,2026-12-20,eac63c3,sg13g2,signoff,0.261,0.0,0.050,0,0,30819,515157,"release 1.2 run, clean checkout, --release: SIGNOFF PASS with burst_at_mark in the bench; mutants 28 of 30 (burst_empty, and load_clamp in the drain condition, whose proof did not finish)"
+release_1.2_asap7_fast,2026-12-20,eac63c3,asap7,signoff,0.0331,0.0,0.0116,0,0,23723,3477.0,"release 1.2 run, clean checkout, --release: SIGNOFF PASS, DEF equal to the build of 2c35d22; mutants 29 of 30"
