@@ -107,9 +107,10 @@ footprint-test``), the grade's spare-flop faults (``make check-spares-test
 CHECK_STAGE=fast``) and its moved power windows (``make
 power-window-test-asap7_fast``), all of which failed as intended on the same
 layouts before the release (verification document). CI (``.ci/run`` from a
-fresh clone with an empty HOME) passed on the release commit: 4 passed, 0
-failed, 1,415 s at low priority beside this run; alone, at commit 55ef9a1
-before the burst proof joined it, it took 708 s.
+fresh clone with an empty HOME) passed on the release commit, 4 passed and 0
+failed in 1,415 s at low priority beside this run, and again alone on commit
+3bc8753, whose changes since the release commit are records and documents: 4
+passed, 0 failed, 1,006 s.
 
 Changes since release 1.1
 -------------------------
