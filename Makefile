@@ -15,7 +15,8 @@ include scripts/checks.mk
 RTL_PKG ?= rtl/tru_pkg.sv
 RTL_UNITS ?= $(sort $(filter-out rtl/tru_pkg.sv,$(wildcard rtl/*.sv)))
 rtl_files = $(RTL_PKG) $(RTL_UNITS) rtl/$(1)/tru_clock_gate.sv
-flow_files = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*) $(FLOW_BASE_$(1)) constraints/$(1)/func.sdc
+level_sdc = $(or $(SDC_$(1)),constraints/$(1)/func.sdc)
+flow_files = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*) $(FLOW_BASE_$(1)) $(call level_sdc,$(1))
 
 PLATFORM_asap7 := asap7
 PLATFORM_sg13g2 := ihp-sg13g2
@@ -380,6 +381,19 @@ views: footprint-$(FAST)
 # and on one with other obstructions, which must pass
 footprint-test:
 	python3 eco/bad_footprints.py --work $(BUILD)/footprint_test --kit asap7 --release $(call views_dir,asap7)
+
+# The compact derivative: ASAP7 at 941 ps in the next controller's 95.0 by 50.0 um slot, with the grade's
+# sources unchanged and the release's constraints. Its flow takes the grade's recovery scripts.
+COMPACT := asap7_compact
+PLATFORM_$(COMPACT) := asap7
+SDC_$(COMPACT) := constraints/asap7/func.sdc
+FLOW_BASE_$(COMPACT) = $(wildcard flow/asap7/*) tools/estimates.tcl $(addprefix flow/asap7_fast/,rc.tcl global_place_post.tcl \
+	config_registers.tcl register_readers.tcl post_cts.tcl vt_recovery.tcl)
+EQ_LIBS_$(COMPACT) := $(EQ_LIBS_asap7)
+$(eval $(call kit_rules,$(COMPACT),asap7,$(call grade_rtl_files,asap7),$(SDC_$(COMPACT)),grade-src))
+
+.PHONY: synth-$(COMPACT) place-$(COMPACT) gds-$(COMPACT) equiv-$(COMPACT) function-$(COMPACT) early-$(COMPACT) check-$(COMPACT)
+function-$(COMPACT): grade-src
 
 # The mutant that survives the sign-off draw on the revision's levels, ~burst_empty held at one in
 # burst A's first-bit term, proved to change no output of the block. Two mutants of the same term that
