@@ -231,10 +231,12 @@ eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call rtl_files,$(1)))
 
 .PHONY: eco-src eco-release-revision check-burst-mutant $(foreach kit,$(KITS),function-$(kit)-$(ECO) synth-$(kit)-$(ECO) eco-$(kit) eco-slack-$(kit))
 
+# A patch can meet a later release file at an offset, and patch then keeps a .orig copy of that file,
+# which must not reach the source copies.
 eco-src:
 	$(STAGE) $(BUILD)/$(ECO)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) -- \
 	  'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/ && \
-	   for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done'
+	   for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done'
 
 # The patch points come from the release netlist. The change runs on a copy of the routed release
 # database in the flow variant $(ECO), whose final report and GDS merge then run as for the release.
@@ -313,7 +315,7 @@ grade_rtl_files = $(addprefix $(GRADE_SRC)/,$(call rtl_files,$(1)))
 grade-src: eco-src
 	$(STAGE) $(BUILD)/$(GRADE)/src.stamp $(ECO_SOURCES) $(ECO_PATCHES) $(GRADE_PATCHES) -- \
 	  'rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) && cp -r $(addprefix $(ECO_SRC)/,rtl tb model tests) $(GRADE_SRC)/ && \
-	   for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done'
+	   for patch in $(GRADE_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; done'
 
 PLATFORM_$(FAST) := asap7
 FLOW_BASE_$(FAST) = $(wildcard flow/asap7/*) tools/estimates.tcl

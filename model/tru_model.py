@@ -827,6 +827,7 @@ class Tru:
 
     def busy(self):
         return (self.interp.busy or self.cordic.busy or self.servo.job is not None
+                or self.estimator.job is not None or bool(self.estimator.load)
                 or bool(self.servo.pending)
                 or any(regs[4] or regs[5] for regs in self.servo_stream)
                 or self.loop.slice[4] or self.sync.pulse or self.sam.pulse
