@@ -1063,10 +1063,23 @@ is therefore closed for at least the 19 edges from 84 + s to 102 + s, and
 but not for the estimator's job or load, so a gate that falls at F with a job
 or the load registered at F + 1 ended its drain at F + 2 in the model, while
 the specification (Drain and gate rules) and the RTL end it at F + 19, once
-the job has left the CORDIC, or at F + 3 after the load. The grade's copy of
-the model now counts both as busy, which changes none of the earlier cases,
-and the model test ``test_drain_waits_for_estimator_job_and_load`` fails on
-the model without the change. The release model in ``model/`` still lacks it.
+the job has left the CORDIC, or at F + 3 after the load. The model now counts
+both as busy, first in the grade's copy and since then in ``model/`` itself,
+from which the revision's and the grade's copies take it. The model test
+``test_drain_waits_for_estimator_job_and_load`` fails on the model without the
+change. It stays in ``grade2/tests.patch`` and runs on the grade's copy alone,
+because revision 1.1's test patch appends its own tests at the end of the same
+file and would no longer apply if the test were added there.
+
+No committed case reaches the gap. The one gate that rises inside a drain
+follows a servo wedge, and every other gate rises well after the drain before
+it has ended. We checked this by writing every case of the changed model into
+an empty folder (``python3 model/gen_cases.py --root DIR``) and comparing it
+with ``diff -r``. All 54 files of the ten cases equal those in ``tests/cases``
+byte for byte, and the 65 files that the revision's copy of the model writes
+equal its own cases. ``test_cases_are_current`` makes the same comparison in
+``make test-model`` and fails on a case file altered by one character. The
+grade's source copy is byte for byte what it was before the change.
 
 Each enable term was then left out in turn, and each enable held at one, in
 copies of ``build/grade2/src`` kept outside the repository, with two more

@@ -79,6 +79,13 @@ breakdown of its read power called for; the release and revision RTL are
 untouched. The outline is the one frozen with the RTL, and the locked limits
 hold the die's area to it.
 
+Since release 1.3 the reference model's drain waits for the estimator's job
+and load in `model/` as well, not only in the grade's copy (verification
+document, Unit clock gates). Its cases did not change. Written into an empty
+folder with `python3 model/gen_cases.py --root DIR`, all 54 files of the ten
+cases equal those in `tests/cases` byte for byte (`diff -r`), and
+`make test-model` repeats the comparison.
+
 What is open or unchecked:
 
 * The chip must deliver `clk` and `aclk` to the pins within 30 ps (ASAP7) or
@@ -111,9 +118,8 @@ What is open or unchecked:
   no test and no assertion sees them dropped (verification document, Unit
   clock gates). The estimator's `clk_reset` term shows at the pins only when
   `rst_n` comes with the estimator idle; elsewhere only its assertion sees it.
-* The reference model's drain did not wait for the estimator's job or load. The
-  grade's copy of the model is fixed and tested; the release model in `model/`
-  still lacks the fix, which none of its cases reaches.
+* The model test of the drain fix runs only on the grade's copy of the model
+  (`python3 -m pytest -q build/grade2/src/model`), which CI does not run.
 * The grade's read-back keeps 4 ps of hold at `s_axi_rready` at the chip's
   60 ps clock transition, after 5 ps of extra hold at the AXI inputs.
 * Mutants that the sign-off command proves or sets aside as equivalent in one
