@@ -20,3 +20,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+
+# The block's share of the chip's 3% drop limit, judged on the worst rail (integration notes, Power grid)
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0

@@ -60,11 +60,6 @@ sources.VSS = [
   ["M9", 89.452, 2.920], ["M9", 89.452, 46.999],
 ]
 
-# The block's share of the chip's 3% drop, judged on each rail's figure (specification, Compact derivative)
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.0
-
 # Read power at the grade's 4.88 pJ a cycle, and setup slack kept in both modes
 [[goal]]
 figure = "power_mw"

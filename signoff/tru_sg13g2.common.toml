@@ -148,3 +148,8 @@ max = 1089.631
 figure = "die_height_um"
 min = 733.124
 max = 733.126
+
+# The block's share of the chip's 2% drop limit, judged on the worst rail (integration notes, Power grid)
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.67
