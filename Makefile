@@ -6,6 +6,7 @@ THREADS ?= 4
 KITS := asap7 sg13g2
 ECO := eco1
 FAST := asap7_fast
+COMPACT := asap7_compact
 STAGE := scripts/stage.sh
 
 include tools/tools.mk
@@ -91,14 +92,18 @@ all: $(foreach kit,$(KITS),gds-$(kit))
 
 # CI: model tests, the bench with coverage and mutants on both levels, on revision 1.1's levels and on the 833 ps grade,
 # the revision's bench on the release RTL, the proof of the revision's surviving mutant, both kits and the grade through
-# global placement, then equivalence, early sign-off and the floorplan check; the grade's bench runs at its own clock
-ci: ci-function $(foreach kit,$(KITS),ci-$(kit)) ci-$(FAST)
+# global placement, then equivalence, early sign-off and the floorplan check; the grade's bench runs at its own clock.
+# The compact derivative's RTL, bench, model and cases are the grade's source copy, the same files byte for byte, so its
+# function rests on the grade's bench, coverage and mutant runs (at 833 ps); CI takes the derivative through global
+# placement, equivalence, early sign-off and its floorplan check.
+ci: ci-function $(foreach kit,$(KITS),ci-$(kit)) ci-$(FAST) ci-$(COMPACT)
 
 ci-function: test-model $(foreach kit,$(KITS),function-$(kit)) eco-release-revision $(foreach kit,$(KITS),function-$(kit)-eco1) check-burst-mutant
 	python3 -m pytest -q $(BUILD)/eco1/src/model
 
 $(foreach kit,$(KITS),ci-$(kit)): ci-%: equiv-% early-% check-%
 ci-$(FAST): function-$(FAST) equiv-$(FAST) early-$(FAST) check-$(FAST)
+	python3 -m pytest -q $(GRADE_SRC)/model
 
 test-model:
 	python3 -m pytest -q model
@@ -386,7 +391,6 @@ footprint-test:
 
 # The compact derivative: ASAP7 at 941 ps in the next controller's 95.0 by 50.0 um slot, with the grade's
 # sources unchanged and the release's constraints. Its flow takes the grade's recovery scripts.
-COMPACT := asap7_compact
 PLATFORM_$(COMPACT) := asap7
 SDC_$(COMPACT) := constraints/asap7/func.sdc
 FLOW_BASE_$(COMPACT) = $(wildcard flow/asap7/*) tools/estimates.tcl $(addprefix flow/asap7_fast/,rc.tcl global_place_post.tcl \
@@ -396,6 +400,7 @@ $(eval $(call kit_rules,$(COMPACT),asap7,$(call grade_rtl_files,asap7),$(SDC_$(C
 
 .PHONY: synth-$(COMPACT) place-$(COMPACT) gds-$(COMPACT) equiv-$(COMPACT) function-$(COMPACT) early-$(COMPACT) check-$(COMPACT)
 function-$(COMPACT): grade-src
+ci-$(COMPACT): equiv-$(COMPACT) early-$(COMPACT) check-$(COMPACT)
 
 # The mutant that survives the sign-off draw on the revision's levels, ~burst_empty held at one in
 # burst A's first-bit term, proved to change no output of the block. Two mutants of the same term that
@@ -409,11 +414,13 @@ check-burst-mutant: eco-src
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LAYERS_asap7 := 30 40 50 60 70 80 90
 PICTURE_LAYERS_sg13g2 := 30 50 67 126
-pictures: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 gds-$(FAST)
-	$(foreach level,$(KITS) $(FAST),$(PYTHON_KLAYOUT) scripts/picture/layout_picture.py $(BUILD)/$(level)/final/tru.gds runs/$(level)_layout.png \
+pictures: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 gds-$(FAST) gds-$(COMPACT)
+	$(foreach level,$(KITS) $(FAST) $(COMPACT),$(PYTHON_KLAYOUT) scripts/picture/layout_picture.py $(BUILD)/$(level)/final/tru.gds runs/$(level)_layout.png \
 	  --show $(PICTURE_LAYERS_$(call level_kit,$(level))) && ) true
 	python3 scripts/picture/unit_placement.py $(BUILD)/$(FAST)/final/tru.def runs/$(FAST)_units.png --lef $(VIEW_LEFS_asap7) \
 	  --title "ASAP7 at 833 ps, release 1.3: placement by unit"
+	python3 scripts/picture/unit_placement.py $(BUILD)/$(COMPACT)/final/tru.def runs/$(COMPACT)_units.png --lef $(VIEW_LEFS_asap7) \
+	  --title "ASAP7 compact derivative at 941 ps, release 1.4: placement by unit"
 	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/change_picture.py $(BUILD)/$(kit)/final/tru.gds $(BUILD)/$(kit)_$(ECO)/final/tru.gds \
 	  runs/$(kit)_$(ECO)_change.png --background $(word 3,$(PICTURE_LAYERS_$(kit))) > $(BUILD)/$(kit)_$(ECO)/change_picture.txt && ) true
 
@@ -462,30 +469,58 @@ HOLD_DETAIL_$(FAST) := $(HOLD_DETAIL_asap7) --setup-critical 50 --most $(HOLD_MO
 view_libs_$(FAST) = $(call view_libs_asap7,$(1))
 $(eval $(call hold_rules,$(FAST)))
 
+# The derivative's hold buffers, power at each corner and views, with the grade's bounds (specification,
+# Compact derivative). Its views are a footprint of their own, so they are read back but not compared.
+HOLD_SCAN_PINS_$(COMPACT) := $(HOLD_SCAN_PINS_asap7)
+HOLD_CORNERS_$(COMPACT) := $(HOLD_CORNERS_asap7)
+HOLD_MARGINS_$(COMPACT) := $(HOLD_MARGINS_asap7)
+HOLD_MOST_$(COMPACT) ?= 700
+HOLD_DETAIL_$(COMPACT) := $(HOLD_DETAIL_asap7) --setup-critical 50 --most $(HOLD_MOST_$(COMPACT))
+view_libs_$(COMPACT) = $(call view_libs_asap7,$(1))
+$(eval $(call hold_rules,$(COMPACT)))
+
+POWER_SOURCES_$(COMPACT) ?= $(GRADE_SRC)
+POWER_CONFIG_$(COMPACT) ?= signoff/tru_$(COMPACT).toml
+LEAKAGE_LIMIT_$(COMPACT) ?= SS 400
+$(eval $(call power_rules,$(COMPACT)))
+
+$(eval $(call read_modes,$(COMPACT)))
+$(eval $(call level_rules,$(COMPACT)))
+views: views-$(COMPACT)
+
+.PHONY: hold-buffers-$(COMPACT) power-corners-$(COMPACT) power-window-test-$(COMPACT) views-$(COMPACT) readback-$(COMPACT) readback-test-$(COMPACT)
+
 # Port registers of the routed builds: distance from the pins, port slack and skew at the slow corner
 REPORTS ?= $(BUILD)/reports
 port-report:
 	@mkdir -p $(REPORTS)
 	$(foreach kit,$(KITS),$(call port_registers,$(kit),$(call results,$(kit))/6_final.odb,$(BUILD)/$(kit)/final/tru.spef,$(call view_libs_$(kit),$(firstword $(VIEW_CORNERS_$(kit)))),$(REPORTS)/port_registers_$(kit).txt) && ) true
 
-# Full sign-off of release 1.0 and revision 1.1 on both kits and of the 833 ps grade, one level at a time, then the project's own
-# checks on the final netlists of each and the grade's bounds of release 1.3. A release passes SIGNOFF_FLAGS=--release.
+# Full sign-off of release 1.0 and revision 1.1 on both kits, of the 833 ps grade and of the compact derivative, one level at a
+# time, then the project's own checks on the final netlists of each, the bounds of the grade and the derivative, and the views
+# with their read-back. A release passes SIGNOFF_FLAGS=--release from a clean checkout in this one command.
 SIGNOFF_FLAGS ?=
-signoff: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2-eco1 gds-$(FAST)
+signoff: eco-src grade-src gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2-eco1 gds-$(FAST) gds-$(COMPACT)
 	signoff run signoff/tru_asap7.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tru_sg13g2.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tru_asap7_eco1.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tru_sg13g2_eco1.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tru_$(FAST).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tru_$(COMPACT).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) checks CHECK_STAGE=eco1
 	$(MAKE) checks CHECK_STAGE=fast
+	$(MAKE) checks CHECK_STAGE=compact
 	$(MAKE) hold-buffers-$(FAST) path-classes power-corners-$(FAST)
+	$(MAKE) hold-buffers-$(COMPACT) power-corners-$(COMPACT)
+	$(MAKE) path-classes PATH_CLASS_LEVEL=$(COMPACT) PATH_CLASS_SDC=$(SDC_$(COMPACT))
+	$(MAKE) views
 
 # Worst slack of the grade's path classes at the slow and fast corners, timed in OpenSTA with the grade's
 # constraints on the sign-off command's own export and extraction. PATH_CLASS_LEVEL=asap7 times release 1.0's layout the same way, as
 # the grade's starting point.
 PATH_CLASS_LEVEL ?= $(FAST)
+PATH_CLASS_SDC ?= constraints/$(FAST)/func.sdc
 PATH_CLASS_OUT ?= $(BUILD)/$(PATH_CLASS_LEVEL)/path_classes
 # Release 1.3's bounds (ps): every class at +10 ps of setup at SS and met hold at FF; the report fails under them.
 # Give them empty to time a layout that is not meant to meet them.
@@ -495,7 +530,7 @@ path-classes:
 	rm -rf $(PATH_CLASS_OUT) && mkdir -p $(PATH_CLASS_OUT)
 	signoff run signoff/tru_$(PATH_CLASS_LEVEL).toml --only parasitics --out $(PATH_CLASS_OUT)/signoff > $(PATH_CLASS_OUT)/parasitics.log
 	$(foreach corner,SS FF,TRU_LIBS="$(strip $(call view_libs_asap7,$(corner)))" TRU_ODB=$(PATH_CLASS_OUT)/signoff/layout/final.odb \
-	  TRU_SPEF=$(PATH_CLASS_OUT)/signoff/parasitics/$(corner).spef TRU_SDC=constraints/$(FAST)/func.sdc TRU_CORNER=$(corner) \
+	  TRU_SPEF=$(PATH_CLASS_OUT)/signoff/parasitics/$(corner).spef TRU_SDC=$(PATH_CLASS_SDC) TRU_CORNER=$(corner) \
 	  TRU_ROOT=$(ROOT) TRU_REPORT=$(PATH_CLASS_OUT)/classes_$(corner).txt TRU_PATHS=$(PATH_CLASS_OUT)/paths_$(corner).txt \
 	  $(if $(filter SS,$(corner)),$(if $(PATH_CLASS_SETUP_MIN),TRU_SETUP_MIN=$(PATH_CLASS_SETUP_MIN)),$(if $(PATH_CLASS_HOLD_MIN),TRU_HOLD_MIN=$(PATH_CLASS_HOLD_MIN))) \
 	  openroad -no_init -exit scripts/path_classes/report.tcl > $(PATH_CLASS_OUT)/$(corner).log 2>&1 && ) true

@@ -1,8 +1,8 @@
 # The project's own checks beside the sign-off command: scan shift, four-state reset, idle power,
 # SLVT share and the CORDIC holding register. Simulator command lines come from tools/checks.mk.
 # CHECK_STAGE=final runs them on the routed netlists, CHECK_STAGE=eco1 on those of revision 1.1 with its
-# patched RTL, and CHECK_STAGE=fast on the routed netlist of speed grade 2 (asap7_fast). A check fails
-# when its netlist is missing, so build the stage first.
+# patched RTL, CHECK_STAGE=fast on the routed netlist of speed grade 2 (asap7_fast) and CHECK_STAGE=compact on that
+# of the compact derivative (asap7_compact). A check fails when its netlist is missing, so build the stage first.
 
 BUILD ?= $(abspath build)
 KITS ?= asap7 sg13g2
@@ -12,9 +12,9 @@ CHECKS := $(BUILD)/checks$(if $(release_stage),,_$(CHECK_STAGE))
 CHECK_RTL := $(if $(release_stage),rtl,$(BUILD)/$(CHECK_STAGE)/src/rtl)
 CHECK_KITS := $(KITS)
 
-# Speed grade 2 is ASAP7 alone, with its own sources (revision 1.1's and the unit clock gates), its own clock and constraints from
-# designs/tru_asap7_fast.json, and its spare flops held to the chains
-ifeq ($(CHECK_STAGE),fast)
+# Speed grade 2 and the compact derivative are ASAP7 alone, with the grade's sources (revision 1.1's and the unit clock
+# gates), each with its own clock and constraints from its design file, and their spare flops held to the chains
+ifneq ($(filter fast compact,$(CHECK_STAGE)),)
 CHECK_KITS := asap7
 CHECK_RTL := $(BUILD)/grade2/src/rtl
 check_level = TRU_LEVEL_$(1)=$(call stage_level,$(1))
@@ -24,10 +24,10 @@ endif
 
 include tools/checks.mk
 
-# Limits of the specification; release 1.3 of the grade holds SLVT to 6%
+# Limits of the specification; release 1.3 of the grade and the derivative hold SLVT to 6%
 IDLE_LIMIT_PCT_asap7 := 18
 IDLE_LIMIT_PCT_sg13g2 := 14
-SLVT_LIMIT_PCT := $(if $(filter fast,$(CHECK_STAGE)),6,32)
+SLVT_LIMIT_PCT := $(if $(filter fast compact,$(CHECK_STAGE)),6,32)
 
 stage_level = $(1)$(if $(release_stage),,_$(CHECK_STAGE))
 stage_netlist = $(if $(filter place,$(CHECK_STAGE)),$(BUILD)/$(1)/place/place.v,$(BUILD)/$(call stage_level,$(1))/final/tru.v)
