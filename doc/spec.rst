@@ -576,9 +576,10 @@ ASAP7   3%         1.0%            2.0%            both ends of every M9 strap
 SG13G2  2%         0.67%           1.33%           chip TopMetal2 straps every 100 um a net
 ======  =========  ==============  ==============  =======================================
 
-Sign-off judges the block's drop against the whole limit, and the block's own
-design target is its share. The measured drops are in the README and the
-integration notes.
+Sign-off's own limit is the whole 3% or 2%, and every level's configuration
+holds the block's share as a goal on the worst rail's figure, so the command
+fails a layout that takes more than its share. The measured drops are in the
+README and the integration notes.
 
 Spare cells
 -----------
@@ -907,3 +908,110 @@ port-register skew            5.5 ps        6.2 ps        at most 42 ps
 
 The run records "Speed grade 2, release 1.3" give each attempt with its
 breakdown, path classes and hold buffers.
+
+Compact derivative
+------------------
+
+The next nearline controller gives the block a slot of at most 95.0 by 50.0 um,
+with the ADC abutting on the west edge, the detector on the east edge and the
+formatter and AXI4-Lite bus across the die on the north edge. The derivative
+is a new ASAP7 layout at 941 ps for that slot, on its own sign-off level,
+``tru_asap7_compact``. Its function is the grade's source copy
+(``build/grade2/src``: the release sources, revision 1.1's patches and release
+1.3's unit clock gates) without a patch of its own. Clocks, uncertainty, the
+clk/aclk arrival allowance, port budgets, modes and the single exception (the
+``scan_en`` case analysis) are those of the 941 ps release, and its constraints
+are the release's own files. Spare cells and stitching are the grade's: the
+spare flops are scan flops on the ``clk`` chains, kept from repair after the
+last stitch, so a later metal-only change keeps full scan.
+
+The release outline, 1.5:1 at 60% starting utilization, stays the requirement
+of the release levels, the revision and the grade, which keep it. The
+derivative is another product for another slot, so its outline is the slot's,
+and its starting utilization follows from it. Each level's sign-off
+configuration and the project's floorplan check hold it to its own outline.
+
+Outline
+~~~~~~~
+
+The first synthesis of the grade's source at 941 ps gives 20,130 cells, 3,827
+of them registers, and 2,855.3 um2 of cell area. With the release's core
+margins (2.052 um at the sides, 2.16 um at top and bottom) the slot leaves a
+core of at most 90.896 by 45.68 um. On the site and row grid (0.054 by
+0.27 um) that is 1,683 sites by 169 rows:
+
+==========================  ======================  ==================
+item                        derivative              release 1.0
+==========================  ======================  ==================
+die (um)                    94.986 x 49.95          87.844 x 59.899
+die area (um2)              4,744.6                 5,261.8
+core (um)                   90.882 x 45.63          83.754 x 55.62
+core area (um2)             4,146.95                4,658.4
+aspect, die and core        1.90:1, 1.99:1          1.47:1, 1.51:1
+synthesized cell area       2,855.3 um2             2,846 um2
+starting utilization        68.9%                   61.1%
+expected final fill         about 81%               72.2%
+==========================  ======================  ==================
+
+The die's edges lie on whole sites and rows from its origin, and the core keeps
+the release's margins. The expected final fill adds the
+release's 516 um2 of clock tree, hold buffers, spares, taps and port buffers to
+the synthesized area (3,371 / 4,147 um2).
+
+Floorplan
+~~~~~~~~~
+
+The core is 18% shorter and 8% wider than the release's. The arrangement
+follows the data flow from the release's unit picture. The ADC port registers
+sit at the west pins, the CORDIC takes a full-height column along the west
+edge, and the preamble estimator and servo lie east of it. The timing loop sits
+between the estimator and the interpolator's phase select. The coefficient
+table (north-east) and the interpolator (south-east) lie side by side at the
+east pins, the table above the interpolator lanes it feeds. The AXI slave and
+the configuration registers form the strip under the north pins. As in the
+release, the port registers are placed at their pins before global placement
+and the placer is otherwise free, at a target density of 0.80 against 68.9% of
+cells. The coefficient table into the interpolator's select muxes is the
+routing risk at about 81% fill, so each floorplan is judged at global route
+(run records "Compact derivative").
+
+The pin script places pins by interface from the die's edges by query, so it
+serves the new outline unchanged: 17 pins on the west edge (``clk`` in the
+middle), 22 on the east edge, 171 on the north edge over 85.5 um (a 0.5 um
+pitch on M5) and 17 scan pins on the south edge.
+
+Power grid
+~~~~~~~~~~
+
+The straps keep the release's pitch and widths. The M9 straps (1.6 um, 5.4 um
+pitch, 1.0 um from the core's left edge) number 17 a net across the 90.9 um
+core. The M8 joining straps (0.36 um, centred on rails of their own net, 10.8 um
+pitch) number 4 a net, VSS at 4.86, 15.66, 26.46 and 37.26 um and VDD at 9.99,
+20.79, 31.59 and 42.39 um from the die's bottom edge. Feed points are at both
+ends of every M9 strap, 0.8 um in from the end, as for the chip's bumps on the
+release. The sign-off configuration holds the drop to the block's 1.0% share.
+
+Clock tree and targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in the grade from the same pins, with one BUFx12f at the
+``aclk`` pin. The port-register skew, the latest arrival less the earliest over
+all port registers of a clock, must be at most 30 ps after the tree and again
+on the routed layout.
+
+=================================  ===========================================
+figure                             target
+=================================  ===========================================
+slot                               die at most 95.0 x 50.0 um, 4,750.0 um2
+setup slack, SS, both modes        at least +10 ps
+hold slack, FF, both modes         at least 0, every path class
+read power, TT (sign-off)          at most 5.2 mW (4.88 pJ a cycle)
+static drop, each rail             at most 1.0%
+hold buffers                       at most 700
+SLVT share of final cells          at most 6%
+leakage, SS, 100 C                 at most 400 uW
+idle against read power            at most 18%
+port-register skew, each clock     at most 30 ps
+timed samples a cycle              at least 1.95
+handoff, wake                      at most 22 and 4 cycles
+=================================  ===========================================
