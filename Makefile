@@ -139,8 +139,8 @@ early-$(1): place-$(1)
 	signoff run signoff/tru_$(1).toml --early $(BUILD)/$(1)/place/place.def
 
 check-$(1): place-$(1)
-	$(if $(START_UTILIZATION_$(1)),TRU_START_UTILIZATION=$(START_UTILIZATION_$(1)) )TRU_KIT=$(2) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
-	TRU_CONFIG=flow/$(2)/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	TRU_KIT=$(2) TRU_LEVEL=$(1) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
+	TRU_CONFIG=flow/$(1)/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
 endef
 
@@ -319,8 +319,6 @@ grade-src: eco-src
 PLATFORM_$(FAST) := asap7
 FLOW_BASE_$(FAST) = $(wildcard flow/asap7/*) tools/estimates.tcl
 EQ_LIBS_$(FAST) := $(EQ_LIBS_asap7)
-# Synthesis at 833 ps fills the release's core to 62.5% (specification, Speed grade 2)
-START_UTILIZATION_$(FAST) := 62.5
 $(eval $(call kit_rules,$(FAST),asap7,$(call grade_rtl_files,asap7),constraints/$(FAST)/func.sdc,grade-src))
 
 # Read power at each corner over the level's own power window, with the revision's bench

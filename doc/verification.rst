@@ -541,7 +541,11 @@ ones with ``CHECK_STAGE=final``, which is what ``make signoff`` does. The CORDIC
 check always runs on the RTL. The limits
 stand in ``scripts/checks.mk`` as the specification gives them. A sixth check,
 ``scripts/check_floorplan.tcl``, holds the placed design to the floorplan and
-scan targets in CI (``make check-asap7`` and ``make check-sg13g2``). Every check
+scan targets in CI (``make check-asap7``, ``make check-sg13g2`` and
+``make check-asap7_fast``). Its table holds each layout level to its own
+outline, starting utilization, core aspect and placed-utilization ceiling, and
+it reads the flow settings of the level with the files that they include.
+``make check-asap7_compact`` runs it on the compact derivative. Every check
 fails when its netlist, case file or tool run is missing, and when a run ends
 without its pass line.
 

@@ -1,39 +1,57 @@
-# Floorplan, pin, layer and scan targets of a placed build; run in openroad with TRU_KIT, TRU_FLOOR,
-# TRU_PLACED and TRU_CONFIG set, and TRU_START_UTILIZATION for a level in another's outline. Exits 1 on any miss.
+# Floorplan, pin, layer and scan targets of a placed build; run in openroad with TRU_KIT, TRU_LEVEL, TRU_FLOOR,
+# TRU_PLACED and TRU_CONFIG set. Exits 1 on any miss.
 
 set kit $::env(TRU_KIT)
+set level $::env(TRU_LEVEL)
 set platform $::env(FLOW_HOME)/platforms
 set failures 0
 proc fail {text} { global failures; incr failures; puts "FAIL $text" }
 proc pass {text} { puts "pass $text" }
 
-# Settings of the flow, from its config.mk
+# Settings of the flow, from the level's config.mk and the files that it includes; a later setting wins
+set root [file normalize [file dirname [info script]]/..]
 set settings [dict create]
-set file [open $::env(TRU_CONFIG)]
-foreach line [split [string map [list "\\\n" " "] [read $file]] \n] {
-  if {[regexp {^(?:override\s+)?export\s+(\w+)\s*\+?=\s*(.*)$} $line -> name value]} { dict set settings $name [string trim $value] }
+proc read_settings {path} {
+  global root settings
+  set file [open $path]
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  foreach line [split $text \n] {
+    if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+      set included [string map [list {$(TRU_ROOT)} $root] $included]
+      if {[string match {*$*} $included]} { error "$path: cannot follow $line" }
+      read_settings $included
+    } elseif {[regexp {^(?:override\s+)?export\s+(\w+)\s*\+?=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
+  }
 }
-close $file
+read_settings $::env(TRU_CONFIG)
 
-# Targets of the plan
+# Outline of each level: die (um), starting utilization (%), core aspect and placed utilization ceiling (%).
+# The grade fills the release's outline from synthesis at 833 ps (specification, Speed grade 2). The compact
+# level's placed design must stay under the final 81% of its plan, since repair after placement only adds cells.
+set outlines {
+  asap7         {{87.844 59.899} 60.0 1.5 80.0}
+  asap7_fast    {{87.844 59.899} 62.5 1.5 80.0}
+  asap7_compact {{94.986 49.95} 68.9 1.99 81.0}
+  sg13g2        {{1089.63 733.125} 58.0 1.5 80.0}
+}
+if {![dict exists $outlines $level]} { error "no outline for level $level" }
+lassign [dict get $outlines $level] outline start_utilization aspect placed_ceiling
+
+# Layers of the kit
 if {$kit eq "asap7"} {
   set lefs [list $platform/asap7/lef/asap7_tech_1x_201209.lef \
     $platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-  set start_utilization 60.0
-  set outline {87.844 59.899}
   set routing {M2 M7}
   set supply_layers {M1 M2 M8 M9}
 } else {
   set lefs [list $platform/ihp-sg13g2/lef/sg13g2_tech.lef $platform/ihp-sg13g2/lef/sg13g2_stdcell.lef]
-  set start_utilization 58.0
-  set outline {1089.63 733.125}
   set routing {Metal2 Metal5}
   set supply_layers {Metal1 TopMetal1}
 }
 foreach lef $lefs { read_lef $lef }
-
-# A level in another level's outline has a starting utilization of its own
-if {[info exists ::env(TRU_START_UTILIZATION)]} { set start_utilization $::env(TRU_START_UTILIZATION) }
 
 # Routing layers of the flow
 if {[dict get $settings MIN_ROUTING_LAYER] eq [lindex $routing 0] && [dict get $settings MAX_ROUTING_LAYER] eq [lindex $routing 1]} {
@@ -80,7 +98,11 @@ if {abs($utilization - $start_utilization) <= 1.5} {
 } else {
   fail [format "starting utilization %.1f%%, planned %.1f%%" $utilization $start_utilization]
 }
-if {abs($ratio - 1.5) <= 0.03} { pass [format "core %.1f by %.1f um, %.3f:1" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $ratio] } else { fail [format "core aspect %.3f:1, planned 1.5:1" $ratio] }
+if {abs($ratio - $aspect) <= 0.03} {
+  pass [format "core %.1f by %.1f um, %.3f:1" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $ratio]
+} else {
+  fail [format "core aspect %.3f:1, planned %s:1" $ratio $aspect]
+}
 
 set placed_area 0.0
 set outside 0
@@ -93,7 +115,11 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set placed_utilization [expr {100.0 * $placed_area / ([$core dx] * double([$core dy]))}]
-if {$placed_utilization <= 80.0} { pass [format "placed utilization %.1f%%" $placed_utilization] } else { fail [format "placed utilization %.1f%%, over 80%%" $placed_utilization] }
+if {$placed_utilization <= $placed_ceiling} {
+  pass [format "placed utilization %.1f%%" $placed_utilization]
+} else {
+  fail [format "placed utilization %.1f%%, over %s%%" $placed_utilization $placed_ceiling]
+}
 
 # Keep-outs: no cell outside the core, and no blockage that the plan doesn't have
 if {$outside} { fail "$outside cells lie outside the core" } else { pass "every cell inside the core" }
