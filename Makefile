@@ -393,6 +393,17 @@ $(eval $(call kit_rules,$(COMPACT),asap7,$(call grade_rtl_files,asap7),$(SDC_$(C
 .PHONY: synth-$(COMPACT) place-$(COMPACT) gds-$(COMPACT) equiv-$(COMPACT) function-$(COMPACT) early-$(COMPACT) check-$(COMPACT)
 function-$(COMPACT): grade-src
 
+# Skew of the compact derivative's port registers after the clock tree, on the wire estimates of its flow, and on
+# the routed layout with its extraction; both held to 30 ps, and both run before the target fails
+PORT_SKEW_MAX_PS ?= 30
+.PHONY: port-skew-$(COMPACT)
+port-skew-$(COMPACT): gds-$(COMPACT)
+	export TRU_SKEW_MAX_PS=$(PORT_SKEW_MAX_PS) TRU_ROOT=$(ROOT) TRU_RC=$(ROOT)/flow/asap7_fast/rc.tcl \
+	  TRU_ESTIMATES_TCL=$(ROOT)/tools/estimates.tcl; status=0; \
+	$(call port_registers,asap7,$(call results,$(COMPACT))/4_cts.odb,,$(call view_libs_asap7,SS),$(BUILD)/$(COMPACT)/port_registers_cts.txt) || status=1; \
+	$(call port_registers,asap7,$(call final_odb,$(COMPACT)),$(BUILD)/$(COMPACT)/final/tru.spef,$(call view_libs_asap7,SS),$(BUILD)/$(COMPACT)/port_registers_final.txt) || status=1; \
+	exit $$status
+
 # The mutant that survives the sign-off draw on the revision's levels, ~burst_empty held at one in
 # burst A's first-bit term, proved to change no output of the block. Two mutants of the same term that
 # change the burst results must fail the same proof, or the check fails.

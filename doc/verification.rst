@@ -545,7 +545,11 @@ scan targets in CI (``make check-asap7``, ``make check-sg13g2`` and
 ``make check-asap7_fast``). Its table holds each layout level to its own
 outline, starting utilization, core aspect and placed-utilization ceiling, and
 it reads the flow settings of the level with the files that they include.
-``make check-asap7_compact`` runs it on the compact derivative. Every check
+``make check-asap7_compact`` runs it on the compact derivative.
+``make port-skew-asap7_compact`` holds the derivative's port-register skew
+(latest clock arrival less earliest, over the port registers of each clock) to
+30 ps after the clock tree, on the wire estimates of its flow, and on the routed
+layout with its extraction. Every check
 fails when its netlist, case file or tool run is missing, and when a run ends
 without its pass line.
 

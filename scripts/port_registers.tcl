@@ -32,7 +32,8 @@ if {[info exists ::env(TRU_SPEF)] && $::env(TRU_SPEF) ne ""} {
   set parasitics "extracted ($::env(TRU_SPEF))"
 } else {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/[expr {$kit eq "sg13g2" ? "ihp-sg13g2" : $kit}]
-  source flow/$kit/rc.tcl
+  # TRU_RC names the wire values of a level whose flow has its own
+  if {[info exists ::env(TRU_RC)]} { source $::env(TRU_RC) } else { source flow/$kit/rc.tcl }
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
@@ -293,21 +294,33 @@ foreach {group patterns} $groups {
     [lindex $worst 6] [lindex $worst 1] [join $skews {; }]]
 }
 
-# Skew over every port register of each clock
-if {[llength $rows]} {
-  puts ""
-  foreach clock [lsort -unique [lmap row $rows { lindex $row 7 }]] {
-    set latencies [register_latencies [lsearch -all -inline -index 7 $rows $clock]]
-    set count [llength $latencies]
-    if {$propagated} {
-      set low [tcl::mathfunc::min {*}$latencies]
-      set high [tcl::mathfunc::max {*}$latencies]
-      set mean [mean $latencies]
-      puts [format "%s port registers: %d, latency %.1f to %.1f ps, skew %.1f ps, farthest from the mean %.1f ps" \
-        $clock $count $low $high [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
-    } else {
-      puts "$clock port registers: $count, skew n/a with ideal clocks"
-    }
+# Skew over every port register of each clock. With TRU_SKEW_MAX_PS set, every clock of the constraints must
+# have port registers and propagated latencies, and their skew must stay within it.
+set skew_max ""
+if {[info exists ::env(TRU_SKEW_MAX_PS)]} { set skew_max $::env(TRU_SKEW_MAX_PS) }
+set clocks [lmap row $rows { lindex $row 7 }]
+if {$skew_max ne ""} {
+  lappend clocks {*}[lmap clock [all_clocks] { get_name $clock }]
+  if {!$propagated} { fail "clocks are ideal, so the port-register skew can't be held to $skew_max ps" }
+}
+set clocks [lsort -unique $clocks]
+if {[llength $clocks]} { puts "" }
+foreach clock $clocks {
+  set latencies [register_latencies [lsearch -all -inline -index 7 $rows $clock]]
+  set count [llength $latencies]
+  if {$count == 0} {
+    puts "$clock port registers: none"
+    fail "$clock has no port registers"
+  } elseif {$propagated} {
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set mean [mean $latencies]
+    set skew [expr {$high - $low}]
+    puts [format "%s port registers: %d, latency %.1f to %.1f ps, skew %.1f ps, farthest from the mean %.1f ps" \
+      $clock $count $low $high $skew [expr {max($high - $mean, $mean - $low)}]]
+    if {$skew_max ne "" && $skew > $skew_max} { fail [format "%s port-register skew %.1f ps, over %s ps" $clock $skew $skew_max] }
+  } else {
+    puts "$clock port registers: $count, skew n/a with ideal clocks"
   }
 }
 
