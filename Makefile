@@ -424,6 +424,17 @@ pictures: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 gds-$(FAST)
 	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/change_picture.py $(BUILD)/$(kit)/final/tru.gds $(BUILD)/$(kit)_$(ECO)/final/tru.gds \
 	  runs/$(kit)_$(ECO)_change.png --background $(word 3,$(PICTURE_LAYERS_$(kit))) > $(BUILD)/$(kit)_$(ECO)/change_picture.txt && ) true
 
+# Congestion map of the compact derivative's global route, from the guides that it wrote, with the gcells of the
+# router's last congestion report of that stage framed. Layers and adjustment are those of flow/asap7/route.tcl.
+.PHONY: congestion-map-$(COMPACT)
+congestion-map-$(COMPACT): gds-$(COMPACT)
+	mkdir -p $(BUILD)/$(COMPACT)/congestion
+	$(call layout_out,$(call results,$(COMPACT))/5_1_grt.odb,$(BUILD)/$(COMPACT)/congestion/grt.def,$(BUILD)/$(COMPACT)/congestion/grt.v)
+	$(PYTHON_KLAYOUT) scripts/picture/congestion_map.py $(call results,$(COMPACT))/route.guide $(BUILD)/$(COMPACT)/congestion/grt.def \
+	  runs/$(COMPACT)_congestion.png --lef $(firstword $(VIEW_LEFS_asap7)) --layers M2 M3 M4 M5 M6 M7 --adjustment 0.25 \
+	  --report $(BUILD)/$(COMPACT)/flow/reports/asap7/tru/base/congestion_post_recover_power.rpt \
+	  --title "ASAP7 compact at 941 ps, global route: guides per gcell edge over 75% of the tracks (scripts/picture/congestion_map.py)"
+
 # Cells by kind on both kits, synthesized and final, and the combinational cells of some register groups
 CELL_GROUPS := u_interp.product u_interp.timed_sample u_interp.select_coef u_coef_table.value \
 	u_axi_regs.s_axi_rdata u_cordic.stage_x u_cordic.stage_y u_cordic.stage_z u_preamble_est.load_pos \
