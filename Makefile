@@ -144,8 +144,8 @@ early-$(1): place-$(1)
 	signoff run signoff/tru_$(1).toml --early $(BUILD)/$(1)/place/place.def
 
 check-$(1): place-$(1)
-	$(if $(START_UTILIZATION_$(1)),TRU_START_UTILIZATION=$(START_UTILIZATION_$(1)) )TRU_KIT=$(2) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
-	TRU_CONFIG=flow/$(2)/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	TRU_KIT=$(2) TRU_LEVEL=$(1) TRU_FLOOR=$(BUILD)/$(1)/place/floorplan.def TRU_PLACED=$(BUILD)/$(1)/place/place.def \
+	TRU_CONFIG=flow/$(1)/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
 endef
 
@@ -326,8 +326,6 @@ grade-src: eco-src
 PLATFORM_$(FAST) := asap7
 FLOW_BASE_$(FAST) = $(wildcard flow/asap7/*) tools/estimates.tcl
 EQ_LIBS_$(FAST) := $(EQ_LIBS_asap7)
-# Synthesis at 833 ps fills the release's core to 62.5% (specification, Speed grade 2)
-START_UTILIZATION_$(FAST) := 62.5
 $(eval $(call kit_rules,$(FAST),asap7,$(call grade_rtl_files,asap7),constraints/$(FAST)/func.sdc,grade-src))
 
 # Read power at each corner over the level's own power window, with the revision's bench
@@ -402,6 +400,17 @@ $(eval $(call kit_rules,$(COMPACT),asap7,$(call grade_rtl_files,asap7),$(SDC_$(C
 function-$(COMPACT): grade-src
 ci-$(COMPACT): equiv-$(COMPACT) early-$(COMPACT) check-$(COMPACT)
 
+# Skew of the compact derivative's port registers after the clock tree, on the wire estimates of its flow, and on
+# the routed layout with its extraction; both held to 30 ps, and both run before the target fails
+PORT_SKEW_MAX_PS ?= 30
+.PHONY: port-skew-$(COMPACT)
+port-skew-$(COMPACT): gds-$(COMPACT)
+	export TRU_SKEW_MAX_PS=$(PORT_SKEW_MAX_PS) TRU_ROOT=$(ROOT) TRU_RC=$(ROOT)/flow/asap7_fast/rc.tcl \
+	  TRU_ESTIMATES_TCL=$(ROOT)/tools/estimates.tcl; status=0; \
+	$(call port_registers,asap7,$(call results,$(COMPACT))/4_cts.odb,,$(call view_libs_asap7,SS),$(BUILD)/$(COMPACT)/port_registers_cts.txt) || status=1; \
+	$(call port_registers,asap7,$(call final_odb,$(COMPACT)),$(BUILD)/$(COMPACT)/final/tru.spef,$(call view_libs_asap7,SS),$(BUILD)/$(COMPACT)/port_registers_final.txt) || status=1; \
+	exit $$status
+
 # The mutant that survives the sign-off draw on the revision's levels, ~burst_empty held at one in
 # burst A's first-bit term, proved to change no output of the block. Two mutants of the same term that
 # change the burst results must fail the same proof, or the check fails.
@@ -423,6 +432,17 @@ pictures: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 gds-$(FAST) gds-$(COMPACT)
 	  --title "ASAP7 compact derivative at 941 ps, release 1.4: placement by unit"
 	$(foreach kit,$(KITS),$(PYTHON_KLAYOUT) scripts/picture/change_picture.py $(BUILD)/$(kit)/final/tru.gds $(BUILD)/$(kit)_$(ECO)/final/tru.gds \
 	  runs/$(kit)_$(ECO)_change.png --background $(word 3,$(PICTURE_LAYERS_$(kit))) > $(BUILD)/$(kit)_$(ECO)/change_picture.txt && ) true
+
+# Congestion map of the compact derivative's global route, from the guides that it wrote, with the gcells of the
+# router's last congestion report of that stage framed. Layers and adjustment are those of flow/asap7/route.tcl.
+.PHONY: congestion-map-$(COMPACT)
+congestion-map-$(COMPACT): gds-$(COMPACT)
+	mkdir -p $(BUILD)/$(COMPACT)/congestion
+	$(call layout_out,$(call results,$(COMPACT))/5_1_grt.odb,$(BUILD)/$(COMPACT)/congestion/grt.def,$(BUILD)/$(COMPACT)/congestion/grt.v)
+	$(PYTHON_KLAYOUT) scripts/picture/congestion_map.py $(call results,$(COMPACT))/route.guide $(BUILD)/$(COMPACT)/congestion/grt.def \
+	  runs/$(COMPACT)_congestion.png --lef $(firstword $(VIEW_LEFS_asap7)) --layers M2 M3 M4 M5 M6 M7 --adjustment 0.25 \
+	  --report $(BUILD)/$(COMPACT)/flow/reports/asap7/tru/base/congestion_post_recover_power.rpt \
+	  --title "ASAP7 compact at 941 ps, global route: guides per gcell edge over 75% of the tracks (scripts/picture/congestion_map.py)"
 
 # Cells by kind on both kits, synthesized and final, and the combinational cells of some register groups
 CELL_GROUPS := u_interp.product u_interp.timed_sample u_interp.select_coef u_coef_table.value \
