@@ -532,7 +532,7 @@ signoff: eco-src grade-src gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7
 	$(MAKE) checks CHECK_STAGE=fast
 	$(MAKE) checks CHECK_STAGE=compact
 	$(MAKE) hold-buffers-$(FAST) path-classes power-corners-$(FAST)
-	$(MAKE) hold-buffers-$(COMPACT) power-corners-$(COMPACT)
+	$(MAKE) hold-buffers-$(COMPACT) power-corners-$(COMPACT) port-skew-$(COMPACT)
 	$(MAKE) path-classes PATH_CLASS_LEVEL=$(COMPACT) PATH_CLASS_SDC=$(SDC_$(COMPACT))
 	$(MAKE) views
 
