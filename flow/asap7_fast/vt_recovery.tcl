@@ -19,7 +19,7 @@ set fast_corner [lindex $::env(CORNERS) end]
 # resistances are those that the sign-off extraction sets, and the technology's own values come back
 # afterwards, so that later stages extract as before.
 set tech [ord::get_db_tech]
-set signoff_cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+source $::env(TRU_ROOT)/flow/asap7/signoff_cuts.tcl
 set own_cuts {}
 dict for {name ohms} $signoff_cuts {
   set layer [$tech findLayer $name]
