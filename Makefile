@@ -453,7 +453,8 @@ port-report:
 	$(foreach kit,$(KITS),$(call port_registers,$(kit),$(call results,$(kit))/6_final.odb,$(BUILD)/$(kit)/final/tru.spef,$(call view_libs_$(kit),$(firstword $(VIEW_CORNERS_$(kit)))),$(REPORTS)/port_registers_$(kit).txt) && ) true
 
 # Full sign-off of release 1.0 and revision 1.1 on both kits and of the 833 ps grade, one level at a time, then the project's own
-# checks on the final netlists of each and the grade's bounds of release 1.3. A release passes SIGNOFF_FLAGS=--release.
+# checks on the final netlists of each, the grade's bounds of release 1.3 and its cut resistances against sign-off's extraction.
+# A release passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 signoff: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2-eco1 gds-$(FAST)
 	signoff run signoff/tru_asap7.toml $(SIGNOFF_FLAGS)
@@ -464,7 +465,14 @@ signoff: gds-asap7 gds-sg13g2 eco-asap7 eco-sg13g2 synth-asap7-eco1 synth-sg13g2
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) checks CHECK_STAGE=eco1
 	$(MAKE) checks CHECK_STAGE=fast
-	$(MAKE) hold-buffers-$(FAST) path-classes power-corners-$(FAST)
+	$(MAKE) hold-buffers-$(FAST) path-classes power-corners-$(FAST) signoff-cuts
+
+# The cut resistances that the grade's VT recovery extracts with, against the extraction scripts that a sign-off
+# run of the grade recorded. CUTS_RECORD may point at the parasitics folder of another run.
+CUTS_RECORD ?= $(BUILD)/signoff/tru_$(FAST)/parasitics
+.PHONY: signoff-cuts
+signoff-cuts:
+	tclsh scripts/signoff_cuts.tcl flow/asap7/signoff_cuts.tcl $(CUTS_RECORD)
 
 # Worst slack of the grade's path classes at the slow and fast corners, timed in OpenSTA with the grade's
 # constraints on the sign-off command's own export and extraction. PATH_CLASS_LEVEL=asap7 times release 1.0's layout the same way, as
@@ -489,7 +497,9 @@ path-classes:
 # with sign-off's extraction. The flow's side is the router's own timer, on that extraction (timer) and on its
 # estimates at global route with the flow's wire values (rc) and with the kit's extraction rules as well (rules).
 # Setup is timed at SS and hold at FF, one corner a session, and scan_en is left free, as in the flow, so that
-# the scan data pins are timed. Then the clock insertion at FF with the chip's slowest clock pin transition.
+# the scan data pins are timed. A fourth side (recovery) times the routed DEF in OpenSTA on the extraction that
+# the VT recovery wrote, after the cut resistances are checked against sign-off's extraction script, which lies
+# beside its SPEF. Then the clock insertion at FF with the chip's slowest clock pin transition.
 # ESTIMATE_RESULTS, ESTIMATE_DEF and ESTIMATE_SPEF may point at another build of the grade.
 ESTIMATE_RESULTS ?= $(call results,$(FAST))
 ESTIMATE_DEF ?= $(BUILD)/$(FAST)/final/tru.def
@@ -505,6 +515,7 @@ estimate_transition = TRU_LIBS="$(strip $(call view_libs_asap7,FF))" TRU_LEFS="$
 .PHONY: estimate-table-$(FAST)
 estimate-table-$(FAST):
 	rm -rf $(ESTIMATE_OUT) && mkdir -p $(ESTIMATE_OUT)
+	tclsh scripts/signoff_cuts.tcl flow/asap7/signoff_cuts.tcl $(ESTIMATE_SPEF)
 	@$(foreach corner,SS FF,\
 	  ($(call estimate_env,$(corner),signoff) TRU_LEFS="$(VIEW_LEFS_asap7)" TRU_DEF=$(ESTIMATE_DEF) \
 	    TRU_SPEF=$(ESTIMATE_SPEF)/$(corner).spef openroad -no_init -exit $(estimate_slacks) > $(ESTIMATE_OUT)/signoff_$(corner).log 2>&1; \
@@ -517,10 +528,13 @@ estimate-table-$(FAST):
 	    $(call estimate_tail,$(ESTIMATE_OUT)/rc_$(corner).log)) && \
 	  ($(call estimate_env,$(corner),rules) TRU_ODB=$(ESTIMATE_RESULTS)/5_1_grt.odb TRU_RC=$(ROOT)/flow/asap7/rc.tcl \
 	    TRU_ESTIMATES=$(ROOT)/tools/estimates.tcl $(call layout_report,$(estimate_slacks),$(ESTIMATE_OUT)/rules_$(corner).log); \
-	    $(call estimate_tail,$(ESTIMATE_OUT)/rules_$(corner).log)) && ) true
+	    $(call estimate_tail,$(ESTIMATE_OUT)/rules_$(corner).log)) && \
+	  ($(call estimate_env,$(corner),recovery) TRU_LEFS="$(VIEW_LEFS_asap7)" TRU_DEF=$(ESTIMATE_DEF) \
+	    TRU_SPEF=$(ESTIMATE_RESULTS)/vt_recovery.spef openroad -no_init -exit $(estimate_slacks) > $(ESTIMATE_OUT)/recovery_$(corner).log 2>&1; \
+	    $(call estimate_tail,$(ESTIMATE_OUT)/recovery_$(corner).log)) && ) true
 	python3 scripts/estimate_table/table.py --out $(ESTIMATE_OUT) \
 	  --signoff $(ESTIMATE_OUT)/signoff_SS.tsv $(ESTIMATE_OUT)/signoff_FF.tsv \
-	  $(foreach flow,timer rc rules,--flow $(flow) $(ESTIMATE_OUT)/$(flow)_SS.tsv $(ESTIMATE_OUT)/$(flow)_FF.tsv)
+	  $(foreach flow,timer rc rules recovery,--flow $(flow) $(ESTIMATE_OUT)/$(flow)_SS.tsv $(ESTIMATE_OUT)/$(flow)_FF.tsv)
 	grep -v set_driving_cell constraints/$(FAST)/func.sdc > $(ESTIMATE_OUT)/model.sdc
 	@($(estimate_transition) TRU_SDC=constraints/$(FAST)/func.sdc TRU_STEP=own \
 	  openroad -no_init -exit scripts/estimate_table/clock_transition.tcl > $(ESTIMATE_OUT)/clock_pins.log 2>&1; \

@@ -233,11 +233,12 @@ under `build/`.
 | `make grade-src` | the grade's copy of the sources: revision 1.1's copy with `grade2/*.patch` applied, in `build/grade2/src` |
 | `make power-breakdown-asap7_fast`, `make power-breakdown-test` | read power at TT over the grade's window by unit and class on the sign-off extraction (`runs/asap7_fast_power_breakdown.rst`); the same on seven bad inputs, each of which must fail |
 | `make hold-buffers-asap7_fast` | the grade's hold buffers by path class, failing over 700 or with one on a path under 50 ps of setup |
-| `make estimate-table-asap7_fast` | the grade's endpoint slack in the flow's timing at global route against sign-off's on the routed layout, by path class, with the flow's wire values and with the kit's extraction rules, and the clock insertion with a 60 ps clock pin transition (`runs/asap7_fast_estimates.rst`) |
+| `make estimate-table-asap7_fast` | the grade's endpoint slack in the flow's timing at global route against sign-off's on the routed layout, by path class, with the flow's wire values and with the kit's extraction rules, then on the VT recovery's extraction after its cut resistances are checked, and the clock insertion with a 60 ps clock pin transition (`runs/asap7_fast_estimates.rst`) |
+| `make signoff-cuts` | the cut resistances that the VT recovery extracts with (`flow/asap7/signoff_cuts.tcl`) against the extraction script of the grade's last sign-off run, failing on any layer that differs or is missing; `CUTS_RECORD` names another run's parasitics folder |
 | `make views` | hand-off views of all five levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports and the read-back of each, then the comparison of each revision's views with the release's, and the grade's footprint against release 1.0's LEF, which must hold the same size and pins |
 | `make readback-LEVEL`, `make readback-test-LEVEL` | the read-back alone; on fifteen faulty copies of the views, each of which must fail |
 | `make footprint-test` | the footprint comparison on eight faulty copies of release 1.0's LEF, each of which must fail, and one with other obstructions, which must pass |
-| `make signoff` | both revisions of both kits and the 833 ps grade to GDS, the sign-off command on each of the five levels, then the own checks on the final netlists of both revisions and the grade, and the grade's bounds of release 1.3; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both revisions of both kits and the 833 ps grade to GDS, the sign-off command on each of the five levels, then the own checks on the final netlists of both revisions and the grade, the grade's bounds of release 1.3 and its cut resistances; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make checks CHECK_STAGE=final`, `CHECK_STAGE=eco1`, `CHECK_STAGE=fast` | scan shift, four-state reset, idle power, SLVT share and the CORDIC holding register; on the grade the scan trace also holds each spare flop to its chain |
 | `make check-spares-test CHECK_STAGE=fast` | the grade's scan check on six copies of its netlist, each with one spare flop broken, each of which must fail |
 | `make eco-release-revision` | the revision test of the patched bench on the release RTL, which must read bits 25:24 of `EST_FREQ` as zero |
