@@ -14,7 +14,7 @@ them) and once with the kit's extraction rules read on top
 How the table is made
 ---------------------
 
-``make estimate-table-asap7_fast`` times one layout of the grade in nine
+``make estimate-table-asap7_fast`` times one layout of the grade in eleven
 sessions, each with one corner loaded, setup at SS and hold at FF:
 
 ============  =====================================================  ===========================
@@ -26,6 +26,7 @@ rc            the database after repair at global route, estimates   the router'
               from the global routes with the flow's wire values
 rules         as rc, with the kit's extraction rules read after      the router's own
               the wire values
+recovery      routed DEF, the VT recovery's extraction               OpenSTA (``openroad``)
 ============  =====================================================  ===========================
 
 Every session reads ``constraints/asap7_fast/func.sdc`` after the parasitics
@@ -39,7 +40,8 @@ slack than sign-off. The classes are those of ``make path-classes``, with the
 data inputs apart from the scan ports, the paths from ``clk`` into ``aclk``
 (status crossings), the scan data pins and each CORDIC stage added. The "timer"
 side is not part of the flow. It separates what the router's timer adds from
-what its wires add.
+what its wires add. The "recovery" side was added later and is described in
+its own section below.
 
 We ran it on release 1.2's build of the grade (commit eac63c3), with
 ``ESTIMATE_RESULTS``, ``ESTIMATE_DEF`` and ``ESTIMATE_SPEF`` pointing at that
@@ -226,6 +228,87 @@ hold, every endpoint                   12 ps         5 ps
 hold, data inputs in addition          15 ps         15 ps
 =====================================  ============  ===========
 
+The VT recovery's extraction
+----------------------------
+
+The grade's VT recovery extracts the routed wires itself, after detailed
+routing, and judges every swap on that extraction. It must use the cut
+resistances that sign-off extracts with, because the kit gives none. The
+technology LEF states no resistance on any cut layer, the extraction rules hold
+wire tables only, and the database holds 0 ohm for every cut. In release 1.3
+the values were typed into the recovery script. They now stand in
+``flow/asap7/signoff_cuts.tcl``, which the recovery reads, and which any other
+ASAP7 level that runs the recovery reads as well:
+
+======  ========  ==========================================================
+layer   ohm/cut   source
+======  ========  ==========================================================
+V0      0         the database's value, since the technology LEF states none
+V1-V3   17.2      the platform's ``set_layer_rc -via`` (1.72E-02 kohm)
+V4-V5   11.8      the platform's ``set_layer_rc -via`` (1.18E-02 kohm)
+V6-V7   8.2       the platform's ``set_layer_rc -via`` (8.20E-03 kohm)
+V8      6.3       the platform's ``set_layer_rc -via`` (6.30E-03 kohm)
+V9      6.3       none in the platform, sign-off gives it the value of V8
+======  ========  ==========================================================
+
+All ten are the values that the sign-off command's extraction script (recorded
+in ``build/signoff/LEVEL/parasitics/SS.tcl``) sets before it extracts.
+``make signoff-cuts`` reads that script from the grade's last sign-off run and
+the project's file, and fails on a layer that is missing on either side or has
+another value. ``make signoff`` runs it after the sign-off command, and the
+estimate table runs it first on the script that lies beside ``ESTIMATE_SPEF``.
+On a fresh extraction of release 1.3's grade it printed::
+
+    SS.tcl: layer, flow, sign-off (ohm)
+      V0      0.0    0.0
+      V1     17.2   17.2
+      ...
+      V9      6.3    6.3
+    CUTS PASS: the 10 cut layers of flow/asap7/signoff_cuts.tcl as in SS.tcl
+
+The check compares the values only. Whether the extraction that uses them
+agrees with sign-off's is shown by the recovery side of the table, which times
+the routed DEF in OpenSTA on the SPEF that the recovery wrote
+(``vt_recovery.spef`` in the flow's results). Only the parasitics differ from
+the sign-off side. We ran the table on the build of commit 9488f51, whose
+routed DEF is byte for byte release 1.3's, with ``ESTIMATE_SPEF`` at a fresh
+extraction by the sign-off command (``--only parasitics``). It took 5 min 47 s.
+To see what a wrong set of cuts would look like, we also extracted the final
+database with every cut at 0 ohm, in a session of the router of its own, and
+ran the recovery side on that SPEF. With the project's cuts the same session
+gives the recovery's SPEF again, to 0.1 fF on every net and to 0.01 ohm on all
+but three. Flow minus sign-off in ps, on the near-critical endpoints as above:
+
+========================  =======  =====  =====  =====  ======  =====  =====
+recovery side             setup n  mean   p95    max    hold n  p95    max
+========================  =======  =====  =====  =====  ======  =====  =====
+cuts of the project file  949      -4.8   -0.2   +0.1   3781    +1.0   +2.4
+every cut at 0 ohm        808      -2.2   +5.7   +8.1   3774    +1.3   +4.9
+========================  =======  =====  =====  =====  ======  =====  =====
+
+With the project's cuts, sign-off reads no near-critical endpoint more than
+0.1 ps worse in setup than the recovery (a ``scan_en`` path into
+``u_cordic.stage_z[0][5]``), and at most 2.4 ps worse in hold
+(``u_interp.select_coef[0][12]``), which the recovery's 5 ps hold margin
+covers. Without the cuts, sign-off reads up to 8.1 ps less setup slack than the
+recovery would have, so a cut value lost from the file would show in this line.
+The cuts carry about 60% of the resistance: the nets sum to 6.34 Mohm with
+them and 2.54 Mohm without.
+
+The recovery side is not zero, because the router extracts with its own
+extractor. On the same wires its nets sum to 6.34 Mohm against sign-off's
+6.47 Mohm, but to 20.49 pF against 18.38 pF, and it keeps 99,595 coupling
+capacitors where sign-off keeps 294,642. The extra capacitance makes the
+recovery pessimistic in setup (a mean of -2.4 ps over every endpoint, -7.7 ps
+on the accumulator update) and slightly optimistic in hold (+0.3 ps).
+
+The new file is an input of both ASAP7 layouts, so both were built again, and
+neither changed. After ``make gds-asap7_fast`` and ``make gds-asap7`` the routed
+DEFs, netlists and SPEFs of the grade and of release 1.0 are byte for byte
+those of release 1.3's build, as is the recovery's own SPEF, and the GDS files
+differ only in their time stamps. The same build of the parent commit gave the
+same DEF.
+
 Bad inputs
 ----------
 
@@ -252,6 +335,19 @@ from the script:
   endpoint``. With an empty file: ``holds no endpoint``.
 * The clock insertion step with a transition file that names ``clk`` alone:
   ``ESTIMATE TABLE FAIL: ... gives no transition for every clock``.
+* ``make signoff-cuts`` with ``CUTS_RECORD`` at copies of the recorded
+  extraction script with V6 at 8.3 ohm, with V9 left out, and with the line of
+  cut resistances removed, and at an empty folder. It failed with ``differ on
+  V6``, ``differ on V9``, ``sets the cut resistances in no line that this check
+  reads`` and ``no extraction script``, and without a sign-off run of the
+  grade in the build folder it failed the same way. The estimate table stops
+  at the same check on the copy without V9.
+* The check on copies of the project's file without V0, with V4 at 11.9 ohm,
+  with a missing brace, and on a file that does not exist: ``differ on V0``,
+  ``differ on V4``, ``missing close-brace`` and ``no file``.
+* ``ESTIMATE_RESULTS`` at a folder with the databases and no
+  ``vt_recovery.spef``: ``ESTIMATE TABLE FAIL: no SPEF
+  .../vt_recovery.spef`` in the first recovery session.
 
 What was not checked
 --------------------
@@ -266,3 +362,14 @@ What was not checked
   it, is open.
 * Hold is judged at FF and setup at SS only, in the functional mode with
   ``scan_en`` free. The shift mode's own constraints were not timed.
+* On release 1.3's build the VT recovery moves 2,418 cells to LVT after global
+  route, so the rc and rules sides time another netlist than sign-off. There
+  they read near-critical setup up to 77.5 ps better than sign-off, which
+  measures the swaps more than the estimates. Their figures above come from
+  release 1.2's build, which had no recovery, and we have not repeated them.
+* The recovery side times in OpenSTA, while the recovery itself times with the
+  router's timer, whose own part the timer side shows. The recovery's
+  extraction was not timed with the router's timer in the table.
+* The cut check reads the one line in which the sign-off command's script sets
+  the cut resistances. A version of the command that sets them in another way
+  fails the check, which must then be changed.
