@@ -572,20 +572,24 @@ path-classes:
 # the scan data pins are timed. A fourth side (recovery) times the routed DEF in OpenSTA on the extraction that
 # the VT recovery wrote, after the cut resistances are checked against sign-off's extraction script, which lies
 # beside its SPEF. Then the clock insertion at FF with the chip's slowest clock pin transition.
-# ESTIMATE_RESULTS, ESTIMATE_DEF and ESTIMATE_SPEF may point at another build of the grade.
-ESTIMATE_RESULTS ?= $(call results,$(FAST))
-ESTIMATE_DEF ?= $(BUILD)/$(FAST)/final/tru.def
-ESTIMATE_SPEF ?= $(BUILD)/signoff/tru_$(FAST)/parasitics
-ESTIMATE_OUT ?= $(BUILD)/$(FAST)/estimate_table
-estimate_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TRU_SCAN_FREE=1 TRU_SDC=$(ROOT)/constraints/$(FAST)/func.sdc \
+# estimate-table-asap7_compact makes the same table for the compact derivative with its own constraints.
+# ESTIMATE_RESULTS, ESTIMATE_DEF and ESTIMATE_SPEF may point at another build of the level.
+ESTIMATE_LEVEL ?= $(FAST)
+ESTIMATE_RESULTS ?= $(call results,$(ESTIMATE_LEVEL))
+ESTIMATE_DEF ?= $(BUILD)/$(ESTIMATE_LEVEL)/final/tru.def
+ESTIMATE_SPEF ?= $(BUILD)/signoff/tru_$(ESTIMATE_LEVEL)/parasitics
+ESTIMATE_OUT ?= $(BUILD)/$(ESTIMATE_LEVEL)/estimate_table
+ESTIMATE_SDC = $(call level_sdc,$(ESTIMATE_LEVEL))
+estimate_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TRU_SCAN_FREE=1 TRU_SDC=$(ROOT)/$(ESTIMATE_SDC) \
 	TRU_LIBS="$(strip $(call view_libs_asap7,$(1)))" TRU_CORNER=$(1) TRU_CHECK=$(if $(filter SS,$(1)),setup,hold) \
 	TRU_OUT=$(ESTIMATE_OUT)/$(2)_$(1).tsv
 estimate_tail = code=$$?; grep -h -e "ESTIMATE TABLE" -e "^Error" $(1); exit $$code
 estimate_slacks = scripts/estimate_table/slacks.tcl
 estimate_transition = TRU_LIBS="$(strip $(call view_libs_asap7,FF))" TRU_LEFS="$(VIEW_LEFS_asap7)" TRU_DEF=$(ESTIMATE_DEF) \
 	TRU_SPEF=$(ESTIMATE_SPEF)/FF.spef TRU_CORNER=FF TRU_TRANSITIONS=$(ESTIMATE_OUT)/clock_pins.txt
-.PHONY: estimate-table-$(FAST)
-estimate-table-$(FAST):
+.PHONY: estimate-table-$(FAST) estimate-table-$(COMPACT)
+estimate-table-$(COMPACT): ESTIMATE_LEVEL := $(COMPACT)
+estimate-table-$(FAST) estimate-table-$(COMPACT):
 	rm -rf $(ESTIMATE_OUT) && mkdir -p $(ESTIMATE_OUT)
 	tclsh scripts/signoff_cuts.tcl flow/asap7/signoff_cuts.tcl $(ESTIMATE_SPEF)
 	@$(foreach corner,SS FF,\
@@ -607,8 +611,8 @@ estimate-table-$(FAST):
 	python3 scripts/estimate_table/table.py --out $(ESTIMATE_OUT) \
 	  --signoff $(ESTIMATE_OUT)/signoff_SS.tsv $(ESTIMATE_OUT)/signoff_FF.tsv \
 	  $(foreach flow,timer rc rules recovery,--flow $(flow) $(ESTIMATE_OUT)/$(flow)_SS.tsv $(ESTIMATE_OUT)/$(flow)_FF.tsv)
-	grep -v set_driving_cell constraints/$(FAST)/func.sdc > $(ESTIMATE_OUT)/model.sdc
-	@($(estimate_transition) TRU_SDC=constraints/$(FAST)/func.sdc TRU_STEP=own \
+	grep -v set_driving_cell $(ESTIMATE_SDC) > $(ESTIMATE_OUT)/model.sdc
+	@($(estimate_transition) TRU_SDC=$(ESTIMATE_SDC) TRU_STEP=own \
 	  openroad -no_init -exit scripts/estimate_table/clock_transition.tcl > $(ESTIMATE_OUT)/clock_pins.log 2>&1; \
 	  $(call estimate_tail,$(ESTIMATE_OUT)/clock_pins.log))
 	@($(estimate_transition) TRU_SDC=$(ESTIMATE_OUT)/model.sdc TRU_STEP=ramp TRU_CLOCK_TRANSITION_NS=$(CLOCK_TRANSITION_asap7) \
