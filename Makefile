@@ -441,7 +441,7 @@ congestion-map-$(COMPACT): gds-$(COMPACT)
 	$(call layout_out,$(call results,$(COMPACT))/5_1_grt.odb,$(BUILD)/$(COMPACT)/congestion/grt.def,$(BUILD)/$(COMPACT)/congestion/grt.v)
 	$(PYTHON_KLAYOUT) scripts/picture/congestion_map.py $(call results,$(COMPACT))/route.guide $(BUILD)/$(COMPACT)/congestion/grt.def \
 	  runs/$(COMPACT)_congestion.png --lef $(firstword $(VIEW_LEFS_asap7)) --layers M2 M3 M4 M5 M6 M7 --adjustment 0.25 \
-	  --report $(BUILD)/$(COMPACT)/flow/reports/asap7/tru/base/congestion_post_recover_power.rpt \
+	  --report $(BUILD)/$(COMPACT)/flow/reports/asap7/tru/base/congestion_post_repair_timing.rpt \
 	  --title "ASAP7 compact at 941 ps, global route: guides per gcell edge over 75% of the tracks (scripts/picture/congestion_map.py)"
 
 # Cells by kind on both kits, synthesized and final, and the combinational cells of some register groups
