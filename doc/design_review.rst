@@ -555,3 +555,94 @@ cycles, ``rst_n`` in mid-job opens both gates, ``scan_en`` opens both in shift,
 and a gate enable held at one changes no port, so only an assertion on the
 enable sees it. The review also noted that the run record's 746 BUFx2 and 371
 BUFx4 make 1,117 hold buffers, not the 1,118 that the README gave.
+
+Seventh round: compact derivative
+---------------------------------
+
+The plan of release 1.4 (specification, Compact derivative) was reviewed once,
+by reading, against the requirements and the whole plan. It found five points.
+The plan was fixed for four, and one was answered without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - The plan said the derivative's locked limits were release 1.0's at
+       941 ps, which read as keeping the release's die width (87.844 um) and
+       60% starting utilization beside the slot. A 95.0 by 50.0 um die then
+       fails the width goal, and at 2,850 / 4,152 um2 = 68.6% the floorplan
+       check fails against 60%. No outline in the slot can start at 60%.
+     - high
+     - The release outline stays the requirement of the release levels. The
+       derivative's own lock file holds the slot (area at most 4,750.0 um2,
+       width at most 95.0 um, height at most 50.0 um), and the floorplan
+       check holds each level to its own outline, utilization and aspect.
+     - The lock and goals checks of ``tru_asap7_compact`` and ``make
+       check-asap7_compact`` in CI. The check was seen to fail with the
+       derivative's figures on release 1.0's placement (die, utilization and
+       aspect) and on a copy with a wider die.
+       Result on commit a18edeb: die 94.986 by 49.95 um, 4,744.6 um2, the
+       goals pass, and the floorplan check passes at 68.9% starting
+       utilization and 1.992:1.
+   * - CD-2
+     - The clock tree goal "port registers within 30 ps of the mean arrival"
+       passes ADC port registers at the mean less 20 ps and formatter port
+       registers at the mean plus 20 ps, a 40 ps skew against a 30 ps limit,
+       and up to 60 ps at the goal's edges.
+     - medium
+     - The goal is the skew itself, the latest arrival less the earliest
+       over all port registers of a clock, at most 30 ps, after the tree and
+       again on the routed layout.
+     - ``make port-skew-asap7_compact``, which ``make signoff`` runs, on the
+       tree's database with the flow's estimates and on the routed one with
+       its SPEF. It fails over the bound (seen at 1 ps), with ideal clocks,
+       and for a clock with no port registers.
+       Result on commit a18edeb: 5.3 and 3.6 ps after the tree, 7.3 and
+       3.8 ps routed (``clk`` and ``aclk``).
+   * - CD-3
+     - A layout with 2.0% drop on VDD passes the command's 3% limit, though
+       it leaves the chip 1.0% instead of 2.0%. The share was a figure in the
+       integration notes, not a bar.
+     - medium
+     - The level's configuration holds the drop to the block's 1.0% share.
+       A second ``[limits]`` entry is refused by ``signoff validate``, since
+       the locked file already sets the limit, so the share is a goal on the
+       command's worst-rail drop figure. The released levels take theirs the
+       same way (1.0% on ASAP7, 0.67% on SG13G2), which changes no layout.
+       Port-register skew stays with the project's own report (CD-2).
+     - The goals check of every level.
+       Result on commit a18edeb: 0.41% on VDD and 0.48% on VSS for the
+       derivative; the other levels are in the release record.
+   * - CD-4
+     - Taken from release 1.0, the spare flops would be non-scan flops, and
+       the derivative's first metal-only change would repeat revision 1.1's
+       one-register departure from full scan.
+     - low
+     - Spare cells and stitching are the grade's: scan spare flops on the
+       ``clk`` chains, kept from repair after the last stitch.
+     - The grade's scan check on the derivative (``make checks
+       CHECK_STAGE=compact``), which holds every spare flop to its chain,
+       and ``make check-spares-test`` for its bad copies.
+       Result on commit a18edeb: all 24 spare flops in the ``clk`` chains,
+       scan shift passes through every chain.
+   * - CD-5
+     - The plan gave the grade's 20,757 cells and 2,921 um2 beside release
+       1.0's 61.1%, without saying which were synthesized and which final,
+       so the 80% final fill could not be checked.
+     - low
+     - The plan labels each figure, and the specification derives the
+       derivative's again from its first synthesis.
+     - The floorplan check's utilization and the run records' area figures.
+       Result on commit a18edeb: 2,855.3 um2 synthesized (68.9% of the
+       core), 3,316.4 um2 final (80.4%).
+
+The review also checked without a fault the pin counts and spans, the core of
+90.9 by 45.7 um, the port budgets, the power target (4.88 pJ a cycle at
+941 ps is 5.19 mW) and the expected drop, since the derivative's read power
+per core area is below the grade's and its M9 straps are 18% shorter.

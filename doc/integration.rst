@@ -651,6 +651,116 @@ the chip:
 
 Release 1.2 of the grade stays buildable from its commit, eac63c3.
 
+Compact derivative
+------------------
+
+The compact derivative is the block for the next nearline controller's slot,
+at most 95.0 by 50.0 um. It runs ``clk`` at 941 ps and ``aclk`` at 1.882 ns
+with release 1.0's clock relation, allowance, transition and port budgets,
+so a chip that takes release 1.0's clock and interfaces takes it unchanged.
+Its function is the grade's: revision 1.1's clamp flag and revision bit in
+``EST_FREQ[25:24]`` and release 1.3's unit clock gates, with every bench
+figure as before. It is a footprint of its own, on the sign-off level
+``tru_asap7_compact``, and ``make views`` writes its views into
+``build/asap7_compact/views``: GDS, LEF, the Liberty view of each corner,
+netlist, SPEF and the SDC of both modes, read back by ``make
+readback-asap7_compact`` (``reports/readback.txt``). The figures below come
+from the build of commit a18edeb.
+
+Size and pins
+~~~~~~~~~~~~~
+
+===========================  ===============================================
+die                          94.986 x 49.95 um, 4,744.6 um2
+core                         2.052 to 92.934 um by 2.16 to 47.79 um
+pins, west (M4)              ``clk`` at 24.975 um, the middle of the edge,
+                             and the 16 ADC bits spread over 2.5 to 24.0 um
+                             and 26.0 to 47.5 um, bit order as release 1.0
+pins, east (M4)              the 22 detector pins spread over 2.5 to 47.5 um
+pins, north (M5)             171 pins at a 0.497 um step from 5.25 to 89.74 um,
+                             formatter, ``rst_n``, ``aclk``, ``aresetn``,
+                             then the AXI4-Lite slave, as release 1.0
+pins, south (M5)             the 17 scan pins
+signal layers                M1 to M7, grid on M8 and M9, nothing left free
+                             above the block
+===========================  ===============================================
+
+The pin order along each edge is release 1.0's, and each pin stands at the
+same share of its edge, so a floorplan that abuts the ADC on the west edge and
+the detector on the east edge keeps its wiring order. The pin coordinates
+differ from release 1.0's with the die's size.
+
+Clocks
+~~~~~~
+
+The ``aclk`` tree starts with one BUFx12f at its pin, as on the grade. The
+insertion delay, with the SPEF's wires and nominal delays
+(``clock_insertion_CORNER.txt``), counts 2,447 ``clk`` registers, 24 of them
+spare flops, and 1,404 ``aclk`` registers:
+
+========  ====================================  ====================================
+corner    ``clk`` earliest, mean, latest        ``aclk`` earliest, mean, latest
+========  ====================================  ====================================
+SS        159.6, 171.1, 182.8 ps                178.4, 191.6, 207.0 ps
+TT        116.7, 125.2, 133.4 ps                130.8, 139.1, 149.7 ps
+FF        92.5, 99.2, 106.6 ps                  102.9, 109.3, 118.4 ps
+========  ====================================  ====================================
+
+The mean insertion at SS is 33 ps later than release 1.0's on ``clk`` and
+13 ps later on ``aclk``, and the Liberty views carry it. The port
+registers of each clock lie within 7.3 ps (``clk``) and 3.8 ps (``aclk``) of
+each other on the routed layout (``make port-skew-asap7_compact``), so the
+chip can treat each clock pin as one sink with the mean above.
+
+Power and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+Read power over the sign-off window, 1,500 to 12,500 ns of the workload at
+941 ps (``make power-corners-asap7_compact``):
+
+===========  ==========  ===========  ==========  ==========  ============
+corner       internal    switching    leakage     total       release 1.0
+===========  ==========  ===========  ==========  ==========  ============
+SS, 100 C    2.619 mW    1.654 mW     294.2 uW    4.567 mW    6.525 mW
+TT, 25 C     3.010 mW    2.157 mW     31.4 uW     5.199 mW    7.524 mW
+FF, 0 C      3.931 mW    2.832 mW     17.4 uW     6.781 mW    9.758 mW
+===========  ==========  ===========  ==========  ==========  ============
+
+Sign-off reads 5.116 mW at TT with its own extraction, against its goal of
+5.2 mW. Idle takes 8.46% of read power. For a thermal budget the derivative
+takes 6.78 mW at FF, 30% less than release 1.0, since the unit gates stop the
+CORDIC and the estimator while tracking.
+
+The grid keeps the release's pitch and widths: 17 M9 straps a net, 1.6 um
+wide at a 5.4 um pitch, VDD at x = 5.752 + 5.4 k um and VSS at
+x = 3.052 + 5.4 k um (k = 0 to 16), and four M8 straps a net joining them.
+The chip feeds each M9 strap at both ends, 0.8 um in from the end: VDD at
+y = 2.951 and 47.030 um, VSS at y = 2.920 and 46.999 um, 34 feed points a
+net. From those points the block's own drop is 0.41% on VDD and 0.48% on VSS,
+so the chip must hold its drop to them within 2.0%, as for release 1.0. The
+straps are 18% shorter than release 1.0's, which had 15 VDD and 16 VSS straps.
+
+What differs from release 1.0 for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====================================================
+view              derivative against release 1.0
+================  =====================================================
+LEF               new size, pin coordinates and straps, same pin names,
+                  edges and order
+GDS, netlist      a new layout, take them
+SPEF              new, take it
+Liberty           new timing at every corner, with the derivative's
+                  insertion delays, take all three
+SDC, both modes   the release's clocks and budgets, unchanged
+function          the grade's: ``EST_FREQ[25:24]`` read the clamp flag
+                  and revision bit, as revision 1.1
+scan              full scan, with the 24 spare flops in the ``clk``
+                  chains (490, 490, 490, 490 and 487 flops on ``clk``,
+                  468 each on ``aclk``), so a later metal-only change
+                  keeps full scan
+================  =====================================================
+
 What was not checked
 --------------------
 
