@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# The test command: the model and bench checks, and each kit and the 833 ps grade through placement,
-# side by side. The flow's stage targets must run in order, so each layout's make runs serially. The
+# The test command: the model and bench checks, and each kit, the 833 ps grade and the compact derivative
+# through placement, side by side. The flow's stage targets must run in order, so each layout's make runs serially. The
 # function checks of the release and of revision 1.1 are independent sign-off runs, and go two at a time.
-# Revision 1.1's sources are patched first, since several jobs read them.
+# Revision 1.1's and the grade's sources are patched first, since several jobs read them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 make eco-src > build/ci/eco_src.log 2>&1 || { cat build/ci/eco_src.log; echo "FAIL eco-src"; exit 1; }
+make grade-src > build/ci/grade_src.log 2>&1 || { cat build/ci/grade_src.log; echo "FAIL grade-src"; exit 1; }
 
 make -j2 THREADS=4 ci-function > build/ci/function.log 2>&1 &
 function_job=$!
@@ -16,10 +17,12 @@ make THREADS=4 ci-sg13g2 > build/ci/sg13g2.log 2>&1 &
 sg13g2_job=$!
 make THREADS=4 ci-asap7_fast > build/ci/asap7_fast.log 2>&1 &
 fast_job=$!
+make THREADS=4 ci-asap7_compact > build/ci/asap7_compact.log 2>&1 &
+compact_job=$!
 
 passed=0
 failed=0
-for part in function:$function_job asap7:$asap7_job sg13g2:$sg13g2_job asap7_fast:$fast_job; do
+for part in function:$function_job asap7:$asap7_job sg13g2:$sg13g2_job asap7_fast:$fast_job asap7_compact:$compact_job; do
   name=${part%%:*}
   if wait "${part##*:}"; then
     passed=$((passed + 1))
