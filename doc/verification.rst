@@ -1231,3 +1231,49 @@ run of the sign-off command passed the bench with the new tests, gatesim,
 coverage (98.8% of lines, 99.1% of branches) and mutants (29 of 30, 20 of 20
 in control logic; the survivor is the revision's ``~burst_empty`` mutant) on
 ``tru_asap7_fast`` (``runs/release_1.3.rst``).
+
+Compact derivative
+------------------
+
+The compact derivative (level ``tru_asap7_compact``) is a new ASAP7 layout at
+941 ps whose design description lists the grade's files, ``build/grade2/src``,
+unchanged: the same RTL, testbench, model and cases, byte for byte, with no
+patch of its own. Only the clock differs, so the sign-off command runs the
+twelve bench runs at 0.941 ns on the RTL (``bench``) and on the derivative's
+synthesized and routed netlists (``gatesim``), with coverage and mutants on the
+same RTL. The full sign-off run of the kept layout (commit a18edeb) passed all
+three, with 1.9607 timed samples a cycle, a handoff of 20 cycles and a wake of
+2, 98.8% of lines and 99.1% of branches, and 29 of 30 mutants (20 of 20 in
+control logic, the survivor the revision's ``~burst_empty``).
+
+CI relies on that sameness. It runs the grade's bench, coverage and mutants
+(at 833 ps) and takes the derivative through global placement, equivalence
+with the grade's RTL, early sign-off and its floorplan check, but not through
+the bench at 941 ps, which ``make signoff`` runs.
+
+``make checks CHECK_STAGE=compact`` runs our own checks on the derivative's
+routed netlist as on the grade's, with its clock and constraints from
+``designs/tru_asap7_compact.json``: scan trace and shift with the spare-flop
+rules, four-state reset, idle power, SLVT share (at most 6%) and the CORDIC
+holding register. On the kept layout all passed: 3,851 scan flops in 8 chains
+with the 24 spare flops in the ``clk`` chains, idle at 8.46% of read power and
+SLVT at 0.81% of the final cells. ``make check-spares-test
+CHECK_STAGE=compact`` failed all six broken copies of its netlist, each for its
+own fault.
+
+The derivative's bounds are scripts of ours, each of which fails over its
+bound: ``make hold-buffers-asap7_compact`` (at most 700, none on a path under
+50 ps of setup), ``make path-classes PATH_CLASS_LEVEL=asap7_compact
+PATH_CLASS_SDC=constraints/asap7/func.sdc`` (every class at +10 ps of setup at
+SS and met hold at FF), ``make power-corners-asap7_compact`` (leakage at SS at
+most 400 uW) and ``make port-skew-asap7_compact`` (port-register skew at most
+30 ps after the tree and routed). ``make signoff`` runs them all. The hold
+buffer report failed on attempt 1's layout (28 buffers on such paths), and the
+skew report with a bound of 1 ps.
+
+``make check-asap7_compact`` holds the derivative to its own outline (94.986 by
+49.95 um), starting utilization (68.9%, within 1.5 points), core aspect
+(1.99:1) and a placed utilization of at most 81%, with the pin sides, chains
+and layers of every level. Run with the derivative's figures on release 1.0's
+placement it failed on the die, the utilization and the aspect, and on a copy
+with a wider die on the die alone.
