@@ -99,3 +99,38 @@ seed 11    pass     0.1 0.3-0.5 1.3 2.0-2.5 3.2-3.5 4.1 4.3-4.5 5.2-5.5 6.0-6.5 
 =========  =======  ===============================================================
 
 As before, no single run saw the whole die.
+
+Compact derivative, release 1.4
+-------------------------------
+
+The derivative's die of 94.986 by 49.95 um is cut into 50 windows (10 columns
+of 9.50 um by 5 rows of 9.99 um), of which each draw takes 36. On the kept
+layout (commit a18edeb) the default draw of the full sign-off run and seeds 2,
+3 and 4 together left window 0.3, the west edge above the ``clk`` pin. Seeds
+5, 6, 7 and 11 were started side by side and all ran to the end; seeds 6, 7
+and 11 took that window. Every draw passed with no judged marker, and together
+they took 50 of 50 windows (``scripts/drc_windows/windows.py --die 94.986
+49.95``, exit 0).
+
+=========  =======  ===============================================================
+draw       result   windows, column.row
+=========  =======  ===============================================================
+default    pass     1.0 1.3 2.0-2.4 3.0-3.4 4.0 4.2-4.4 5.2-5.4 6.0-6.4 7.0-7.3
+                    8.0-8.4 9.0 9.3 9.4
+seed 2     pass     0.0 1.0 1.1 1.4 2.0 2.1 2.4 3.0-3.4 4.0-4.4 5.0-5.4 6.0-6.2
+                    7.0 7.1 7.3 8.0-8.3 9.1-9.4
+seed 3     pass     0.2 0.4 1.0 1.2-1.4 2.0 2.3 2.4 3.0 3.2 3.3 4.1 4.2 4.4 5.1-5.4
+                    6.0-6.4 7.0-7.3 8.0-8.3 9.1-9.4
+seed 4     pass     0.1 0.2 0.4 1.0 1.3 1.4 2.0 2.3 3.2-3.4 4.0-4.3 5.0-5.2 5.4
+                    6.0-6.3 7.1-7.4 8.0-8.4 9.0 9.1 9.3 9.4
+seed 5     pass     0.0 0.4 1.0-1.4 2.2 2.4 3.1-3.4 4.1-4.3 5.0 5.2-5.4 6.0-6.4
+                    7.0 7.2-7.4 8.0-8.4 9.1 9.4
+seed 6     pass     0.2 0.3 1.1 1.2 1.4 2.0 2.2-2.4 3.0-3.4 4.0 4.2 4.3 5.0 5.2-5.4
+                    6.0-6.4 7.0 7.1 7.3 7.4 8.0-8.4 9.0
+seed 7     pass     0.0-0.3 1.0-1.2 2.1 2.3 2.4 3.0-3.4 4.0-4.4 5.1-5.3 6.0 6.2-6.4
+                    7.2-7.4 8.1 8.3 8.4 9.0-9.2
+seed 11    pass     0.0 0.1 0.3 0.4 1.3 2.0-2.4 3.0 3.2 3.3 4.0-4.4 5.1-5.4 6.0-6.4
+                    7.1 7.4 8.0-8.4 9.2 9.4
+=========  =======  ===============================================================
+
+No single run saw the whole die.

@@ -7,15 +7,16 @@ steers a two-lane, eight-tap polyphase interpolator, which hands one or two
 10-bit timed samples a cycle to the detector. It also finds the sync mark in
 read sectors and the servo address mark, Gray track ID and A to D bursts in servo
 wedges, and has an AXI4-Lite register port. One SystemVerilog RTL is hardened
-flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns, and a
-second ASAP7 speed grade runs it at 833 ps in the same footprint.
+flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns, a
+second ASAP7 speed grade runs it at 833 ps in the same footprint, and a compact
+ASAP7 derivative at 941 ps fits the next controller's 95.0 by 50.0 um slot.
 
 <img src="runs/asap7_layout.png" alt="ASAP7 layout" width="420">
 
 ## Status
 
-Two revisions of the block are signed off on both kits, and a second speed
-grade on ASAP7.
+Two revisions of the block are signed off on both kits, a second speed grade
+on ASAP7, and a compact derivative on ASAP7.
 
 * Release 1.0 is commit 75e9194 (`runs/release_1.0.rst`).
 * Revision 1.1 is release 1.0 with two read-only bits added to `EST_FREQ`: bit
@@ -44,6 +45,17 @@ grade on ASAP7.
   leakage at SS from 493 to 367 uW (specification, Power recovery; run records
   `runs/asap7_fast_power_attempt1.rst` to `attempt3.rst`). Release 1.2's grade
   stays buildable from its commit, eac63c3.
+* Release 1.4 adds the compact derivative for the next nearline controller's
+  slot of at most 95.0 by 50.0 um: the grade's source copy, unchanged, at the
+  941 ps release's clocks, budgets and constraints, as a new layout of 94.986
+  by 49.95 um (4,744.6 um2 against the release's 5,261.8) with the pins on the
+  same edges in the same order. It starts at 68.9% and ends at 80.4%
+  utilization, its spare flops are scan flops in the `clk` chains, and it
+  keeps release 1.3's power recovery: 5.12 mW of read power against a goal of
+  5.2 mW. Its sign-off level is `tru_asap7_compact` with locked limits of its
+  own, and the floorplan check holds each level to its own outline
+  (specification, Compact derivative; run records
+  `runs/asap7_compact_attempt1.rst` and `attempt2.rst`).
 
 Release 1.3 is commit 203ced0 (`runs/release_1.3.rst`), release 1.2 commit
 eac63c3 (`runs/release_1.2.rst`) and release 1.1 commit 75d5f9b
@@ -106,20 +118,34 @@ What is open or unchecked:
   gates around it are untested (doc/integration.rst, Revision 1.1).
 * Density rules and metal fill were not run on IHP. Hold at the ports is read
   from the Liberty views in the read-back, not from a chip around the block.
-* The sign-off command's RTL comparison rests 319 (ASAP7), 315 (SG13G2) and
-  352 (the grade) of about 11,600 compare points, the interpolator's timed
+* The sign-off command's RTL comparison rests 319 (ASAP7), 315 (SG13G2),
+  352 (the grade) and 343 (the derivative) of about 11,600 compare points, the interpolator's timed
   samples, on 64 random runs of 20,000 cycles. The placed netlists are proved equal to the RTL by the
   equivalence step.
 * The locked limits of the 941 ps levels have no budget for the scan ports in
   `func` and none for the functional ports in `shift`. The project's
-  configurations add them. The grade's locked limits have both.
+  configurations add them. The grade's and the derivative's locked limits
+  have both.
 * Three terms of the unit gates' enables (the CORDIC's `hold_valid` and
   `clk_reset`, the estimator's `est_job_valid`) are covered by other terms, so
   no test and no assertion sees them dropped (verification document, Unit
   clock gates). The estimator's `clk_reset` term shows at the pins only when
   `rst_n` comes with the estimator idle; elsewhere only its assertion sees it.
-* The model test of the drain fix runs only on the grade's copy of the model
-  (`python3 -m pytest -q build/grade2/src/model`), which CI does not run.
+* The model test of the drain fix stands in the grade's patch, since revision
+  1.1's locked test patch appends to the same file, so it runs on the grade's
+  copy of the model alone (`python3 -m pytest -q build/grade2/src/model`, in
+  CI since release 1.4).
+* The compact derivative keeps +7.1 ps of hold at FF, at the ADC input
+  `adc_sample1[0]`, and 1.6% of its read power goal (5.116 mW against 5.2).
+  At global route 27 gcell edges exceed the capacity that the 0.25 layer
+  adjustment leaves by one track each, all with free tracks, in the
+  coefficient table (`runs/asap7_compact_congestion.png`). Detailed routing
+  ended clean.
+* CI takes the compact derivative through global placement, equivalence,
+  early sign-off and its floorplan check, and relies on the grade's bench,
+  coverage and mutant runs for its function, since its RTL, bench, model and
+  cases are the grade's files byte for byte. Its bench at 941 ps runs in
+  `make signoff`.
 * The grade's read-back keeps 4 ps of hold at `s_axi_rready` at the chip's
   60 ps clock transition, after 5 ps of extra hold at the AXI inputs.
 * Mutants that the sign-off command proves or sets aside as equivalent in one
@@ -149,30 +175,35 @@ release 1.3 build reproduced byte for byte: sign-off figures from its
 hold-buffers-asap7_fast`. Release 1.2's grade had 8.54 mW, +33.1 ps, +11.6 ps,
 1,117 hold buffers (the README gave the 1,118 that repair inserted), 11.85%
 SLVT and 493 uW of leakage at SS (`runs/release_1.2.rst`).
+The derivative's column comes from the build of commit a18edeb: sign-off
+figures from its `--record` run, idle power and SLVT share from `make checks
+CHECK_STAGE=compact`, leakage from `make power-corners-asap7_compact`, hold
+buffers from `make hold-buffers-asap7_compact` and the port-register skew, on
+the routed layout, from `make port-skew-asap7_compact`.
 
-| target | limit | ASAP7 1.0 | ASAP7 1.1 | SG13G2 1.0 | SG13G2 1.1 | ASAP7 833 ps, 1.3 |
-|---|---|---|---|---|---|---|
-| clock `clk` | 941 ps / 5.71 ns; 833 ps for the grade | 941 ps | 941 ps | 5.71 ns | 5.71 ns | 833 ps |
-| setup slack, slow corner, both modes | >= 0; +10 ps for the grade | +32.2 ps | +32.2 ps | +0.387 ns | +0.261 ns | +16.4 ps |
-| hold slack, fast corner, both modes | >= 0 | +11.0 ps | +11.0 ps | +0.050 ns | +0.050 ns | +9.9 ps |
-| timing exceptions on the timing loop | none | none | none | none | none | none |
-| timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 | 1.9607 | 1.9607 | 1.9607 |
-| handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 | 20 | 20 | 20 |
-| wake, read gate to first sample pair | <= 4 cycles | 2 | 2 | 2 | 2 | 2 |
-| idle power against sustained read | <= 18% / 14% | 6.17% | 6.17% | 6.19% | 6.19% | 8.99% |
-| static IR drop, worst rail | <= 3% / 2%; block's share 1.0% / 0.67% | 0.56% | 0.56% | 0.035% | 0.035% | 0.53% |
-| SLVT cells | <= 32%; 6% for the grade | 3.64% | 3.64% | no SLVT | no SLVT | 3.69% |
-| DRC, LVS, router markers | 0 | 0 | 0 | 0 (extra rules included) | 0 (extra rules included) | 0 |
-| port-register skew | 5% or 30 ps / 2% or 300 ps | 6.0 ps | 6.0 ps | 59 ps | 59 ps | 6.2 ps |
-| die area (outline frozen with the RTL) | <= 5,262.0 / 798,840 um2 | 5,261.8 um2 | 5,261.8 um2 | 798,835 um2 | 798,835 um2 | 5,261.8 um2 |
-| starting utilization | 60% / 58%; 62.5% for the grade | 61.1% | 61.1% | 58.7% | 58.7% | 62.7% |
-| cells, synthesized and placed (planned size) | about 20,000 and 22,000 / 27,000 and 31,000 | 20,012 and 21,959 | 20,014 and 21,959 | 27,150 and 30,819 | 27,297 and 30,819 | 20,757 and 22,241 |
-| cells added, removed, moved or resized by the change | 0 | | 0 | | 0 |  |
-| nets routed again by the change | as rewired | | 29 | | 26 |  |
-| hold buffers | 700 for the grade | 689 | 689 | 117 | 117 | 382 |
-| spare cells, not in the counts above | | 144 gates, 24 flops, 168 ties | 11 of them used | 312 gates, 48 flops, 360 ties | 10 of them used | 144 gates, 24 scan flops, 168 ties |
-| sustained-read power, typical corner | 6.8 mW for the grade | 7.42 mW | 7.42 mW | 32.9 mW | 32.9 mW | 5.86 mW |
-| leakage at SS, 100 C | 400 uW for the grade | | | | | 367 uW |
+| target | limit | ASAP7 1.0 | ASAP7 1.1 | SG13G2 1.0 | SG13G2 1.1 | ASAP7 833 ps, 1.3 | ASAP7 compact, 1.4 |
+|---|---|---|---|---|---|---|---|
+| clock `clk` | 941 ps / 5.71 ns; 833 ps for the grade | 941 ps | 941 ps | 5.71 ns | 5.71 ns | 833 ps | 941 ps |
+| setup slack, slow corner, both modes | >= 0; +10 ps for the grade and the derivative | +32.2 ps | +32.2 ps | +0.387 ns | +0.261 ns | +16.4 ps | +18.8 ps |
+| hold slack, fast corner, both modes | >= 0 | +11.0 ps | +11.0 ps | +0.050 ns | +0.050 ns | +9.9 ps | +7.1 ps |
+| timing exceptions on the timing loop | none | none | none | none | none | none | none |
+| timed samples a cycle at +2.0% | >= 1.95 | 1.9607 | 1.9607 | 1.9607 | 1.9607 | 1.9607 | 1.9607 |
+| handoff, last preamble sample to tracking | <= 22 cycles | 20 | 20 | 20 | 20 | 20 | 20 |
+| wake, read gate to first sample pair | <= 4 cycles | 2 | 2 | 2 | 2 | 2 | 2 |
+| idle power against sustained read | <= 18% / 14% | 6.17% | 6.17% | 6.19% | 6.19% | 8.99% | 8.46% |
+| static IR drop, worst rail | <= 3% / 2%; block's share 1.0% / 0.67% | 0.56% | 0.56% | 0.035% | 0.035% | 0.53% | 0.48% |
+| SLVT cells | <= 32%; 6% for the grade and the derivative | 3.64% | 3.64% | no SLVT | no SLVT | 3.69% | 0.81% |
+| DRC, LVS, router markers | 0 | 0 | 0 | 0 (extra rules included) | 0 (extra rules included) | 0 | 0 |
+| port-register skew | 5% or 30 ps / 2% or 300 ps; 30 ps for the derivative | 6.0 ps | 6.0 ps | 59 ps | 59 ps | 6.2 ps | 7.3 ps |
+| die area (outline frozen with the RTL; the slot for the derivative) | <= 5,262.0 / 798,840 um2; 4,750.0 um2 for the derivative | 5,261.8 um2 | 5,261.8 um2 | 798,835 um2 | 798,835 um2 | 5,261.8 um2 | 4,744.6 um2 |
+| starting utilization | 60% / 58%; 62.5% for the grade, 68.9% for the derivative | 61.1% | 61.1% | 58.7% | 58.7% | 62.7% | 68.9% |
+| cells, synthesized and placed (planned size) | about 20,000 and 22,000 / 27,000 and 31,000 | 20,012 and 21,959 | 20,014 and 21,959 | 27,150 and 30,819 | 27,297 and 30,819 | 20,757 and 22,241 | 20,130 and 21,963 |
+| cells added, removed, moved or resized by the change | 0 | | 0 | | 0 | | |
+| nets routed again by the change | as rewired | | 29 | | 26 | | |
+| hold buffers | 700 for the grade and the derivative | 689 | 689 | 117 | 117 | 382 | 416 |
+| spare cells, not in the counts above | | 144 gates, 24 flops, 168 ties | 11 of them used | 312 gates, 48 flops, 360 ties | 10 of them used | 144 gates, 24 scan flops, 168 ties | 144 gates, 24 scan flops, 168 ties |
+| sustained-read power, typical corner | 6.8 mW for the grade, 5.2 mW for the derivative | 7.42 mW | 7.42 mW | 32.9 mW | 32.9 mW | 5.86 mW | 5.12 mW |
+| leakage at SS, 100 C | 400 uW for the grade and the derivative | | | | | 367 uW | 294 uW |
 
 Revision 1.1's synthesized count is that of the patched RTL synthesized again,
 which the sign-off command proves equal to the revision's layout; the layout
@@ -211,7 +242,7 @@ outcome.
 | `model/` | the bit-accurate Python reference model, the case generator and the model tests |
 | `tests/cases/` | stimulus and expected outputs written by `model/gen_cases.py` |
 | `constraints/` | the SDC of each kit and mode (`func`, `shift`), and the 833 ps grade's functional SDC |
-| `flow/` | layout configuration and Tcl of each kit: floorplan, pins, grid, scan, clock tree, repair and feed points; `flow/asap7_fast/` holds the grade's settings over ASAP7's |
+| `flow/` | layout configuration and Tcl of each kit: floorplan, pins, grid, scan, clock tree, repair and feed points; `flow/asap7_fast/` holds the grade's settings over ASAP7's, and `flow/asap7_compact/` the compact derivative's |
 | `scripts/` | the project's own checks, the CI script and build helpers |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the design description of each level for the sign-off command |
@@ -230,28 +261,32 @@ under `build/`.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model tests, the bench with coverage and mutants on all four 941 ps levels and the 833 ps grade, the release revision check, and each kit and the grade through global placement with equivalence, early sign-off and the floorplan and scan check |
+| `scripts/ci.sh` | the test command: model tests, the bench with coverage and mutants on all four 941 ps levels and the 833 ps grade, the release revision check, and each kit, the grade and the compact derivative through global placement with equivalence, early sign-off and the floorplan and scan check |
 | `make gds-asap7`, `make gds-sg13g2` | release 1.0: synthesis to GDS |
 | `make eco-asap7`, `make eco-sg13g2` | revision 1.1: the metal-only change on a copy of the routed release database, to GDS, netlist and SPEF |
 | `make eco-src` | the copy of the sources with `eco/*.patch` applied, in `build/eco1/src` |
 | `make gds-asap7_fast` | speed grade 2: the grade's sources synthesized at 833 ps and laid out to GDS in release 1.0's footprint |
+| `make gds-asap7_compact` | the compact derivative: the grade's sources synthesized at 941 ps and laid out to GDS in the 94.986 by 49.95 um die |
+| `make hold-buffers-asap7_compact`, `make power-corners-asap7_compact`, `make port-skew-asap7_compact` | the derivative's bounds: at most 700 hold buffers and none on a path under 50 ps of setup, leakage at SS at most 400 uW, port-register skew of each clock at most 30 ps after the tree and on the routed layout |
+| `make estimate-table-asap7_compact`, `make congestion-map-asap7_compact` | the estimate table on the derivative's layout (`runs/asap7_compact_estimates.rst`); the global route's demand per gcell against the tracks, with the router's report framed |
+| `make check-LEVEL` | the floorplan and scan check of a placed level against its own outline, utilization, aspect, pin sides, chains and layers |
 | `make path-classes` | the grade's worst slack per path class at SS and FF on the sign-off command's extraction, failing under +10 ps of setup or negative hold; `PATH_CLASS_LEVEL=asap7` times release 1.0's layout the same way |
 | `make grade-src` | the grade's copy of the sources: revision 1.1's copy with `grade2/*.patch` applied, in `build/grade2/src` |
 | `make power-breakdown-asap7_fast`, `make power-breakdown-test` | read power at TT over the grade's window by unit and class on the sign-off extraction (`runs/asap7_fast_power_breakdown.rst`); the same on seven bad inputs, each of which must fail |
 | `make hold-buffers-asap7_fast` | the grade's hold buffers by path class, failing over 700 or with one on a path under 50 ps of setup |
 | `make estimate-table-asap7_fast` | the grade's endpoint slack in the flow's timing at global route against sign-off's on the routed layout, by path class, with the flow's wire values and with the kit's extraction rules, then on the VT recovery's extraction after its cut resistances are checked, and the clock insertion with a 60 ps clock pin transition (`runs/asap7_fast_estimates.rst`) |
 | `make signoff-cuts` | the cut resistances that the VT recovery extracts with (`flow/asap7/signoff_cuts.tcl`) against the extraction script of the grade's last sign-off run, failing on any layer that differs or is missing; `CUTS_RECORD` names another run's parasitics folder |
-| `make views` | hand-off views of all five levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports and the read-back of each, then the comparison of each revision's views with the release's, and the grade's footprint against release 1.0's LEF, which must hold the same size and pins |
+| `make views` | hand-off views of all six levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode, with the integration notes' reports and the read-back of each, then the comparison of each revision's views with the release's, and the grade's footprint against release 1.0's LEF, which must hold the same size and pins |
 | `make readback-LEVEL`, `make readback-test-LEVEL` | the read-back alone; on fifteen faulty copies of the views, each of which must fail |
 | `make footprint-test` | the footprint comparison on eight faulty copies of release 1.0's LEF, each of which must fail, and one with other obstructions, which must pass |
-| `make signoff` | both revisions of both kits and the 833 ps grade to GDS, the sign-off command on each of the five levels, then the own checks on the final netlists of both revisions and the grade, the grade's bounds of release 1.3 and its cut resistances; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make checks CHECK_STAGE=final`, `CHECK_STAGE=eco1`, `CHECK_STAGE=fast` | scan shift, four-state reset, idle power, SLVT share and the CORDIC holding register; on the grade the scan trace also holds each spare flop to its chain |
+| `make signoff` | both revisions of both kits, the 833 ps grade and the compact derivative to GDS, the sign-off command on each of the six levels, then the own checks on the final netlists of both revisions, the grade and the derivative, the bounds of the grade and the derivative, their cut resistances, and `make views`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make checks CHECK_STAGE=final`, `CHECK_STAGE=eco1`, `CHECK_STAGE=fast`, `CHECK_STAGE=compact` | scan shift, four-state reset, idle power, SLVT share and the CORDIC holding register; on the grade the scan trace also holds each spare flop to its chain |
 | `make check-spares-test CHECK_STAGE=fast` | the grade's scan check on six copies of its netlist, each with one spare flop broken, each of which must fail |
 | `make eco-release-revision` | the revision test of the patched bench on the release RTL, which must read bits 25:24 of `EST_FREQ` as zero |
 | `make eco-slack-KIT` | slack at the endpoints that revision 1.1 changes, before and after |
 | `make power-corners`, `make power-corners-asap7_fast` | sustained-read power and leakage at every corner; each fails unless tracking covers the level's power window, and the grade's over 400 uW of leakage at SS |
 | `make power-window-test-LEVEL` | the same with the window moved 200 ns either way, each of which must fail |
 | `make port-report`, `make hold-buffers-KIT`, `make cell-kinds` | port register distances and slack, hold buffers by path class, cells by kind, from the final layouts |
-| `make pictures` | the layout pictures in `runs/`, from the final GDS, the pictures of revision 1.1's change, and the grade's placement by unit |
+| `make pictures` | the layout pictures in `runs/`, from the final GDS, the pictures of revision 1.1's change, and the placement by unit of the grade and the derivative |
 
 `.ci/run` installs pytest and NumPy and runs the test command.
