@@ -16,6 +16,23 @@ tru_asap7,setup_slack_ns,0.032202
 tru_asap7,synth_cells,20012
 tru_asap7,timed_endpoints,15614
 tru_asap7,wire_length_um,106628
+tru_asap7_compact,bench_handoff_cycles,20
+tru_asap7_compact,bench_idle_end_ns,5040.94
+tru_asap7_compact,bench_idle_start_ns,1276.94
+tru_asap7_compact,bench_timed_per_cycle,1.9607
+tru_asap7_compact,bench_wake_cycles,2
+tru_asap7_compact,cell_area_um2,3316.41
+tru_asap7_compact,core_area_um2,4146.95
+tru_asap7_compact,die_area_um2,4744.55
+tru_asap7_compact,excepted_endpoints,0
+tru_asap7_compact,exceptions,2
+tru_asap7_compact,hold_slack_ns,0.00706
+tru_asap7_compact,period_ns,0.941
+tru_asap7_compact,power_mw,5.11573
+tru_asap7_compact,setup_slack_ns,0.018778
+tru_asap7_compact,synth_cells,20130
+tru_asap7_compact,timed_endpoints,15670
+tru_asap7_compact,wire_length_um,105299
 tru_asap7_eco1,bench_handoff_cycles,20
 tru_asap7_eco1,bench_idle_end_ns,5040.94
 tru_asap7_eco1,bench_idle_start_ns,1276.94
