@@ -14,7 +14,8 @@ import statistics
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from white_view import white_view
 
 parser = argparse.ArgumentParser()
 parser.add_argument("guides", help="route.guide of the global route")
@@ -185,16 +186,7 @@ if arguments.title:
     top.shapes(text_layer).insert(db.DText(arguments.title, db.DTrans(db.DVector(left, high + row_height * 0.3)),
                                            text_size, 0))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-font", "1")
-view.set_config("apply-text-trans", "true")
-view.set_config("default-text-size", str(text_size))
-view.set_config("text-color", "#000000")
-view.show_layout(layout, False)
-view.max_hier()
+view = white_view(layout, text_size)
 # Dither pattern 0 is solid and 1 is hollow
 styles = {band_layers[index]: (colour, 0, 0) for index, (_, _, colour) in enumerate(bands)}
 styles[frame_layer] = (0x000000, 1, 2)

@@ -13,7 +13,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from white_view import white_view
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
@@ -177,16 +178,7 @@ if arguments.title:
     top.shapes(text_layer).insert(db.DText(arguments.title, db.DTrans(db.DVector(die[0], die[3] + row * 0.4)),
                                            text_size, 0))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-font", "1")
-view.set_config("apply-text-trans", "true")
-view.set_config("default-text-size", str(text_size))
-view.set_config("text-color", "#000000")
-view.show_layout(layout, False)
-view.max_hier()
+view = white_view(layout, text_size)
 styles = {layer_of[unit]: (colour_of[unit], 0) for unit in layer_of}
 styles[outline_layer] = (0x000000, 0)
 styles[pin_layer] = (0x000000, 0)
