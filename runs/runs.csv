@@ -93,3 +93,14 @@ release_1.3_sg13g2,2026-12-21,203ced0,sg13g2,signoff,0.387,0.0,0.05,0,0,30819,51
 release_1.3_asap7_eco1,2026-12-21,203ced0,asap7,signoff,0.0322,0.0,0.011,0,0,21959,3362.1,"release 1.3 run, clean checkout, --release: SIGNOFF PASS, DEF equal to release 1.1; mutants 29 of 30"
 release_1.3_sg13g2_eco1,2026-12-21,203ced0,sg13g2,signoff,0.261,0.0,0.05,0,0,30819,515157,"release 1.3 run, clean checkout, --release: SIGNOFF PASS, DEF equal to release 1.1; mutants 29 of 30, load_clamp in the drain proved equivalent this draw"
 release_1.3_asap7_fast,2026-12-21,203ced0,asap7,signoff,0.0164,0.0,0.0099,0,0,22577,3375.5,"release 1.3 run, clean checkout, --release: SIGNOFF PASS with the goals, DEF equal to the build of 232a8ef; power 5.859 mW; mutants 29 of 30; the grade's bounds passed on a second call after a Makefile fix"
+compact_attempt1_grt,2026-12-21,2bb6056,asap7,global route,0.0162,0.0,,18,,,3334.6,"compact derivative, release's arrangement in the 94.986 x 49.95 um die at density 0.80: 18 gcell edges 1 track over the adjusted capacity, all with free tracks; flow's setup at 5 ps margin"
+compact_pad1_grt,2026-12-21,2bb6056,asap7,global route,,,,513,,,,"scratch: coefficient table registers padded 1 site: 513 edges over adjusted capacity (559 tracks), rejected"
+compact_pad2_grt,2026-12-21,2bb6056,asap7,global route,,,,52,,,,"scratch: coefficient table registers padded 2 sites: 52 edges over adjusted capacity, rejected"
+compact_attempt1,2026-12-21,1a90112,asap7,signoff,0.0195,0.0,0.0118,0,0,22164,3335.4,"full sign-off: 27 passed, record only missing; 5.137 mW; 617 hold buffers, 28 on lane-1 coefficient selects under 50 ps of setup, padded by the combined repair after global route"
+compact_attempt2,2026-12-21,a18edeb,asap7,signoff,0.0188,0.0,0.0071,0,0,21963,3316.4,"repair after global route in a hook, hold with the 50 ps guard on missed endpoints only: 416 hold buffers, none under 50 ps; 5.116 mW, drop 0.48%; kept"
+release_1.4_asap7,2026-12-21,710fc3c,asap7,signoff,0.0322,0.0,0.011,0,0,21959,3362.1,"release 1.4 run, clean checkout, one command, --release: SIGNOFF PASS, DEF equal to release 1.3; drop goal 1.0% met at 0.56%"
+release_1.4_sg13g2,2026-12-21,710fc3c,sg13g2,signoff,0.387,0.0,0.05,0,0,30819,515157,"release 1.4 run, clean checkout, one command, --release: SIGNOFF PASS, DEF equal to release 1.3; drop goal 0.67% met at 0.035%; mutants 30 of 30"
+release_1.4_asap7_eco1,2026-12-21,710fc3c,asap7,signoff,0.0322,0.0,0.011,0,0,21959,3362.1,"release 1.4 run, clean checkout, one command, --release: SIGNOFF PASS, DEF equal to release 1.3"
+release_1.4_sg13g2_eco1,2026-12-21,710fc3c,sg13g2,signoff,0.261,0.0,0.05,0,0,30819,515157,"release 1.4 run, clean checkout, one command, --release: SIGNOFF PASS, DEF equal to release 1.3"
+release_1.4_asap7_fast,2026-12-21,710fc3c,asap7,signoff,0.0164,0.0,0.0099,0,0,22577,3375.5,"release 1.4 run, clean checkout, one command, --release: SIGNOFF PASS with the goals, DEF equal to release 1.3; bounds pass"
+release_1.4_asap7_compact,2026-12-21,710fc3c,asap7,signoff,0.0188,0.0,0.0071,0,0,21963,3316.4,"release 1.4 run, clean checkout, one command, --release: SIGNOFF PASS with the goals, DEF equal to the build of a18edeb; 5.116 mW, drop 0.48%; bounds, port skew and views pass"

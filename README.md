@@ -57,25 +57,24 @@ on ASAP7, and a compact derivative on ASAP7.
   (specification, Compact derivative; run records
   `runs/asap7_compact_attempt1.rst` and `attempt2.rst`).
 
-Release 1.3 is commit 203ced0 (`runs/release_1.3.rst`), release 1.2 commit
-eac63c3 (`runs/release_1.2.rst`) and release 1.1 commit 75d5f9b
-(`runs/release_1.1.rst`). On a clean checkout beside the locked files,
-`make -j2 THREADS=6 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with
-the release bars and nothing open on all five levels, `tru_asap7`,
-`tru_sg13g2`, `tru_asap7_eco1`, `tru_sg13g2_eco1` and `tru_asap7_fast`, the
-lock, record and goals checks included, in 56 minutes after the layouts had
-been built from the RTL. The project's own checks passed on the final netlists
-of both revisions and of the grade, and so did the grade's bounds of release
-1.3 (hold buffers, path classes, leakage), which that run first stopped on by a
-fault of the Makefile and which ran again on the same build once it was fixed
-(the release record says how). `make views` then built the hand-off views of
-all five levels, their read-back passed, revision 1.1's LEF equals release
-1.0's, and the grade's LEF equals release 1.0's byte for byte. The release and
-revision levels reproduced release 1.2 byte for byte in DEF, and the grade's
-DEF equals that of the build of commit 232a8ef that the figures below come
-from. Nothing stands in `signoff/pending`. Later commits add the release
-record, sign-off excerpts, documents and this README, and change no input of
-the layouts or of the sign-off.
+Release 1.4 is commit 710fc3c (`runs/release_1.4.rst`), release 1.3 commit
+203ced0, release 1.2 commit eac63c3 and release 1.1 commit 75d5f9b (their
+records in `runs/`). On a clean checkout of commit 710fc3c beside the locked
+files, the one command `make -j2 THREADS=6 signoff SIGNOFF_FLAGS=--release`
+built every layout from the RTL and gave SIGNOFF PASS with the release bars and
+nothing open on all six levels, `tru_asap7`, `tru_sg13g2`, `tru_asap7_eco1`,
+`tru_sg13g2_eco1`, `tru_asap7_fast` and `tru_asap7_compact`, the lock, record
+and goals checks included, in 83 minutes. In the same run the project's own
+checks passed on the final netlists of both revisions, the grade and the
+derivative, the bounds of the grade and the derivative passed (hold buffers,
+path classes, leakage, port-register skew, cut resistances), and `make views`
+built the hand-off views of all six levels, whose read-back passed. Revision
+1.1's LEF equals release 1.0's, and the grade's LEF equals release 1.0's byte
+for byte. The release, revision and grade levels reproduced release 1.3 byte
+for byte in DEF, and the derivative's DEF equals that of the build of commit
+a18edeb that its figures below come from. Nothing stands in `signoff/pending`.
+Later commits add the release record, sign-off excerpts, documents and this
+README, and change no input of the layouts or of the sign-off.
 
 Release 1.3 of the grade meets 833 ps with 16.4 ps to spare at SS, on a CORDIC
 stage, and every path class keeps +16 ps or more (`runs/asap7_fast_paths.txt`).
@@ -106,9 +105,10 @@ What is open or unchecked:
 * The chip's grid must keep its own drop to the block's feed points within
   2.0% on ASAP7 and 1.33% on SG13G2, the share the block leaves it. The SG13G2
   figure assumes the chip's TopMetal2 straps every 100 um for each net.
-* The ASAP7 deck runs on 36 of the die's 54 windows in each draw. Five draws
-  passed on the release 1.0 layout and together took every window, and five
-  more did the same on the 833 ps grade's (`runs/drc_windows.rst`). On
+* The ASAP7 deck runs on 36 of the die's 54 windows in each draw (50 on the
+  compact derivative). Five draws passed on the release 1.0 layout and
+  together took every window, five more did the same on the 833 ps grade's,
+  and eight on the compact derivative's (`runs/drc_windows.rst`). On
   revision 1.1 two draws took every window that its changed wires cross. No
   single run checked the whole die.
 * Revision 1.1's flag register is a spare flop, not a scan flop, so the
@@ -149,8 +149,8 @@ What is open or unchecked:
 * The grade's read-back keeps 4 ps of hold at `s_axi_rready` at the chip's
   60 ps clock transition, after 5 ps of extra hold at the AXI inputs.
 * Mutants that the sign-off command proves or sets aside as equivalent in one
-  draw may survive in another. In the release 1.3 run one of 30 survives on
-  every level (29 of 30, bar 85%): `~burst_empty` held at one in burst A's
+  draw may survive in another. In the release 1.4 run one of 30 survives on
+  every level but `tru_sg13g2` (29 of 30, bar 85%): `~burst_empty` held at one in burst A's
   first-bit term, which matters only with a burst length of 0, a burst that
   never ends and is cleared at the next load. `make check-burst-mutant` proves
   that it changes no output of the block from reset with `scan_en` low, and
@@ -165,17 +165,18 @@ What is open or unchecked:
 ## Targets and results
 
 The figures of release 1.0 come from its release build of commit 75e9194
-(`runs/release_1.0.rst`), and the release builds of releases 1.1, 1.2 and 1.3
+(`runs/release_1.0.rst`), and the release builds of releases 1.1 to 1.4
 reproduced them exactly on the release levels. The revision's columns come from
-the release 1.1 build, which releases 1.2 and 1.3 reproduced. The grade's
+the release 1.1 build, which releases 1.2 to 1.4 reproduced. The grade's
 column is release 1.3's, from the build of commit 232a8ef, whose layout the
-release 1.3 build reproduced byte for byte: sign-off figures from its
+release 1.3 and 1.4 builds reproduced byte for byte: sign-off figures from its
 `--record` run, idle power and SLVT share from its own checks, leakage from
 `make power-corners-asap7_fast` and hold buffers from `make
 hold-buffers-asap7_fast`. Release 1.2's grade had 8.54 mW, +33.1 ps, +11.6 ps,
 1,117 hold buffers (the README gave the 1,118 that repair inserted), 11.85%
 SLVT and 493 uW of leakage at SS (`runs/release_1.2.rst`).
-The derivative's column comes from the build of commit a18edeb: sign-off
+The derivative's column comes from the build of commit a18edeb, whose layout
+the release 1.4 build reproduced byte for byte: sign-off
 figures from its `--record` run, idle power and SLVT share from `make checks
 CHECK_STAGE=compact`, leakage from `make power-corners-asap7_compact`, hold
 buffers from `make hold-buffers-asap7_compact` and the port-register skew, on
@@ -219,8 +220,9 @@ build this design from 0.74 times the cells that SG13G2 needs. Paths between
 
 The testbench passes all twelve runs on the RTL and on both netlists of each
 level, coverage reaches 98.8% of lines and 99.0% of branches (99.1% on the
-grade's RTL), and in the release 1.3 run the mutant check caught 29 of 30 in
-the general draw and 20 of 20 in control logic on every level. The grade's
+grade's RTL), and in the release 1.4 run the mutant check caught 29 of 30 in
+the general draw (30 of 30 on `tru_sg13g2`) and 20 of 20 in control logic on
+every level. The grade's
 bench adds four tests for its unit clock gates, and assertions in the RTL check
 each gate's enable in every run. The placed netlists are proved equal to the
 RTL, and each revision's final netlist and the grade's to their patched RTL
