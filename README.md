@@ -74,7 +74,8 @@ for byte. The release, revision and grade levels reproduced release 1.3 byte
 for byte in DEF, and the derivative's DEF equals that of the build of commit
 a18edeb that its figures below come from. Nothing stands in `signoff/pending`.
 Later commits add the release record, sign-off excerpts, documents and this
-README, and change no input of the layouts or of the sign-off.
+README, and give the two picture scripts one shared view; none changes an
+input of the layouts or of the sign-off.
 
 Release 1.3 of the grade meets 833 ps with 16.4 ps to spare at SS, on a CORDIC
 stage, and every path class keeps +16 ps or more (`runs/asap7_fast_paths.txt`).
