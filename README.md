@@ -11,12 +11,12 @@ flat, without macros, on ASAP7 at 941 ps and on IHP SG13G2 at 5.71 ns, a
 second ASAP7 speed grade runs it at 833 ps in the same footprint, and a compact
 ASAP7 derivative at 941 ps fits the next controller's 95.0 by 50.0 um slot.
 
-<img src="runs/asap7_layout.png" alt="ASAP7 layout" width="420">
+<img src="runs/asap7_layout.png" alt="ASAP7 layout" width="420"> <img src="runs/asap7_compact_layout.png" alt="ASAP7 compact derivative layout" width="454">
 
 ## Status
 
 Two revisions of the block are signed off on both kits, a second speed grade
-on ASAP7, and a compact derivative on ASAP7.
+on ASAP7, and a compact derivative on ASAP7. Nothing is open against a target.
 
 * Release 1.0 is commit 75e9194 (`runs/release_1.0.rst`).
 * Revision 1.1 is release 1.0 with two read-only bits added to `EST_FREQ`: bit
@@ -79,6 +79,9 @@ input of the layouts or of the sign-off.
 
 Release 1.3 of the grade meets 833 ps with 16.4 ps to spare at SS, on a CORDIC
 stage, and every path class keeps +16 ps or more (`runs/asap7_fast_paths.txt`).
+The compact derivative meets 941 ps with 18.8 ps to spare, also on a CORDIC
+stage (`runs/asap7_compact_paths.txt`), with its layout, units and congestion
+map in `runs/asap7_compact_*.png`.
 Release 1.2's README said that its layout would meet about 800 ps. That was
 arithmetic on the slack, not a run, and is withdrawn.
 
@@ -88,10 +91,13 @@ falls (commit 1e016cd), and a gate takes `ACQ.skip` and the burst settings once,
 at its edge 2 (commit 1a615b8). The grade's RTL changed once more in release
 1.3, by its own patch (`grade2/rtl.patch`), for the unit clock gates that the
 breakdown of its read power called for; the release and revision RTL are
-untouched. The outline is the one frozen with the RTL, and the locked limits
-hold the die's area to it.
+untouched. The outline of the release levels and the grade is the one frozen
+with the RTL, and their locked limits hold the die's area to it. The compact
+derivative is another product for another slot, so its locked limits hold it
+to the slot instead, and its outline is derived in the specification from its
+first synthesis. Its RTL is the grade's, with no patch of its own.
 
-Since release 1.3 the reference model's drain waits for the estimator's job
+Since release 1.4 the reference model's drain waits for the estimator's job
 and load in `model/` as well, not only in the grade's copy (verification
 document, Unit clock gates). Its cases did not change. Written into an empty
 folder with `python3 model/gen_cases.py --root DIR`, all 54 files of the ten
