@@ -127,6 +127,14 @@ CI (``.ci/run`` from a fresh clone with an empty HOME) passed on this commit,
 5 passed and 0 failed, in 1,513 s at low priority beside the release run, now
 with the derivative through global placement, equivalence, early sign-off and
 its floorplan check.
+It passed again alone on commit d2f839a, whose changes since the release
+commit are records, documents and the picture scripts: 5 passed, 0 failed,
+1,052 s.
+
+Release 1.3 stays buildable from its commit. A clean checkout of 203ced0 built
+its layouts (``make -j3 THREADS=6 gds-asap7 gds-sg13g2 gds-asap7_fast
+eco-asap7 eco-sg13g2``, 120 s), and all five DEFs equal those of the release
+1.3 run byte for byte. Its sign-off was not run again.
 
 Changes since release 1.3
 -------------------------

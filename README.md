@@ -75,7 +75,9 @@ for byte in DEF, and the derivative's DEF equals that of the build of commit
 a18edeb that its figures below come from. Nothing stands in `signoff/pending`.
 Later commits add the release record, sign-off excerpts, documents and this
 README, and give the two picture scripts one shared view; none changes an
-input of the layouts or of the sign-off.
+input of the layouts or of the sign-off. CI passed on the release commit and
+again alone on commit d2f839a (5 passed, 0 failed, 1,052 s). A clean checkout
+of release 1.3's commit still builds its five layouts byte for byte in DEF.
 
 Release 1.3 of the grade meets 833 ps with 16.4 ps to spare at SS, on a CORDIC
 stage, and every path class keeps +16 ps or more (`runs/asap7_fast_paths.txt`).
