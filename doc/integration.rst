@@ -296,14 +296,17 @@ Gates
 
 ``fmt_read_gate`` and ``fmt_servo_gate`` are sampled on ``clk``. The first sample
 pair is captured two edges after a gate is sampled high. A gate that falls starts
-a drain, and results can still appear up to 22 edges after the gate is sampled
+a drain, and results can still appear up to 25 edges after the gate is sampled
 low, so the formatter must keep listening for that long.
 
 A sequence starts only when a gate rises. A gate that rises while the other is
 served is not served when the other falls, and ``gate_conflict`` records the
 overlap, so the formatter must drop it and raise it again for that wedge or
 sector. The same holds for a gate that is still high when an ``rst_n`` reset
-ends. The specification (Drain and gate rules) gives the edges.
+ends. A gate must be first sampled high at least one edge after the other gate
+is sampled low, or it is not served. A gate first sampled high at that same
+edge does not set ``gate_conflict`` either. The specification (Drain and gate
+rules) gives the edges.
 
 Scan
 ----
@@ -318,8 +321,12 @@ leaf buffers, so that few shift links join flops on different leaves.
 In shift mode ``scan_en`` is held high, both clock pins carry the tester's shift
 clock in phase, and every clock gate is opened by ``scan_en`` on its test
 enable. The shift SDC clocks the chains at 10 ns (100 MHz) on ASAP7 and 20 ns
-(50 MHz) on SG13G2, with ``scan_in``, ``scan_en`` and ``scan_out`` timed at half
-the period each way.
+(50 MHz) on SG13G2, with ``scan_in`` and ``scan_out`` timed at half the shift
+period each way. ``scan_en`` is held constant in both modes, at 1 in shift and
+at 0 in functional use, so sign-off does not time it. Its tree is built to
+settle within half a ``clk`` period in the layout flow's functional timing,
+which no sign-off check holds. The tester must allow that settling time between
+a change of ``scan_en`` and the next clock edge.
 
 The lengths are those that the restitching reported (``scan_stitch.txt``). The
 trace of the routed netlist found the same lengths and every scan flop in a

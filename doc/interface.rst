@@ -59,7 +59,8 @@ Registers
 
 Addresses are byte addresses. The two low address bits are ignored, so every
 access reaches a whole word. Unlisted addresses read as zero and ignore writes,
-and read-only registers ignore writes. Every response is OKAY.
+and read-only registers ignore writes. Bits outside the listed fields are not
+stored and read as zero. Every response is OKAY.
 
 The configuration registers and the coefficient table are on ``aclk`` and keep
 their value through ``rst_n``. ``STATUS`` and ``STICKY`` are on the free ``clk``
@@ -101,7 +102,9 @@ write to ``STICKY`` counts only with ``s_axi_wstrb[0]`` set.
 The estimate registers are written one edge before the load, with the clamped
 frequency and the position that the loop is loaded with. They are written even
 when the gate is sampled low just before the load, so that the load itself is
-dropped.
+dropped. That holds for a gate sampled low at edge L-2 or L-1, with the load at
+edge *L*. After an earlier fall the estimate registers, ``EST_FREQ[24]``
+included, keep the previous estimate.
 
 ``STATUS[2:0]`` gives the sequencer's state. With the gate first sampled high
 at edge 0 and the load at edge *L*, the code reads as follows after each edge:
@@ -174,7 +177,7 @@ like the rest of the register, so bit 24 always belongs to the estimate in
 bits 23:0 of the same read. Both bits enter the read data only through the
 accepted read at edge A. An address that the master drives after edge A,
 while ``rvalid`` waits for ``rready``, never changes the data of the pending
-read. A read of any other address returns 0 in bits 24 and 25 as before.
+read. Reads of other registers are unchanged.
 
 Sticky bits
 -----------
@@ -271,3 +274,6 @@ of ``rst_n``           sampled low, so no sequence starts on a sector already un
                        way. A gate first sampled high at L+13 or later wakes as
                        from idle.
 =====================  ============================================================
+
+Each ``rst_n`` pulse acts as above. Pulses whose reset edges meet give one reset,
+from S+5 of the first to L+12 of the last.

@@ -170,13 +170,20 @@ At edge n+5, from ``pos``, ``freq``, ``prop`` and ``integ`` at edge n+4:
 
 Both sums are formed in parallel and one is selected, so phase and frequency
 update in the cycle after the error is registered. A clamp of ``freq'`` sets the
-sticky bit ``freq_clamp``. The loop latency is five edges: a position used at
-edge *n* affects the position at edge n+5. No timing exception is allowed on
-any path of the loop.
+sticky bit ``freq_clamp``. An update counts as clamped when ``freq'`` differs
+from ``freq + integ``, the same rule as for the estimate. With crossed bounds
+every update gives ``FREQ_MAX``, and a sum equal to it is not a clamp. The loop
+latency is five edges: a position used at edge *n* affects the position at
+edge n+5. No timing exception is allowed on any path of the loop.
 
 The hold zeroes both terms, so the loop coasts at the held frequency. Before
 the load, ``pos`` and ``freq`` hold their last values (zero after reset), the
 loop is not tracking and nothing is valid.
+
+The loop updates only while tracking, the last time at edge F+1, with F the
+edge at which the gate is sampled low (Drain and gate rules). From then on
+``pos`` and ``freq``, and so ``LOOP_FREQ``, hold their values, and the terms of
+samples still in flight are dropped.
 
 Preamble estimator
 ------------------
@@ -324,7 +331,9 @@ The job ``x = I >>> 2``, ``y = Q >>> 2`` enters the CORDIC in the cycle after th
 burst's last sample is accumulated. Its magnitude and angle leave on
 ``fmt_burst_mag``, ``fmt_burst_phase`` and ``fmt_burst_index`` with a one-cycle
 ``fmt_burst_valid``, one burst at a time. Bursts that end in the same cycle
-leave in index order.
+leave in index order. The CORDIC takes one burst job a cycle, the lowest index
+first among those waiting, so a result leaves 18 edges after its last bit is at
+the slice stage, plus one edge for each burst job taken before it.
 
 The loop holds from bit ``BURST_OFFSET_A`` to the end of the gate, so it coasts
 through the burst field. A ``BURST_LENGTH`` of 0 gives no burst at all, and the
@@ -338,7 +347,7 @@ When the gate's port register samples the gate low at edge F, tracking ends at
 edge F+1 and ``fmt_tracking`` falls with it. The samples selected at F+1 are the
 last to enter the interpolator. Work already in flight finishes. The last timed
 samples leave on ``det_*`` at F+4, a mark or track ID completed by them leaves
-at F+5, and a burst job in the CORDIC leaves on ``fmt_burst_*`` at most 22 edges
+at F+5, and a burst job in the CORDIC leaves on ``fmt_burst_*`` at most 25 edges
 after F. A burst whose window is not complete by then is dropped.
 
 The clock branches close only when all of these are clear:
@@ -361,14 +370,17 @@ the edge at which the slice registers hold the bit that completes a mark,
 ``fmt_sync_found`` or ``fmt_sam_found`` is at the pins at m+1. The servo numbers
 bits at m+1 from the slice registers. ``fmt_track_id`` leaves one edge after
 bit 19 is at the slice stage, and a burst result 18 edges after its last bit
-is. The hold is set one edge after bit ``BURST_OFFSET_A`` is at the slice stage
-and is cleared at the next load.
+is, plus one edge for each job ahead of it. The hold is set one edge after bit
+``BURST_OFFSET_A`` is at the slice stage and is cleared at the next load.
 
 If both gates are high, the gate that rose first is served, the servo gate wins
 a tie, and the sticky bit ``gate_conflict`` is set. A gate that is not served
 is ignored until it falls. That holds for a gate that rises while the other is
 served, even if it is still high when the served gate falls and when the drain
-ends. For example, a servo gate raised at edge 0 during a read whose gate falls
+ends. A gate first sampled high at edge F, the edge at which the served gate is
+sampled low, counts as rising while the other is served. It is ignored until it
+falls, and it does not set ``gate_conflict``, because the two port registers
+never hold one together. For example, a servo gate raised at edge 0 during a read whose gate falls
 at edge 10 starts nothing, and that wedge is lost. The formatter must drop the
 servo gate and raise it again, and ``gate_conflict`` tells it what happened. We
 chose this over starting the waiting gate after the drain, because by then its

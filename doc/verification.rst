@@ -33,7 +33,11 @@ Every run also checks the following from reset on:
   ID and the burst fields held while their valid is low
 * result pulses one cycle long
 * no timed sample more than 5 edges, and no result more than 22 edges, after
-  both gates are sampled low, until ``fmt_tracking`` rises again
+  both gates are sampled low, until ``fmt_tracking`` rises again. The result
+  bound is three edges tighter than the specification's 25, and every committed
+  case meets it. A case with burst jobs waiting behind one another at the end
+  of a gate, which the specification allows, could exceed it with the block
+  right.
 * AXI4-Lite: valid held and payload stable until ready, responses held and stable
   until ready, OKAY responses, one response per request, ``rvalid`` one ``aclk``
   edge after the read address, ``bvalid`` two ``aclk`` edges after the later of

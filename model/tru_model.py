@@ -30,9 +30,9 @@ WINDOW_PAIRS = 32
 UNWRAP_CENTRE = -18034
 EXTRAPOLATION = 266
 
-# Extra registers between the slice stage and the correlators and servo.
-# With none, marks and track ID leave one edge after the slice stage holds
-# their last bit and a burst 18 edges after it.
+# Extra registers between the slice stage and the correlators and servo. With
+# none, marks and track ID leave one edge after the slice stage holds their last
+# bit, and a burst 18 edges after it plus one for each burst job ahead of it.
 SERVO_DELAY = 0
 
 # Sequencer states, as STATUS reads them

@@ -169,6 +169,11 @@ What is open or unchecked:
   no test and no assertion sees them dropped (verification document, Unit
   clock gates). The estimator's `clk_reset` term shows at the pins only when
   `rst_n` comes with the estimator idle; elsewhere only its assertion sees it.
+* The bench (a locked file) and the case generator hold results to 22 edges
+  after a gate is sampled low, three fewer than the specification's 25. Every
+  committed case meets that, but a case with burst jobs waiting behind one
+  another at the end of a gate could exceed it with the block right
+  (verification document).
 * The model test of the drain fix stands in the grade's patch, since revision
   1.1's locked test patch appends to the same file, so it runs on the grade's
   copy of the model alone (`python3 -m pytest -q build/grade2/src/model`, in
